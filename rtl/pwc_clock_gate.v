@@ -5,7 +5,7 @@ module pwc_clock_gate (
   output gated_clk
 );
 
-  ICGx1_ASAP7_75t_L cell (
+  ICGx1_ASAP7_75t_L icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -52,4 +52,162 @@ module pwc_data_path #(
   input  [3:0]   rsp_src_index
 );
 
+  genvar k;
+
+  // stage pipeline of the array read
+  reg d_read;
+  reg e_read;
+  reg c_read;
+  reg d_group;
+  reg [1:0] d_dest;
+  reg [1:0] e_dest;
+  reg [1:0] c_dest;
+  reg [3:0] d_dest_index;
+  reg [3:0] e_dest_index;
+  reg [3:0] c_dest_index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      d_read <= 1'b0;
+      e_read <= 1'b0;
+      c_read <= 1'b0;
+    end
+    else begin
+      d_read <= t_read;
+      e_read <= d_read;
+      c_read <= e_read;
+    end
+  end
+
+  always @(posedge clk) begin
+    d_group <= t_group;
+    d_dest <= t_dest;
+    e_dest <= d_dest;
+    c_dest <= e_dest;
+    d_dest_index <= t_dest_index;
+    e_dest_index <= d_dest_index;
+    c_dest_index <= e_dest_index;
+  end
+
+  // memory read return poison
+  reg mrd_poison_reg;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      mrd_poison_reg <= 1'b0;
+    end
+    else if (mrd_load) begin
+      mrd_poison_reg <= mrd_poison;
+    end
+  end
+
+  assign mrd_poison_q = mrd_poison_reg;
+
+  // lanes
+  wire [63:0] check_wdata;
+  wire [63:0] check_rdata_0;
+  wire [63:0] check_rdata_1;
+  wire [3:0] lane_correctable;
+  wire [3:0] lane_uncorrectable;
+  wire [3:0] lane_poisoned;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : lane
+      pwc_data_lane #(
+        .RSP_ENTRIES (RSP_ENTRIES)
+      ) slice (
+        .clk              (clk),
+        .scan_enable      (scan_enable),
+        .req_data         (req_data[128 * k +: 128]),
+        .req_be           (req_be[16 * k +: 16]),
+        .a_load           (a_load),
+        .buf_load         (buf_load),
+        .buf_place        (buf_place),
+        .t_ce             (t_ce),
+        .t_we             (t_we),
+        .t_group          (t_group),
+        .t_row            (t_row),
+        .t_wsrc           (t_wsrc),
+        .t_place          (t_place),
+        .t_slot           (t_slot),
+        .t_slot_copy      (t_slot_copy),
+        .check_wdata      (check_wdata[16 * k +: 16]),
+        .check_rdata_0    (check_rdata_0[16 * k +: 16]),
+        .check_rdata_1    (check_rdata_1[16 * k +: 16]),
+        .d_read           (d_read),
+        .d_group          (d_group),
+        .e_read           (e_read),
+        .c_read           (c_read),
+        .c_dest           (c_dest),
+        .c_dest_index     (c_dest_index),
+        .c_correctable    (lane_correctable[k]),
+        .c_uncorrectable  (lane_uncorrectable[k]),
+        .c_poisoned       (lane_poisoned[k]),
+        .mrd_data         (mrd_data[128 * k +: 128]),
+        .mrd_load         (mrd_load),
+        .mrd_poison_q     (mrd_poison_reg),
+        .slot_fill        (slot_fill),
+        .slot_fill_index  (slot_fill_index),
+        .slot_clear       (slot_clear),
+        .slot_clear_index (slot_clear_index),
+        .mreq_load        (mreq_load & mreq_from_wb),
+        .mreq_wb_index    (mreq_wb_index),
+        .mreq_data        (mreq_data[128 * k +: 128]),
+        .rsp_load         (rsp_load),
+        .rsp_src_c        (rsp_src_c),
+        .rsp_src_slot     (rsp_src_slot),
+        .rsp_src_index    (rsp_src_index),
+        .rsp_data         (rsp_data[128 * k +: 128])
+      );
+    end
+  endgenerate
+
+  // check macros, with the injected flips on word 0
+  wire [63:0] check_inject = {60'd0, t_inject[1], t_inject[1] | t_inject[0], 2'b00};
+
+  pwc_sram_256x64 check_0 (
+    .clk   (clk),
+    .ce    (t_ce & ~t_group),
+    .we    (t_we),
+    .addr  (t_row),
+    .wdata (check_wdata ^ check_inject),
+    .rdata (check_rdata_0)
+  );
+
+  pwc_sram_256x64 check_1 (
+    .clk   (clk),
+    .ce    (t_ce & t_group),
+    .we    (t_we),
+    .addr  (t_row),
+    .wdata (check_wdata ^ check_inject),
+    .rdata (check_rdata_1)
+  );
+
+  // read result flags
+  assign c_valid = c_read;
+  assign c_ce = c_read & (|lane_correctable);
+  assign c_ue = c_read & (|lane_uncorrectable);
+  assign c_poison = c_read & (|lane_poisoned);
+
+  // write-back line poison
+  reg [3:0] wb_poison;
+  wire c_wb_write = c_read & (c_dest == 2'd1);
+  wire c_line_bad = |(lane_uncorrectable | lane_poisoned);
+  integer entry;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wb_poison <= 4'd0;
+    end
+    else begin
+      for (entry = 0; entry < 4; entry = entry + 1) begin
+        if (c_wb_write & (c_dest_index == entry[3:0])) begin
+          wb_poison[entry] <= c_line_bad;
+        end
+      end
+    end
+  end
+
+  assign mreq_poison_data = wb_poison[mreq_wb_index];
+
 endmodule

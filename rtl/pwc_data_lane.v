@@ -1,0 +1,408 @@
+module pwc_data_lane #(
+  parameter RSP_ENTRIES = 8
+) (
+  input          clk,
+  input          scan_enable,
+
+  input  [127:0] req_data,
+  input  [15:0]  req_be,
+  input          a_load,
+  input          buf_load,
+  input  [2:0]   buf_place,
+
+  input          t_ce,
+  input          t_we,
+  input          t_group,
+  input  [7:0]   t_row,
+  input          t_wsrc,
+  input  [2:0]   t_place,
+  input  [1:0]   t_slot,
+  input          t_slot_copy,
+  output [15:0]  check_wdata,
+  input  [15:0]  check_rdata_0,
+  input  [15:0]  check_rdata_1,
+
+  input          d_read,
+  input          d_group,
+  input          e_read,
+  input          c_read,
+  input  [1:0]   c_dest,
+  input  [3:0]   c_dest_index,
+  output         c_correctable,
+  output         c_uncorrectable,
+  output         c_poisoned,
+
+  input  [127:0] mrd_data,
+  input          mrd_load,
+  input          mrd_poison_q,
+  input          slot_fill,
+  input  [1:0]   slot_fill_index,
+  input          slot_clear,
+  input  [1:0]   slot_clear_index,
+
+  input          mreq_load,
+  input  [1:0]   mreq_wb_index,
+  output [127:0] mreq_data,
+
+  input          rsp_load,
+  input          rsp_src_c,
+  input          rsp_src_slot,
+  input  [3:0]   rsp_src_index,
+  output [127:0] rsp_data
+);
+
+  localparam [7:0] POISON_MASK = 8'b0000_0011;
+
+  function automatic [127:0] byte_bits;
+    input [15:0] byte_enable;
+    integer b;
+    begin
+      for (b = 0; b < 16; b = b + 1) begin
+        byte_bits[8 * b +: 8] = {8{byte_enable[b]}};
+      end
+    end
+  endfunction
+
+  genvar p;
+  genvar s;
+  genvar e;
+  genvar w;
+
+  // request port registers
+  wire a_clk;
+  reg [127:0] a_data;
+  reg [15:0] a_be;
+
+  pwc_clock_gate a_gate (
+    .clk         (clk),
+    .enable      (a_load),
+    .test_enable (scan_enable),
+    .gated_clk   (a_clk)
+  );
+
+  always @(posedge a_clk) begin
+    a_data <= req_data;
+    a_be <= req_be;
+  end
+
+  // corrected read data in C
+  wire [127:0] c_data;
+  wire [1:0] c_word_correctable;
+  wire [1:0] c_word_uncorrectable;
+  wire [1:0] c_word_poison;
+  wire [1:0] c_word_bad = c_word_uncorrectable | c_word_poison;
+
+  // request places
+  wire [127:0] place_data [0:7];
+  wire [15:0] place_be [0:7];
+  wire [1:0] place_poison [0:7];
+  wire c_merge = c_read & (c_dest == 2'd2);
+
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : place
+      wire load = buf_load & (buf_place == p);
+      wire merge = c_merge & (c_dest_index == p);
+      wire gated_clk;
+      reg [127:0] data;
+      reg [15:0] be;
+      reg [1:0] poison;
+      wire [127:0] keep = byte_bits(be);
+
+      pwc_clock_gate gate (
+        .clk         (clk),
+        .enable      (load | merge),
+        .test_enable (scan_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      // a merge keeps the request's bytes and takes the rest from the array;
+      // a word stays poisoned unless the request wrote all of it
+      always @(posedge gated_clk) begin
+        if (load) begin
+          data <= a_data;
+          be <= a_be;
+          poison <= 2'b00;
+        end
+        else begin
+          data <= (data & keep) | (c_data & ~keep);
+          be <= 16'hffff;
+          poison[0] <= c_word_bad[0] & ~(&be[7:0]);
+          poison[1] <= c_word_bad[1] & ~(&be[15:8]);
+        end
+      end
+
+      assign place_data[p] = data;
+      assign place_be[p] = be;
+      assign place_poison[p] = poison;
+    end
+  endgenerate
+
+  wire [127:0] t_place_data = place_data[t_place];
+  wire [15:0] t_place_be = place_be[t_place];
+  wire [1:0] t_place_poison = place_poison[t_place];
+
+  // return slots
+  reg [127:0] mrd_q;
+  wire [127:0] slot_data [0:3];
+  wire [1:0] slot_poison [0:3];
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : slot
+      wire copy = t_slot_copy & (t_slot == s);
+      wire fill = slot_fill & (slot_fill_index == s);
+      wire clear = slot_clear & (slot_clear_index == s);
+      wire gated_clk;
+      reg [127:0] data;
+      reg [15:0] mask;
+      reg [1:0] poison;
+      wire [127:0] keep = byte_bits(mask);
+
+      pwc_clock_gate gate (
+        .clk         (clk),
+        .enable      (copy | fill | clear),
+        .test_enable (scan_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      // a clear leaves the data undefined, since the fill that follows
+      // overwrites every byte outside the mask
+      always @(posedge gated_clk) begin
+        if (copy) begin
+          data <= t_place_data;
+          mask <= t_place_be;
+        end
+        else begin
+          data <= (data & keep) | (mrd_q & ~keep);
+          mask <= mask & ~{16{clear}};
+        end
+        poison[0] <= fill & mrd_poison_q & ~(&mask[7:0]);
+        poison[1] <= fill & mrd_poison_q & ~(&mask[15:8]);
+      end
+
+      assign slot_data[s] = data;
+      assign slot_poison[s] = poison;
+    end
+  endgenerate
+
+  // array write data
+  wire [127:0] write_data = t_wsrc ? slot_data[t_slot] : t_place_data;
+  wire [1:0] write_poison = t_wsrc ? slot_poison[t_slot] : t_place_poison;
+
+  generate
+    for (w = 0; w < 2; w = w + 1) begin : encode
+      wire [7:0] check;
+
+      pwc_secded_encode encoder (
+        .data  (write_data[64 * w +: 64]),
+        .check (check)
+      );
+
+      assign check_wdata[8 * w +: 8] = check ^ (POISON_MASK & {8{write_poison[w]}});
+    end
+  endgenerate
+
+  // data macros
+  wire [127:0] rdata_0;
+  wire [127:0] rdata_1;
+
+  pwc_sram_256x128 data_0 (
+    .clk   (clk),
+    .ce    (t_ce & ~t_group),
+    .we    (t_we),
+    .addr  (t_row),
+    .wdata (write_data),
+    .rdata (rdata_0)
+  );
+
+  pwc_sram_256x128 data_1 (
+    .clk   (clk),
+    .ce    (t_ce & t_group),
+    .we    (t_we),
+    .addr  (t_row),
+    .wdata (write_data),
+    .rdata (rdata_1)
+  );
+
+  // group mux and lane register
+  wire d_clk;
+  reg [127:0] e_data;
+  reg [15:0] e_check;
+
+  pwc_clock_gate d_gate (
+    .clk         (clk),
+    .enable      (d_read),
+    .test_enable (scan_enable),
+    .gated_clk   (d_clk)
+  );
+
+  always @(posedge d_clk) begin
+    e_data <= d_group ? rdata_1 : rdata_0;
+    e_check <= d_group ? check_rdata_1 : check_rdata_0;
+  end
+
+  // syndromes
+  wire e_clk;
+  wire [15:0] e_syndrome;
+  reg [127:0] c_raw;
+  reg [15:0] c_syndrome;
+
+  generate
+    for (w = 0; w < 2; w = w + 1) begin : syndrome
+      wire [7:0] check;
+      wire [7:0] difference = check ^ e_check[8 * w +: 8];
+
+      pwc_secded_encode encoder (
+        .data  (e_data[64 * w +: 64]),
+        .check (check)
+      );
+
+      // the parity of the check difference equals the parity of all 72 bits
+      assign e_syndrome[8 * w +: 8] = {^difference, difference[6:0]};
+    end
+  endgenerate
+
+  pwc_clock_gate e_gate (
+    .clk         (clk),
+    .enable      (e_read),
+    .test_enable (scan_enable),
+    .gated_clk   (e_clk)
+  );
+
+  always @(posedge e_clk) begin
+    c_raw <= e_data;
+    c_syndrome <= e_syndrome;
+  end
+
+  // correction
+  generate
+    for (w = 0; w < 2; w = w + 1) begin : decode
+      pwc_secded_decode decoder (
+        .data          (c_raw[64 * w +: 64]),
+        .syndrome      (c_syndrome[8 * w +: 8]),
+        .corrected     (c_data[64 * w +: 64]),
+        .correctable   (c_word_correctable[w]),
+        .uncorrectable (c_word_uncorrectable[w]),
+        .poison        (c_word_poison[w])
+      );
+    end
+  endgenerate
+
+  assign c_correctable = |c_word_correctable;
+  assign c_uncorrectable = |c_word_uncorrectable;
+  assign c_poisoned = |c_word_poison;
+
+  // response queue entries
+  wire c_rsp_write = c_read & (c_dest == 2'd0);
+  wire [127:0] rsp_entry_data [0:RSP_ENTRIES-1];
+
+  generate
+    for (e = 0; e < RSP_ENTRIES; e = e + 1) begin : rsp_entry
+      wire gated_clk;
+      reg [127:0] data;
+
+      pwc_clock_gate gate (
+        .clk         (clk),
+        .enable      (c_rsp_write & (c_dest_index == e)),
+        .test_enable (scan_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        data <= c_data;
+      end
+
+      assign rsp_entry_data[e] = data;
+    end
+  endgenerate
+
+  reg [127:0] rsp_queue_data;
+  integer entry;
+
+  always @* begin
+    rsp_queue_data = 128'd0;
+    for (entry = 0; entry < RSP_ENTRIES; entry = entry + 1) begin
+      rsp_queue_data = rsp_queue_data | (rsp_entry_data[entry] & {128{rsp_src_index == entry[3:0]}});
+    end
+  end
+
+  // write-back queue entries
+  wire c_wb_write = c_read & (c_dest == 2'd1);
+  wire [127:0] wb_data [0:3];
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : wb_entry
+      wire gated_clk;
+      reg [127:0] data;
+
+      pwc_clock_gate gate (
+        .clk         (clk),
+        .enable      (c_wb_write & (c_dest_index == e)),
+        .test_enable (scan_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        data <= c_data;
+      end
+
+      assign wb_data[e] = data;
+    end
+  endgenerate
+
+  // memory request data register
+  wire mreq_clk;
+  reg [127:0] mreq_q;
+
+  pwc_clock_gate mreq_gate (
+    .clk         (clk),
+    .enable      (mreq_load),
+    .test_enable (scan_enable),
+    .gated_clk   (mreq_clk)
+  );
+
+  always @(posedge mreq_clk) begin
+    mreq_q <= wb_data[mreq_wb_index];
+  end
+
+  assign mreq_data = mreq_q;
+
+  // memory read return register
+  wire mrd_clk;
+
+  pwc_clock_gate mrd_gate (
+    .clk         (clk),
+    .enable      (mrd_load),
+    .test_enable (scan_enable),
+    .gated_clk   (mrd_clk)
+  );
+
+  always @(posedge mrd_clk) begin
+    mrd_q <= mrd_data;
+  end
+
+  // response data register
+  wire rsp_clk;
+  reg [127:0] rsp_q;
+
+  pwc_clock_gate rsp_gate (
+    .clk         (clk),
+    .enable      (rsp_load),
+    .test_enable (scan_enable),
+    .gated_clk   (rsp_clk)
+  );
+
+  always @(posedge rsp_clk) begin
+    if (rsp_src_c) begin
+      rsp_q <= c_data;
+    end
+    else if (rsp_src_slot) begin
+      rsp_q <= slot_data[rsp_src_index[1:0]];
+    end
+    else begin
+      rsp_q <= rsp_queue_data;
+    end
+  end
+
+  assign rsp_data = rsp_q;
+
+endmodule
