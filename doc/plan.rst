@@ -668,7 +668,7 @@ Macro row
 The macros stand in one row in five columns, from west to east: lane 0, lane 1, the tag and check column,
 lane 2 and lane 3. Every macro has its pins on one edge, on M4. Each pair faces across a channel of 12 um
 that holds standard-cell rows, with the west macro mirrored (MY) so that its pins face east and the east
-macro unmirrored (R0). The backs of neighbouring columns stand 1.0 um apart with no rows between them.
+macro unmirrored (R0). The backs of neighbouring columns stand 2.0 um apart with no rows between them.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +691,7 @@ macro unmirrored (R0). The backs of neighbouring columns stand 1.0 um apart with
      - MY, R0
      - 45.44
 
-The row is 4 x 45.44 + 78.50 + 4 x 1.0 = 264.26 um wide and is centred, which leaves 28.79 um at each end.
+The row is 4 x 45.44 + 78.50 + 4 x 2.0 = 268.26 um wide and is centred, which leaves 26.79 um at each end.
 The check macros stand directly under the tag macros with their pin edges on the same channel. The bottom
 of the row is at y = 39.96 um (148 rows). The data and check macros stand on it, and the tag macros start
 1.08 um above the check macros, so the row ends at y = 129.84 um. The data macros have their read data pins
@@ -793,18 +793,19 @@ counts there. The north band is left to control nets.
      - 0.048
    * - M6, south band and middle column, 129.84 um
      - 2,028
-     - 1,690
-     - 1,183
+     - 1,668
+     - 1,168
      - 0.064
    * - Total
      - 2,860
-     - 2,522
-     - 1,765
+     - 2,500
+     - 1,750
      -
 
-The M6 power straps may take at most one track in six, and the global router is planned to fill at most
-70% of what remains, which leaves room for local nets and detours. The 1,009 crossing nets take 57% of
-the 1,765 usable tracks, a margin of 756 tracks. The first placed run records the congestion map and the
+The M6 power straps are a VDD and VSS pair 0.288 um wide every 4.32 um, which with their spacing block 12
+of every 67.5 tracks (18%). The global router is planned to fill at most 70% of what remains, which
+leaves room for local nets and detours. The 1,009 crossing nets take 58% of the 1,750 usable tracks, a
+margin of 741 tracks. The first placed run records the congestion map and the
 global-route overflow at the cut line.
 
 Power
@@ -812,11 +813,11 @@ Power
 
 VDD and VSS run on M1 and M2 rails along the rows, with straps on M5, M6 and M7 and a mesh on M8 and M9.
 M8 and M9 carry power alone, and signals stay on M1 to M7. The macros' M4 supply stripes connect to M5
-straps that cross them. The M6 straps take at most one track in six (section Track budget at the middle of
-the row).
+straps that cross them. The M6 straps block at most 18% of the M6 tracks (section Track budget at the
+middle of the row).
 
 The macros draw 8 x 3.5 + 4 x 2.0 = 36 mW. A lane pair draws 7 mW over 45.44 x 84.0 um, 1.83 W/mm2, and
-the whole row 36 mW over 264.26 x 89.88 um, 1.52 W/mm2, before cell power. The cell power comes from the
+the whole row 36 mW over 268.26 x 89.88 um, 1.49 W/mm2, before cell power. The cell power comes from the
 workload's activity at the first placed run. Static IR drop must stay within 2% of the supply on each
 rail, 14 mV at 0.70 V. The slice is flat, so the whole limit is its own, and the drop above the bumps
 belongs to the package.
@@ -868,7 +869,7 @@ Figures for verification
      - 52% utilisation, 2:1
      - floorplan check in CI
    * - Middle-of-row crossing
-     - 1,009 nets, 1,765 usable tracks
+     - 1,009 nets, 1,750 usable tracks
      - placed run, congestion and overflow
    * - Static IR drop
      - 2% per rail, 14 mV
