@@ -41,6 +41,7 @@ module pwc_data_lane #(
   input  [1:0]   slot_clear_index,
 
   input          mreq_load,
+  input          mreq_from_wb,
   input  [1:0]   mreq_wb_index,
   output [127:0] mreq_data,
 
@@ -106,7 +107,9 @@ module pwc_data_lane #(
       reg [127:0] data;
       reg [15:0] be;
       reg [1:0] poison;
-      wire [127:0] keep = byte_bits(be);
+      wire [127:0] take_request = {128{load}};
+      wire [127:0] take_array = byte_bits(~be & {16{~load}});
+      wire [127:0] keep = byte_bits(be & {16{~load}});
 
       pwc_clock_gate gate (
         .clk         (clk),
@@ -118,17 +121,10 @@ module pwc_data_lane #(
       // a merge keeps the request's bytes and takes the rest from the array;
       // a word stays poisoned unless the request wrote all of it
       always @(posedge gated_clk) begin
-        if (load) begin
-          data <= a_data;
-          be <= a_be;
-          poison <= 2'b00;
-        end
-        else begin
-          data <= (data & keep) | (c_data & ~keep);
-          be <= 16'hffff;
-          poison[0] <= c_word_bad[0] & ~(&be[7:0]);
-          poison[1] <= c_word_bad[1] & ~(&be[15:8]);
-        end
+        data <= (a_data & take_request) | (c_data & take_array) | (data & keep);
+        be <= a_be | {16{~load}};
+        poison[0] <= ~load & c_word_bad[0] & ~(&be[7:0]);
+        poison[1] <= ~load & c_word_bad[1] & ~(&be[15:8]);
       end
 
       assign place_data[p] = data;
@@ -137,9 +133,21 @@ module pwc_data_lane #(
     end
   endgenerate
 
-  wire [127:0] t_place_data = place_data[t_place];
-  wire [15:0] t_place_be = place_be[t_place];
-  wire [1:0] t_place_poison = place_poison[t_place];
+  reg [127:0] t_place_data;
+  reg [15:0] t_place_be;
+  reg [1:0] t_place_poison;
+  integer place_index;
+
+  always @* begin
+    t_place_data = 128'd0;
+    t_place_be = 16'd0;
+    t_place_poison = 2'd0;
+    for (place_index = 0; place_index < 8; place_index = place_index + 1) begin
+      t_place_data = t_place_data | (place_data[place_index] & {128{t_place == place_index[2:0]}});
+      t_place_be = t_place_be | (place_be[place_index] & {16{t_place == place_index[2:0]}});
+      t_place_poison = t_place_poison | (place_poison[place_index] & {2{t_place == place_index[2:0]}});
+    end
+  end
 
   // return slots
   reg [127:0] mrd_q;
@@ -155,7 +163,9 @@ module pwc_data_lane #(
       reg [127:0] data;
       reg [15:0] mask;
       reg [1:0] poison;
-      wire [127:0] keep = byte_bits(mask);
+      wire [127:0] take_request = {128{copy}};
+      wire [127:0] take_memory = byte_bits(~mask & {16{~copy}});
+      wire [127:0] keep = byte_bits(mask & {16{~copy}});
 
       pwc_clock_gate gate (
         .clk         (clk),
@@ -167,14 +177,8 @@ module pwc_data_lane #(
       // a clear leaves the data undefined, since the fill that follows
       // overwrites every byte outside the mask
       always @(posedge gated_clk) begin
-        if (copy) begin
-          data <= t_place_data;
-          mask <= t_place_be;
-        end
-        else begin
-          data <= (data & keep) | (mrd_q & ~keep);
-          mask <= mask & ~{16{clear}};
-        end
+        data <= (t_place_data & take_request) | (mrd_q & take_memory) | (data & keep);
+        mask <= copy ? t_place_be : mask & ~{16{clear}};
         poison[0] <= fill & mrd_poison_q & ~(&mask[7:0]);
         poison[1] <= fill & mrd_poison_q & ~(&mask[15:8]);
       end
@@ -185,8 +189,21 @@ module pwc_data_lane #(
   endgenerate
 
   // array write data
-  wire [127:0] write_data = t_wsrc ? slot_data[t_slot] : t_place_data;
-  wire [1:0] write_poison = t_wsrc ? slot_poison[t_slot] : t_place_poison;
+  reg [127:0] t_slot_data;
+  reg [1:0] t_slot_poison;
+  integer slot_index;
+
+  always @* begin
+    t_slot_data = 128'd0;
+    t_slot_poison = 2'd0;
+    for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+      t_slot_data = t_slot_data | (slot_data[slot_index] & {128{t_slot == slot_index[1:0]}});
+      t_slot_poison = t_slot_poison | (slot_poison[slot_index] & {2{t_slot == slot_index[1:0]}});
+    end
+  end
+
+  wire [127:0] write_data = (t_slot_data & {128{t_wsrc}}) | (t_place_data & {128{~t_wsrc}});
+  wire [1:0] write_poison = (t_slot_poison & {2{t_wsrc}}) | (t_place_poison & {2{~t_wsrc}});
 
   generate
     for (w = 0; w < 2; w = w + 1) begin : encode
@@ -236,8 +253,8 @@ module pwc_data_lane #(
   );
 
   always @(posedge d_clk) begin
-    e_data <= d_group ? rdata_1 : rdata_0;
-    e_check <= d_group ? check_rdata_1 : check_rdata_0;
+    e_data <= (rdata_1 & {128{d_group}}) | (rdata_0 & {128{~d_group}});
+    e_check <= (check_rdata_1 & {16{d_group}}) | (check_rdata_0 & {16{~d_group}});
   end
 
   // syndromes
@@ -315,13 +332,17 @@ module pwc_data_lane #(
     end
   endgenerate
 
-  reg [127:0] rsp_queue_data;
+  // an index without an entry selects zero, which a completion uses
+  reg [127:0] rsp_next;
   integer entry;
 
   always @* begin
-    rsp_queue_data = 128'd0;
+    rsp_next = c_data & {128{rsp_src_c}};
+    for (entry = 0; entry < 4; entry = entry + 1) begin
+      rsp_next = rsp_next | (slot_data[entry] & {128{~rsp_src_c & rsp_src_slot & (rsp_src_index == entry[3:0])}});
+    end
     for (entry = 0; entry < RSP_ENTRIES; entry = entry + 1) begin
-      rsp_queue_data = rsp_queue_data | (rsp_entry_data[entry] & {128{rsp_src_index == entry[3:0]}});
+      rsp_next = rsp_next | (rsp_entry_data[entry] & {128{~rsp_src_c & ~rsp_src_slot & (rsp_src_index == entry[3:0])}});
     end
   end
 
@@ -349,9 +370,18 @@ module pwc_data_lane #(
     end
   endgenerate
 
-  // memory request data register
+  // memory request data register, zero for a read
   wire mreq_clk;
   reg [127:0] mreq_q;
+  reg [127:0] mreq_wb_data;
+  integer wb_index;
+
+  always @* begin
+    mreq_wb_data = 128'd0;
+    for (wb_index = 0; wb_index < 4; wb_index = wb_index + 1) begin
+      mreq_wb_data = mreq_wb_data | (wb_data[wb_index] & {128{mreq_from_wb & (mreq_wb_index == wb_index[1:0])}});
+    end
+  end
 
   pwc_clock_gate mreq_gate (
     .clk         (clk),
@@ -361,7 +391,7 @@ module pwc_data_lane #(
   );
 
   always @(posedge mreq_clk) begin
-    mreq_q <= wb_data[mreq_wb_index];
+    mreq_q <= mreq_wb_data;
   end
 
   assign mreq_data = mreq_q;
@@ -392,15 +422,7 @@ module pwc_data_lane #(
   );
 
   always @(posedge rsp_clk) begin
-    if (rsp_src_c) begin
-      rsp_q <= c_data;
-    end
-    else if (rsp_src_slot) begin
-      rsp_q <= slot_data[rsp_src_index[1:0]];
-    end
-    else begin
-      rsp_q <= rsp_queue_data;
-    end
+    rsp_q <= rsp_next;
   end
 
   assign rsp_data = rsp_q;
