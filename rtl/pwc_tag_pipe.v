@@ -1,0 +1,818 @@
+module pwc_tag_pipe #(
+  parameter RSP_ENTRIES = 8
+) (
+  input             clk,
+  input             rst_n,
+
+  // stage I
+  input             i_read_tags,
+  input      [5:0]  i_set,
+  input             i_valid,
+  input      [2:0]  i_kind,
+  input      [2:0]  i_place,
+  input      [51:6] i_line,
+  input      [2:0]  i_host,
+  input      [15:0] i_tag,
+  input             i_write,
+  input             i_full,
+  input             i_replay,
+  input      [2:0]  i_way,
+  input      [1:0]  i_slot,
+  input      [4:0]  i_entry,
+  input             i_mode,
+  output reg        second_valid,
+
+  // pipeline state for the stage I checks
+  output            t_busy_valid,
+  output     [5:0]  t_busy_set,
+  output            d_busy_valid,
+  output     [5:0]  d_busy_set,
+  output reg [7:0]  host_busy,
+
+  // place feedback
+  output            feedback_release,
+  output            feedback_sendback,
+  output            feedback_replay,
+  output            feedback_wait_resource,
+  output            feedback_merge,
+  output     [2:0]  feedback_way,
+  output     [2:0]  feedback_place,
+  output            merge_ready,
+  output     [2:0]  merge_ready_place,
+
+  // fill and walker feedback
+  output            fill_held,
+  output            fill_held_replay,
+  output     [1:0]  fill_feedback_slot,
+  output            walk_result,
+  output            walk_advance,
+  output            walk_replay,
+
+  // hazard table
+  input             hazard_free_any,
+  input      [4:0]  hazard_free_index,
+  output            hazard_alloc,
+  output     [1:0]  hazard_alloc_kind,
+  output     [51:6] hazard_alloc_line,
+  output     [1:0]  hazard_alloc_slot,
+  output     [2:0]  hazard_alloc_host,
+  output            hazard_alloc_walker,
+  output            hazard_convert,
+  output     [4:0]  hazard_convert_index,
+  output            hazard_line_write,
+  output     [4:0]  hazard_line_index,
+  output     [51:6] hazard_line_value,
+  output            hazard_release_fill,
+  output     [4:0]  hazard_release_fill_index,
+
+  // return slots and write-back entries
+  input             slot_free_any,
+  input      [1:0]  slot_free_index,
+  output            slot_alloc,
+  output     [4:0]  slot_alloc_entry,
+  output     [2:0]  slot_alloc_host,
+  output     [15:0] slot_alloc_tag,
+  output            slot_release,
+  output     [1:0]  slot_release_index,
+  input             wb_free_any,
+  input      [1:0]  wb_free_index,
+  output            wb_alloc,
+  output            push_valid,
+  output            push_write,
+  output     [4:0]  push_id,
+  output     [1:0]  push_wb,
+
+  // data path
+  output            t_ce,
+  output            t_we,
+  output            t_group,
+  output     [7:0]  t_row,
+  output            t_wsrc,
+  output     [2:0]  t_place,
+  output     [1:0]  t_slot,
+  output     [1:0]  t_inject,
+  output            t_read,
+  output     [1:0]  t_dest,
+  output     [3:0]  t_dest_index,
+  output            t_slot_copy,
+  output reg        slot_clear,
+  output reg [1:0]  slot_clear_index,
+  input             c_valid,
+  input             c_ce,
+  input             c_ue,
+  input             c_poison,
+
+  // responses written in C
+  output            c_response,
+  output            c_response_write,
+  output     [1:0]  c_response_status,
+  output     [15:0] c_response_tag,
+  output     [2:0]  c_response_host,
+
+  // registers
+  input      [63:0] way_mask,
+  input      [1:0]  inject_tag,
+  input      [1:0]  inject_data,
+  output            inject_tag_used,
+  output            inject_data_used,
+  input             poison_event,
+  input      [51:6] poison_line,
+  output reg [5:0]  err_event,
+  output reg [5:0]  err_set,
+  output reg [2:0]  err_way,
+  output reg [45:0] err_line,
+  output reg        err_lost
+);
+
+  localparam KIND_REQUEST = 3'd0;
+  localparam KIND_MERGE   = 3'd1;
+  localparam KIND_FILL    = 3'd2;
+  localparam KIND_WALK    = 3'd3;
+  localparam KIND_DENIED  = 3'd4;
+  localparam KIND_TAG     = 3'd5;
+
+  localparam STATE_I = 2'b00;
+  localparam STATE_E = 2'b01;
+  localparam STATE_M = 2'b10;
+
+  localparam HAZARD_READ  = 2'd0;
+  localparam HAZARD_FILL  = 2'd1;
+  localparam HAZARD_WRITE = 2'd2;
+
+  localparam DEST_RESPONSE = 2'd0;
+  localparam DEST_WB       = 2'd1;
+  localparam DEST_MERGE    = 2'd2;
+
+  integer j;
+
+  function [7:0] first_one;
+    input [7:0] vector;
+    integer k;
+    begin
+      first_one = 8'd0;
+      for (k = 7; k >= 0; k = k - 1) begin
+        if (vector[k]) begin
+          first_one = 8'd1 << k;
+        end
+      end
+    end
+  endfunction
+
+  function [2:0] encode_way;
+    input [7:0] onehot;
+    begin
+      encode_way[0] = onehot[1] | onehot[3] | onehot[5] | onehot[7];
+      encode_way[1] = onehot[2] | onehot[3] | onehot[6] | onehot[7];
+      encode_way[2] = onehot[4] | onehot[5] | onehot[6] | onehot[7];
+    end
+  endfunction
+
+  // tree bits point at the half to replace next, restricted to the mask
+  function [7:0] plru_victim;
+    input [6:0] bits;
+    input [7:0] mask;
+    reg right;
+    reg left_upper;
+    reg right_upper;
+    reg [3:0] pick;
+    begin
+      right = (|mask[7:4]) & (bits[0] | ~(|mask[3:0]));
+      left_upper = (|mask[3:2]) & (bits[1] | ~(|mask[1:0]));
+      right_upper = (|mask[7:6]) & (bits[2] | ~(|mask[5:4]));
+      pick[0] = mask[1] & (bits[3] | ~mask[0]);
+      pick[1] = mask[3] & (bits[4] | ~mask[2]);
+      pick[2] = mask[5] & (bits[5] | ~mask[4]);
+      pick[3] = mask[7] & (bits[6] | ~mask[6]);
+      plru_victim = 8'd0;
+      if (!right && !left_upper) begin
+        plru_victim[{2'b00, pick[0]}] = 1'b1;
+      end
+      if (!right && left_upper) begin
+        plru_victim[{2'b01, pick[1]}] = 1'b1;
+      end
+      if (right && !right_upper) begin
+        plru_victim[{2'b10, pick[2]}] = 1'b1;
+      end
+      if (right && right_upper) begin
+        plru_victim[{2'b11, pick[3]}] = 1'b1;
+      end
+    end
+  endfunction
+
+  function [6:0] plru_touch;
+    input [6:0] bits;
+    input [2:0] way;
+    begin
+      plru_touch = bits;
+      plru_touch[0] = ~way[2];
+      if (!way[2]) begin
+        plru_touch[1] = ~way[1];
+        plru_touch[3 + way[1]] = ~way[0];
+      end
+      else begin
+        plru_touch[2] = ~way[1];
+        plru_touch[5 + way[1]] = ~way[0];
+      end
+    end
+  endfunction
+
+  // tag pass registers, filled at the end of T
+  reg        pass_alloc;
+  reg [5:0]  pass_set;
+  reg [1:0]  pass_groups;
+  reg [2:0]  pass_way;
+  reg [2:0]  pass_primary;
+  reg [42:0] pass_entry;
+  reg [42:0] row [0:7];
+  reg        pass_data;
+  reg        pass_from_slot;
+  reg        pass_response;
+  reg        pass_release_place;
+  reg        pass_release_slot;
+  reg        pass_release_entry;
+  reg [2:0]  pass_place;
+  reg [1:0]  pass_slot;
+  reg [4:0]  pass_entry_index;
+  reg [2:0]  pass_host;
+  reg [15:0] pass_tag;
+
+  // tag macros
+  wire [255:0] tag_rdata [0:1];
+  wire [255:0] tag_wdata [0:1];
+  wire [1:0]   tag_inject = inject_tag[1] ? 2'b11 : {1'b0, inject_tag[0]};
+
+  genvar g;
+  genvar w;
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : group
+      for (w = 0; w < 4; w = w + 1) begin : way
+        wire [42:0] entry = (pass_alloc && pass_way == (4 * g + w)) ? pass_entry : row[4 * g + w];
+        wire [6:0]  check;
+        wire [6:0]  flip = (pass_primary == (4 * g + w)) ? {5'd0, tag_inject} : 7'd0;
+        pwc_tag_ecc_encode encode (
+          .data  (entry),
+          .check (check)
+        );
+        assign tag_wdata[g][64 * w +: 64] = {14'd0, check ^ flip, entry};
+      end
+
+      pwc_sram_64x256 macro (
+        .clk   (clk),
+        .ce    (second_valid ? pass_groups[g] : i_read_tags),
+        .we    (second_valid),
+        .addr  (second_valid ? pass_set : i_set),
+        .wdata (tag_wdata[g]),
+        .rdata (tag_rdata[g])
+      );
+    end
+  endgenerate
+
+  assign inject_tag_used = second_valid & (tag_inject != 2'd0);
+
+  // stage T registers
+  reg        t_valid;
+  reg [2:0]  t_kind;
+  reg [2:0]  t_place_q;
+  reg [51:6] t_line;
+  reg [2:0]  t_host;
+  reg [15:0] t_tag;
+  reg        t_write;
+  reg        t_full;
+  reg        t_replay;
+  reg [2:0]  t_way;
+  reg [1:0]  t_slot_q;
+  reg [4:0]  t_entry;
+  reg        t_mode;
+  reg        t_pass_data;
+  reg        t_pass_from_slot;
+  reg        t_pass_response;
+  reg        t_pass_release_place;
+  reg        t_pass_release_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+    end
+    else begin
+      t_valid <= second_valid | i_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (second_valid) begin
+      t_kind <= KIND_TAG;
+      t_place_q <= pass_place;
+      t_line <= {40'd0, pass_set};
+      t_host <= pass_host;
+      t_tag <= pass_tag;
+      t_write <= 1'b1;
+      t_full <= 1'b1;
+      t_replay <= 1'b0;
+      t_way <= pass_way;
+      t_slot_q <= pass_slot;
+      t_entry <= pass_entry_index;
+      t_mode <= 1'b0;
+      t_pass_data <= pass_data;
+      t_pass_from_slot <= pass_from_slot;
+      t_pass_response <= pass_response;
+      t_pass_release_place <= pass_release_place;
+      t_pass_release_slot <= pass_release_slot;
+    end
+    else begin
+      t_kind <= i_kind;
+      t_place_q <= i_place;
+      t_line <= i_line;
+      t_host <= i_host;
+      t_tag <= i_tag;
+      t_write <= i_write;
+      t_full <= i_full;
+      t_replay <= i_replay;
+      t_way <= i_way;
+      t_slot_q <= i_slot;
+      t_entry <= i_entry;
+      t_mode <= i_mode;
+      t_pass_data <= 1'b0;
+      t_pass_from_slot <= 1'b0;
+      t_pass_response <= 1'b0;
+      t_pass_release_place <= 1'b0;
+      t_pass_release_slot <= 1'b0;
+    end
+  end
+
+  wire [5:0] t_set = t_line[11:6];
+  wire is_request = t_valid & (t_kind == KIND_REQUEST);
+  wire is_merge = t_valid & (t_kind == KIND_MERGE);
+  wire is_fill = t_valid & (t_kind == KIND_FILL);
+  wire is_walk = t_valid & (t_kind == KIND_WALK);
+  wire is_denied = t_valid & (t_kind == KIND_DENIED);
+  wire is_pass = t_valid & (t_kind == KIND_TAG);
+  wire looks_up = is_request | is_fill | is_walk;
+
+  // line state and pseudo-LRU flops
+  reg [15:0] line_state [0:63];
+  reg [6:0]  plru [0:63];
+
+  wire [15:0] state_row = line_state[t_set];
+  wire [6:0]  plru_row = plru[t_set];
+
+  // tag row check, compare on the raw bits
+  wire [42:0] corrected [0:7];
+  wire [7:0]  raw_error;
+  wire [7:0]  raw_uncorrectable;
+  wire [7:0]  valid_way;
+  wire [7:0]  modified_way;
+  wire [7:0]  tag_match;
+  wire [7:0]  owner_match;
+
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : lookup
+      wire [63:0] raw = tag_rdata[w / 4][64 * (w % 4) +: 64];
+      pwc_tag_ecc_decode decode (
+        .data          (raw[42:0]),
+        .check         (raw[49:43]),
+        .corrected     (corrected[w]),
+        .error         (raw_error[w]),
+        .uncorrectable (raw_uncorrectable[w])
+      );
+      assign valid_way[w] = (state_row[2 * w +: 2] != STATE_I);
+      assign modified_way[w] = (state_row[2 * w +: 2] == STATE_M);
+      assign tag_match[w] = (raw[39:0] == t_line[51:12]);
+      assign owner_match[w] = (raw[42:40] == t_host);
+    end
+  endgenerate
+
+  wire [7:0] error_way = valid_way & raw_error;
+  wire [7:0] uncorrectable_way = valid_way & raw_uncorrectable;
+  wire       cancel = looks_up & ~t_replay & (|error_way);
+  wire [7:0] live_way = valid_way & ~(t_replay ? error_way : 8'd0);
+
+  wire [7:0] hit_way = live_way & tag_match;
+  wire       hit = |hit_way;
+
+  wire [7:0] host_mask = way_mask[t_host*8 +: 8];
+  wire [7:0] alloc_mask = (host_mask == 8'd0) ? 8'hFF : host_mask;
+  wire [7:0] free_way = ~live_way & alloc_mask;
+  wire [7:0] victim_way = (|free_way) ? first_one(free_way) : plru_victim(plru_row, alloc_mask);
+  wire       victim_modified = |(victim_way & modified_way & live_way);
+
+  wire [7:0] owned_way = live_way & owner_match;
+  wire [7:0] owned_modified = owned_way & modified_way;
+  wire [7:0] walk_way = first_one(owned_modified);
+  wire       walk_more = |(owned_modified & ~walk_way);
+  wire       walk_needs = |owned_modified;
+
+  // request decisions
+  wire read_hit = is_request & ~t_write & hit;
+  wire read_miss = is_request & ~t_write & ~hit;
+  wire write_hit_full = is_request & t_write & t_full & hit;
+  wire write_hit_part = is_request & t_write & ~t_full & hit;
+  wire write_miss_full = is_request & t_write & t_full & ~hit;
+  wire write_miss_part = is_request & t_write & ~t_full & ~hit;
+
+  wire need_hazard = read_miss | write_miss_part | (write_miss_full & victim_modified) | (is_walk & walk_needs);
+  wire need_slot = read_miss | write_miss_part;
+  wire need_wb = ((write_miss_full | is_fill) & victim_modified) | (is_walk & walk_needs);
+  wire resources = (~need_hazard | hazard_free_any) & (~need_slot | slot_free_any) & (~need_wb | wb_free_any);
+  wire go = ~cancel & resources;
+
+  wire do_read_hit = read_hit & go;
+  wire do_read_miss = read_miss & go;
+  wire do_write_hit = write_hit_full & go;
+  wire do_merge_read = write_hit_part & go;
+  wire do_alloc = (write_miss_full | is_fill) & go;
+  wire do_victim = do_alloc & victim_modified;
+  wire do_part_miss = write_miss_part & go;
+  wire do_walk = is_walk & go;
+  wire do_walk_victim = do_walk & walk_needs;
+
+  // array access of stage T
+  wire [7:0] access_way = (is_merge | is_pass) ? (8'd1 << t_way) : is_walk ? walk_way : (is_request & hit) ? hit_way : victim_way;
+  wire [2:0] access_index = encode_way(access_way);
+  wire access_write = do_write_hit | (do_alloc & ~victim_modified) | is_merge | (is_pass & t_pass_data);
+  wire access_read = do_read_hit | do_merge_read | do_victim | do_walk_victim;
+
+  reg [$clog2(RSP_ENTRIES)-1:0] response_pointer;
+
+  assign t_ce = access_write | access_read;
+  assign t_we = access_write;
+  assign t_group = access_index[2];
+  assign t_row = {t_set, access_index[1:0]};
+  assign t_wsrc = is_fill | (is_pass & t_pass_from_slot);
+  assign t_place = t_place_q;
+  assign t_slot = (do_part_miss | do_read_miss) ? slot_free_index : t_slot_q;
+  assign t_read = access_read;
+  assign t_dest = do_read_hit ? DEST_RESPONSE : do_merge_read ? DEST_MERGE : DEST_WB;
+  assign t_dest_index = do_read_hit ? {{(4-$clog2(RSP_ENTRIES)){1'b0}}, response_pointer} : do_merge_read ? {1'b0, t_place_q} : {2'b00, wb_free_index};
+  assign t_slot_copy = do_part_miss;
+
+  wire [1:0] data_inject = inject_data[1] ? 2'd2 : {1'b0, inject_data[0]};
+  assign t_inject = access_write ? data_inject : 2'd0;
+  assign inject_data_used = access_write & (data_inject != 2'd0);
+
+  // responses are numbered in T, in the order they reach C
+  wire respond = do_read_hit | do_write_hit | do_part_miss | is_merge | (is_pass & t_pass_response) | is_denied;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      response_pointer <= 0;
+    end
+    else if (respond) begin
+      response_pointer <= response_pointer + 1'b1;
+    end
+  end
+
+  // state and pseudo-LRU update
+  reg [15:0] next_state_row;
+  reg [6:0]  next_plru_row;
+  reg        touch;
+  always @(*) begin
+    next_state_row = state_row;
+    for (j = 0; j < 8; j = j + 1) begin
+      if (cancel && uncorrectable_way[j]) begin
+        next_state_row[2 * j +: 2] = STATE_I;
+      end
+      if ((do_write_hit || do_merge_read) && hit_way[j]) begin
+        next_state_row[2 * j +: 2] = STATE_M;
+      end
+      if (do_alloc && victim_way[j]) begin
+        next_state_row[2 * j +: 2] = STATE_M;
+      end
+      if (do_walk && owned_way[j] && !t_mode && !modified_way[j]) begin
+        next_state_row[2 * j +: 2] = STATE_I;
+      end
+      if (do_walk && walk_way[j]) begin
+        next_state_row[2 * j +: 2] = t_mode ? STATE_E : STATE_I;
+      end
+    end
+    touch = do_read_hit | do_write_hit | do_merge_read | do_alloc;
+    next_plru_row = plru_touch(plru_row, access_index);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (j = 0; j < 64; j = j + 1) begin
+        line_state[j] <= 16'd0;
+        plru[j] <= 7'd0;
+      end
+    end
+    else begin
+      if (looks_up) begin
+        line_state[t_set] <= next_state_row;
+      end
+      if (touch) begin
+        plru[t_set] <= next_plru_row;
+      end
+    end
+  end
+
+  // stage I checks see ops that may still write their set
+  assign t_busy_valid = (is_request & t_write) | is_fill | is_walk;
+  assign t_busy_set = t_set;
+
+  // place feedback
+  assign feedback_release = do_read_hit | do_read_miss | do_write_hit | do_part_miss | is_merge | (is_pass & t_pass_release_place);
+  assign feedback_sendback = is_request & ~go;
+  assign feedback_replay = t_replay | cancel;
+  assign feedback_wait_resource = ~cancel;
+  assign feedback_merge = do_merge_read;
+  assign feedback_way = access_index;
+  assign feedback_place = t_place_q;
+
+  assign fill_held = is_fill & ~go;
+  assign fill_held_replay = t_replay | cancel;
+  assign fill_feedback_slot = t_slot_q;
+
+  assign walk_result = is_walk;
+  assign walk_advance = go & ~walk_more;
+  assign walk_replay = cancel | (t_replay & ~go);
+
+  // resources
+  assign hazard_alloc = do_read_miss | do_part_miss | (do_victim & ~is_fill) | do_walk_victim;
+  assign hazard_alloc_kind = do_read_miss ? HAZARD_READ : do_part_miss ? HAZARD_FILL : HAZARD_WRITE;
+  assign hazard_alloc_line = t_line;
+  assign hazard_alloc_slot = slot_free_index;
+  assign hazard_alloc_host = t_host;
+  assign hazard_alloc_walker = is_walk;
+  assign hazard_convert = do_victim & is_fill;
+  assign hazard_convert_index = t_entry;
+
+  assign slot_alloc = do_read_miss | do_part_miss;
+  assign slot_alloc_entry = hazard_free_index;
+  assign slot_alloc_host = t_host;
+  assign slot_alloc_tag = t_tag;
+  assign slot_release = (do_alloc & is_fill & ~victim_modified) | (is_pass & t_pass_release_slot);
+  assign slot_release_index = t_slot_q;
+  assign wb_alloc = do_victim | do_walk_victim;
+
+  // tag pass for allocations and corrections
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end
+    else begin
+      second_valid <= do_alloc | cancel;
+    end
+  end
+
+  always @(posedge clk) begin
+    pass_alloc <= ~cancel;
+    pass_set <= t_set;
+    pass_groups <= cancel ? {|error_way[7:4], |error_way[3:0]} : {victim_way[7:4] != 4'd0, victim_way[3:0] != 4'd0};
+    pass_way <= access_index;
+    pass_primary <= cancel ? encode_way(first_one(error_way)) : access_index;
+    pass_entry <= {t_host, t_line[51:12]};
+    for (j = 0; j < 8; j = j + 1) begin
+      row[j] <= corrected[j];
+    end
+    pass_data <= ~cancel & victim_modified;
+    pass_from_slot <= is_fill;
+    pass_response <= ~cancel & is_request;
+    pass_release_place <= ~cancel & is_request;
+    pass_release_slot <= ~cancel & is_fill & victim_modified;
+    pass_release_entry <= ~cancel & is_fill & ~victim_modified;
+    pass_place <= t_place_q;
+    pass_slot <= t_slot_q;
+    pass_entry_index <= t_entry;
+    pass_host <= t_host;
+    pass_tag <= t_tag;
+  end
+
+  assign hazard_release_fill = second_valid & pass_release_entry;
+  assign hazard_release_fill_index = pass_entry_index;
+
+  // stage D
+  reg        d_response;
+  reg        d_response_write;
+  reg        d_response_read;
+  reg        d_response_denied;
+  reg [15:0] d_tag;
+  reg [2:0]  d_host;
+  reg        d_busy;
+  reg [51:6] d_line;
+  reg [2:0]  d_way;
+  reg        d_push;
+  reg        d_push_write;
+  reg [4:0]  d_push_id;
+  reg [1:0]  d_push_wb;
+  reg        d_merge;
+  reg [2:0]  d_place;
+  reg        d_victim_line;
+  reg [4:0]  d_victim_entry;
+  reg        d_tag_ue;
+  reg        d_tag_ce;
+  reg        d_tag_lost;
+  reg [2:0]  d_tag_way;
+
+  wire [7:0] first_error = first_one(error_way);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      d_response <= 1'b0;
+      d_busy <= 1'b0;
+      d_push <= 1'b0;
+      d_merge <= 1'b0;
+      d_victim_line <= 1'b0;
+      d_tag_ue <= 1'b0;
+      d_tag_ce <= 1'b0;
+      slot_clear <= 1'b0;
+    end
+    else begin
+      d_response <= respond;
+      d_busy <= is_request | is_merge | (is_pass & t_pass_response);
+      d_push <= do_read_miss | do_part_miss | do_victim | do_walk_victim;
+      d_merge <= do_merge_read;
+      d_victim_line <= do_victim | do_walk_victim;
+      d_tag_ue <= looks_up & (|uncorrectable_way);
+      d_tag_ce <= looks_up & (|(error_way & ~uncorrectable_way));
+      slot_clear <= do_read_miss;
+    end
+  end
+
+  wire [4:0] push_entry = (do_victim & is_fill) ? t_entry : hazard_free_index;
+
+  always @(posedge clk) begin
+    d_response_write <= t_write;
+    d_response_read <= do_read_hit;
+    d_response_denied <= is_denied;
+    d_tag <= t_tag;
+    d_host <= t_host;
+    d_line <= t_line;
+    d_way <= access_index;
+    d_push_write <= do_victim | do_walk_victim;
+    d_push_id <= push_entry;
+    d_push_wb <= wb_free_index;
+    d_place <= t_place_q;
+    d_victim_entry <= push_entry;
+    d_tag_lost <= |(uncorrectable_way & modified_way);
+    d_tag_way <= encode_way(first_error);
+    slot_clear_index <= slot_free_index;
+  end
+
+  // victim line of a write-back goes into its entry the cycle after T
+  wire [2:0] victim_index = d_way;
+  assign hazard_line_write = d_victim_line;
+  assign hazard_line_index = d_victim_entry;
+  assign hazard_line_value = {row[victim_index][39:0], d_line[11:6]};
+
+  // a write-back whose line is not yet in its entry holds off its set
+  assign d_busy_valid = d_victim_line;
+  assign d_busy_set = d_line[11:6];
+
+  // stages E and C
+  reg        e_response;
+  reg        e_response_write;
+  reg        e_response_read;
+  reg        e_response_denied;
+  reg [15:0] e_tag;
+  reg [2:0]  e_host;
+  reg        e_busy;
+  reg [51:6] e_line;
+  reg [2:0]  e_way;
+  reg        e_push;
+  reg        e_push_write;
+  reg [4:0]  e_push_id;
+  reg [1:0]  e_push_wb;
+  reg        e_merge;
+  reg [2:0]  e_place;
+
+  reg        c_response_q;
+  reg        c_response_write_q;
+  reg        c_response_read;
+  reg        c_response_denied;
+  reg [15:0] c_tag;
+  reg [2:0]  c_host;
+  reg        c_busy;
+  reg [51:6] c_line;
+  reg [2:0]  c_way;
+  reg        c_push;
+  reg        c_push_write;
+  reg [4:0]  c_push_id;
+  reg [1:0]  c_push_wb;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      e_response <= 1'b0;
+      e_busy <= 1'b0;
+      e_push <= 1'b0;
+      e_merge <= 1'b0;
+      c_response_q <= 1'b0;
+      c_busy <= 1'b0;
+      c_push <= 1'b0;
+    end
+    else begin
+      e_response <= d_response;
+      e_busy <= d_busy;
+      e_push <= d_push;
+      e_merge <= d_merge;
+      c_response_q <= e_response;
+      c_busy <= e_busy;
+      c_push <= e_push;
+    end
+  end
+
+  always @(posedge clk) begin
+    e_response_write <= d_response_write;
+    e_response_read <= d_response_read;
+    e_response_denied <= d_response_denied;
+    e_tag <= d_tag;
+    e_host <= d_host;
+    e_line <= d_line;
+    e_way <= d_way;
+    e_push_write <= d_push_write;
+    e_push_id <= d_push_id;
+    e_push_wb <= d_push_wb;
+    e_place <= d_place;
+    c_response_write_q <= e_response_write;
+    c_response_read <= e_response_read;
+    c_response_denied <= e_response_denied;
+    c_tag <= e_tag;
+    c_host <= e_host;
+    c_line <= e_line;
+    c_way <= e_way;
+    c_push_write <= e_push_write;
+    c_push_id <= e_push_id;
+    c_push_wb <= e_push_wb;
+  end
+
+  // the merge pass may enter I while its first pass is in C
+  assign merge_ready = e_merge;
+  assign merge_ready_place = e_place;
+
+  assign c_response = c_response_q;
+  assign c_response_write = c_response_write_q;
+  assign c_response_status = c_response_denied ? 2'd2 : (c_response_read & (c_ue | c_poison)) ? 2'd1 : 2'd0;
+  assign c_response_tag = c_tag;
+  assign c_response_host = c_host;
+
+  assign push_valid = c_push;
+  assign push_write = c_push_write;
+  assign push_id = c_push_id;
+  assign push_wb = c_push_wb;
+
+  // hosts with operations in the pipeline
+  always @(*) begin
+    host_busy = 8'd0;
+    if (is_request | is_merge | (is_pass & t_pass_release_place)) begin
+      host_busy[t_host] = 1'b1;
+    end
+    if (second_valid & pass_release_place) begin
+      host_busy[pass_host] = 1'b1;
+    end
+    if (d_busy) begin
+      host_busy[d_host] = 1'b1;
+    end
+    if (e_busy) begin
+      host_busy[e_host] = 1'b1;
+    end
+    if (c_busy) begin
+      host_busy[c_host] = 1'b1;
+    end
+  end
+
+  // error events, most severe first for the log fields
+  wire data_event = c_valid;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      err_event <= 6'd0;
+      err_set <= 6'd0;
+      err_way <= 3'd0;
+      err_line <= 46'd0;
+      err_lost <= 1'b0;
+    end
+    else begin
+      err_event <= {c_response_q & c_response_denied, data_event & c_ce, d_tag_ce, poison_event, data_event & c_ue, d_tag_ue};
+      err_lost <= d_tag_ue & d_tag_lost;
+      if (d_tag_ue) begin
+        err_set <= d_line[11:6];
+        err_way <= d_tag_way;
+        err_line <= d_line;
+      end
+      else if (data_event & c_ue) begin
+        err_set <= c_line[11:6];
+        err_way <= c_way;
+        err_line <= c_line;
+      end
+      else if (poison_event) begin
+        err_set <= poison_line[11:6];
+        err_way <= 3'd0;
+        err_line <= poison_line;
+      end
+      else if (d_tag_ce) begin
+        err_set <= d_line[11:6];
+        err_way <= d_tag_way;
+        err_line <= d_line;
+      end
+      else if (data_event & c_ce) begin
+        err_set <= c_line[11:6];
+        err_way <= c_way;
+        err_line <= c_line;
+      end
+      else begin
+        err_set <= c_line[11:6];
+        err_way <= 3'd0;
+        err_line <= c_line;
+      end
+    end
+  end
+
+endmodule
