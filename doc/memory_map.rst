@@ -102,11 +102,12 @@ data XOR the stored check.
      - Two or more bits flipped.
 
 Poison flips Hamming checks 0 and 1 of the word as it is written, so a poisoned word with no further error
-always decodes to the reserved syndrome 8'h03, an even-parity syndrome that no single-bit error gives. A
-true double error that gives 8'h03 is reported as poison. A poisoned word that takes one more flipped bit
-decodes as a correctable error and loses its poison. This also holds for a data injection written into a
-poisoned word. An injected data error flips check bit 2 (one bit, syndrome 8'h84) or check bits 2 and 3
-(two bits, syndrome 8'h0C) of word 0 of the line being written.
+always decodes to the reserved syndrome 8'h03. That is an even-parity syndrome that no single-bit error
+gives, and it is reported as POISONED without the uncorrectable status. A true double error that gives
+8'h03 is reported as poison too. A poisoned word that takes one more flipped bit decodes as a correctable
+error and loses its poison, and so does a poisoned word that a one-bit data injection is written into.
+An injected data error flips check bit 2 (one bit, syndrome 8'h84) or check bits 2 and 3 (two bits,
+syndrome 8'h0C) of word 0 of the line being written.
 
 The withdrawn shape
 -------------------
