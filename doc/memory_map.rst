@@ -105,8 +105,8 @@ Poison flips Hamming checks 0 and 1 of the word as it is written, so a poisoned 
 always decodes to the reserved syndrome 8'h03. That is an even-parity syndrome that no single-bit error
 gives, and it is reported as POISONED without the uncorrectable status. A true double error that gives
 8'h03 is reported as poison too. A poisoned word that takes one more flipped bit decodes as a correctable
-error and loses its poison, and so does a poisoned word that a one-bit data injection is written into.
-An injected data error flips check bit 2 (one bit, syndrome 8'h84) or check bits 2 and 3 (two bits,
+error and loses its poison, and so does a poisoned word that a one-bit data injection is written into
+(syndrome 8'h87). A two-bit injection into a poisoned word gives 8'h0F, an uncorrectable word. An injected data error flips check bit 2 (one bit, syndrome 8'h84) or check bits 2 and 3 (two bits,
 syndrome 8'h0C) of word 0 of the line being written.
 
 The withdrawn shape
