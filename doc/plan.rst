@@ -290,8 +290,8 @@ Errors
 ------
 
 The error classes and their precedence, the status bits and the first-error log are given in Kochab-PWC
-interface, section Errors. The table gives where each class is seen, counted from the cycle in which the
-operation is in stage I. The log takes the most severe class seen in the earliest cycle with an error.
+interface, section Errors. The table lists the classes most severe first and gives where each is seen,
+counted from the cycle in which the operation is in stage I. The log takes the most severe class seen in the earliest cycle with an error.
 Among the ways of one tag read, the lowest-numbered way of that class is logged. Every class seen in a
 cycle sets its status bit.
 
@@ -368,8 +368,8 @@ Each reset pin feeds its own ``pwc_reset_sync`` on its own clock. Two stages wit
 synchronise the release, and two plain stages follow them, so the distributed reset both asserts and
 releases on a timed clock edge. The distributed reset falls at the second or third clock edge after the
 pin falls, and rises at the fourth or fifth edge after the pin rises. The later edge applies when the pin
-changes inside a stage's setup window. Every other flip-flop is reset synchronously from that output,
-because ASAP7 has no scan flip-flop with an asynchronous reset. In ``scan_mode`` the synchroniser is
+changes inside a stage's setup window. Every other reset in the domain is synchronous and comes from that
+output, because ASAP7 has no scan flip-flop with an asynchronous reset. In ``scan_mode`` the synchroniser is
 bypassed. Every flip-flop that holds control state (valid bits, pointers, counters, state, PLRU,
 registers) is reset directly. Data registers and macro contents are not reset, since a valid bit
 qualifies each of them.
