@@ -9,7 +9,7 @@ is controlled over AXI4-Lite. The slice is implemented flat on ASAP7 as the sing
 1.1 GHz, with about 50,000 standard cells and twelve SRAM macros.
 
 This plan is the specification of the slice. The ports and registers, and the outcome wherever requests
-meet on one line or resource, are given in Kochab-PWC interface. The place of every bit in the arrays is
+meet on one line or resource, are given in Kochab-PWC interface. The place of each bit in the arrays is
 given in Kochab-PWC memory map.
 
 Units
@@ -120,7 +120,7 @@ at edge 3 and the syndrome register at edge 4. In cycle 4 the corrected data goe
 samples the response at edge 6. That is 6 cycles from request pin to response pin against the limit of 8.
 The two spare cycles can take a register stage on a port bus if placed timing asks for one. The tag
 compare drives the data macro address in T, and the group mux follows the data read in D, so neither path
-takes a stage of its own.
+takes an added stage.
 
 Throughput
 ~~~~~~~~~~
@@ -145,7 +145,7 @@ partial-write hit also takes two passes.
 Request flows
 -------------
 
-Every request that completes in the pipeline writes its response at C of its last pass, so these
+A request that completes in the pipeline writes its response at C of its last pass, so these
 responses leave in the order of their passes. A read miss responds from its return slot, and a denied
 request from stage I.
 
@@ -181,9 +181,9 @@ new data if the victim was M. The write-back leaves on ``mreq`` when a credit is
 
 A partial-write miss takes a hazard entry of the fill kind and a return slot in T. Its enabled bytes and
 their mask are copied from the place into the slot, the memory read is sent, and the completion is written
-at C. From then on the hazard entry holds every later request to the line back until the fill is done.
-The return fills only the bytes that the request did not write. A poisoned return marks poisoned every
-word that the request did not write whole. The fill then enters stage I as an operation of its own and
+at C. From then on the hazard entry holds later requests to the line back until the fill is done.
+The return fills only the bytes that the request did not write. A poisoned return marks as poisoned each
+word that the request did not write whole. The fill then enters stage I as a separate operation and
 allocates like a full-line write miss, with the slot as its data source. When the victim is M, the fill's
 hazard entry becomes the victim's write-back entry.
 
@@ -194,7 +194,7 @@ array.
 Tag errors and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every operation reads the rows of both tag macros, and only valid ways' syndromes count, because the tag
+An operation reads the rows of both tag macros, and only valid ways' syndromes count, because the tag
 macros hold random bits after power-up. A correctable error in a valid way cancels the operation's data
 access in T, so no data or check bit is written. The operation then makes a correction pass that rewrites
 the row with the corrected entry, and is replayed. An uncorrectable error in a valid way is logged, the
@@ -245,13 +245,13 @@ These three rules decide whether an operation in stage I goes on to T:
    back with no change to tags, state, PLRU or data. It keeps its place, or its return slot for a fill.
 
 A full-line write hit in T does not hold back a younger operation of the same set, because its only write
-is issued at the end of T, before the younger operation reaches its own T pass. Whether an operation in T
+is issued at the end of T, before the younger operation reaches T. Whether an operation in T
 is sent back, and whether it will still write its set, is known late in T and feeds the decision in I of
 the same cycle (section Stage timing).
 
 Second passes never wait. A fill waits only on older operations' writes, which finish because second
 passes come first, and on a write-back entry, which frees as write-backs leave. A place waits on those and
-on hazard entries, which free as returns arrive and write-backs leave. So every accepted request
+on hazard entries, which free as returns arrive and write-backs leave. An accepted request therefore
 completes once ``rsp_ready`` and the memory credits allow it.
 
 Memories
@@ -292,7 +292,7 @@ Errors
 The error classes and their precedence, the status bits and the first-error log are given in Kochab-PWC
 interface, section Errors. The table lists the classes most severe first and gives where each is seen,
 counted from the cycle in which the operation is in stage I. The log takes the most severe class seen in the earliest cycle with an error.
-Among the ways of one tag read, the lowest-numbered way of that class is logged. Every class seen in a
+Among the ways of one tag read, the lowest-numbered way of that class is logged. Each class seen in a
 cycle sets its status bit.
 
 .. list-table::
@@ -331,14 +331,14 @@ fence state at acceptance. The walker then waits until no stage, place, hazard e
 an operation of the host.
 
 The walk visits sets 0 to 63 in order. Each walker access reads the set's tag rows in stage I and T like a
-request and is subject to rules 1 and 3. In T it handles every valid line of the host in the set that is
+request and is subject to rules 1 and 3. In T it handles all valid lines of the host in the set that are
 not M, and at most one M line, so a set takes one access plus one for each further M line of the host. In
 flush mode an E line is set to I, and an M line is read into a write-back entry and set to I. In clean
 mode an M line is read into a write-back entry and set to E, and E lines are kept. State lives in
 flip-flops, so these changes need no tag write. Each write-back takes a hazard entry, so later requests
 to the line wait until it has left. Other hosts are served throughout, and their hits to the host's lines
 leave the owner unchanged. The walk reports done, and the fence is lifted, when its last write-back has
-left on ``mreq``. A walk of a host that owns every line as M takes 512 accesses and sends 512
+left on ``mreq``. A walk of a host that holds all 512 lines as M takes 512 accesses and sends 512
 write-backs, so it lasts at least 512 cycles and otherwise runs at the rate that the memory credits allow.
 
 Clocks and resets
@@ -357,29 +357,29 @@ of all cells.
 
 Register transfers between the clocks use toggles. The ``aclk`` side flips a toggle at the edge where a
 write is complete or a read is accepted, and holds the address, data and strobes with it. The ``clk`` side
-acts in the one cycle in which the toggle differs from its own copy, and its read data and write status
-are sampled at the next ``aclk`` edge. Every path from one clock to the other therefore gets one ``clk``
+acts in the one cycle in which the toggle differs from its copy of it, and its read data and write status
+are sampled at the next ``aclk`` edge. A path from one clock to the other therefore gets one ``clk``
 period.
 
 Reset synchronisers
 ~~~~~~~~~~~~~~~~~~~
 
-Each reset pin feeds its own ``pwc_reset_sync`` on its own clock. Two stages with an asynchronous clear
+Each reset pin feeds a ``pwc_reset_sync`` clocked by the reset's clock. Two stages with an asynchronous clear
 synchronise the release, and two plain stages follow them, so the distributed reset both asserts and
 releases on a timed clock edge. The distributed reset falls at the second or third clock edge after the
 pin falls, and rises at the fourth or fifth edge after the pin rises. The later edge applies when the pin
 changes inside a stage's setup window. Every other reset in the domain is synchronous and comes from that
 output, because ASAP7 has no scan flip-flop with an asynchronous reset. In ``scan_mode`` the synchroniser is
-bypassed. Every flip-flop that holds control state (valid bits, pointers, counters, state, PLRU,
-registers) is reset directly. Data registers and macro contents are not reset, since a valid bit
+bypassed. Flip-flops that hold control state (valid bits, pointers, counters, state, PLRU,
+registers) are reset directly. Data registers and macro contents are not reset, since a valid bit
 qualifies each of them.
 
 Each domain alone and together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset alone (``rst_n``) clears the whole ``clk`` domain in one edge of its distributed reset. Every
-line becomes invalid, PLRU and registers return to their defaults, and every place, queue, hazard entry,
-return slot and credit count is emptied, so modified data is lost and no earlier response or return is
+line becomes invalid, PLRU and registers return to their defaults, and all places, queues, hazard entries,
+return slots and credit counts are emptied, so modified data is lost and no earlier response or return is
 expected afterwards. ``req_ready``, ``rsp_valid``, ``mreq_valid`` and ``mrd_credit`` stay low while the
 distributed reset is low. The AXI4-Lite slave reads the core's distributed reset on ``aclk``, keeps its
 ready outputs low while it is low, and clears its hand-over toggles at the first ``aclk`` edge that sees
@@ -388,7 +388,7 @@ before the reset is applied after it. A transfer that the slave had already acce
 R beat. After the release the slice gives one ``mrd_credit`` in each of the first ``RETURN_SLOTS``
 cycles.
 
-An AXI4-Lite reset alone (``aresetn``) returns the slave's own flip-flops to idle in one ``aclk`` edge and
+An AXI4-Lite reset alone (``aresetn``) returns the slave's flip-flops to idle in one ``aclk`` edge and
 drops a transfer in progress without a B or R beat. The hand-over toggles are not reset by it, so a write
 whose toggle has flipped is applied whole by the ``clk`` side and one whose toggle has not flipped is not
 applied. Configuration and traffic are untouched.
@@ -400,7 +400,7 @@ release.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset pin must stay low until its distributed reset has asserted and every clear that it starts has
+A reset pin must stay low until its distributed reset has asserted and the clears that it starts have
 finished, without counting on the delay of the release. The assertion takes at most three edges.
 
 .. list-table::
@@ -511,7 +511,7 @@ Port timing
 
 A port budget is the period less the outside delay and the setup uncertainty, counted from the mean clock
 arrival at the port registers. A port register whose clock arrives up to 30 ps early loses that much of it.
-Every input goes straight into a flip-flop and every output comes straight from one, except
+Each input goes straight into a flip-flop and each output comes straight from one, except
 ``rsp_ready``, ``axil_bready`` and ``axil_rready``.
 
 .. list-table::
@@ -587,7 +587,7 @@ Every flip-flop except those in the reset synchronisers is a scan flip-flop on o
 by location after placement. Chain 15 holds the ``aclk`` domain, about 100 flip-flops of ``pwc_axil``.
 Chains 0 to 14 share the ``clk`` domain, about 1,500 flip-flops each at the estimated count, and are
 balanced to within one flip-flop. No chain ends on a synchroniser stage. ``scan_mode`` bypasses the reset
-synchronisers and ``scan_enable`` selects shift and enables every clock gate. The ``func`` mode holds both
+synchronisers and ``scan_enable`` selects shift and enables all clock gates. The ``func`` mode holds both
 at 0. The ``shift`` mode holds both at 1 and runs ``clk`` and ``aclk`` at 10 ns, so one load of the longest
 chain takes about 15 us.
 
@@ -666,7 +666,7 @@ Macro row
 ~~~~~~~~~
 
 The macros stand in one row in five columns, from west to east: lane 0, lane 1, the tag and check column,
-lane 2 and lane 3. Every macro has its pins on one edge, on M4. Each pair faces across a channel of 12 um
+lane 2 and lane 3. Each macro has all its pins on one edge, on M4. Each pair faces across a channel of 12 um
 that holds standard-cell rows, with the west macro mirrored (MY) so that its pins face east and the east
 macro unmirrored (R0). The backs of neighbouring columns stand 2.0 um apart with no rows between them.
 
@@ -819,7 +819,7 @@ middle of the row).
 The macros draw 8 x 3.5 + 4 x 2.0 = 36 mW. A lane pair draws 7 mW over 45.44 x 84.0 um, 1.83 W/mm2, and
 the whole row 36 mW over 268.26 x 89.88 um, 1.49 W/mm2, before cell power. The cell power comes from the
 workload's activity at the first placed run. Static IR drop must stay within 2% of the supply on each
-rail, 14 mV at 0.70 V. The slice is flat, so the whole limit is its own, and the drop above the bumps
+rail, 14 mV at 0.70 V. The slice is flat, so the whole limit belongs to this level, and the drop above the bumps
 belongs to the package.
 
 The supply is taken from bumps on a 40 um pitch for each rail, each a pad about 16 um wide. VDD bumps
