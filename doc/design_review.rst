@@ -37,8 +37,8 @@ Sections named in the table are those of Kochab-PWC plan.
      - bench run test=spacing, and the pipeline model of ``make model``
    * - 3
      - A partial write that waits in stage I on the hazard entry of a fill to its line holds stage I,
-       which the fill needs in order to retire. The slice stops for every host, and even without the
-       deadlock every host's hits wait a memory round trip.
+       which the fill needs in order to retire. The slice stops for all hosts, and even without the
+       deadlock the other hosts' hits wait a memory round trip.
      - High
      - A request that must wait leaves stage I and waits in its place. Stage I goes in fixed priority to
        second passes, fills, walker accesses, eligible places and new requests. Same-line requests keep
@@ -55,7 +55,7 @@ Sections named in the table are those of Kochab-PWC plan.
        ``mreq``.
      - bench run test=flush
    * - 5
-     - After power-up every line is I but the tag macros hold random bits. A random (50,43) entry is
+     - After power-up all lines are I but the tag macros hold random bits. A random (50,43) entry is
        uncorrectable with probability 77/128, so nearly every set reports a top-class tag error on its
        first request and replays without end. An injected double error in a valid tag loops the same way
        and stalls the walker.
@@ -75,7 +75,7 @@ Sections named in the table are those of Kochab-PWC plan.
      - bench run test=miss (table held full by withheld credits and returns, then released)
    * - 7
      - A poisoned memory return stored as M decodes on its next read as an uncorrectable data error,
-       which outranks the poisoned return, logs a healthy row as failing, and repeats on every eviction.
+       which outranks the poisoned return, logs a healthy row as failing, and repeats on each eviction.
        A fixed check pattern would also let some poisoned words decode as clean.
      - Medium
      - Poison is stored as the computed check bits XOR 8'b0000_0011, which always gives the reserved
@@ -104,11 +104,11 @@ Sections named in the table are those of Kochab-PWC plan.
    * - 10
      - With ``rsp_ready`` going into a flip-flop, the response register's load at edge 6 uses the ready
        sampled at edge 5. Holding the beat sends it twice, and advancing on stale ready loses it when
-       the switch drops ready. The only safe registered scheme sends every other cycle, half of 70.4
+       the switch drops ready. The only safe registered scheme sends in alternate cycles, half of 70.4
        GB/s. ``axil_bready`` and ``axil_rready`` fail the same way.
      - High
      - The three ready inputs act in the cycle they are sampled, driving their channel's output register
-       enables. Every other input still goes straight into a flip-flop. The enable is one OR with the
+       enables. All other inputs still go straight into a flip-flop. The enable is one OR with the
        register's own valid (see Departures from the plan).
      - bench run test=random and bench run test=hit, and the routed run's timing of ``rsp_ready`` to
        the enables
@@ -128,8 +128,8 @@ Sections named in the table are those of Kochab-PWC plan.
        another line, so Y passes, misses, evicts V before the merged data is written, and the late merge
        then overwrites Y in way 0. Both writes are lost.
      - High
-     - Held for the plan. A pending merge or replay writes data of its set, so under the set-granular rule 1 every later
-       operation of that set waits until the merge's second pass has written.
+     - Held for the plan. A pending merge or replay writes data of its set, so under the set-granular
+       rule 1 each later operation of that set waits until the merge's second pass has written.
      - bench run test=spacing
    * - S3
      - All hazard entries are busy. Partial write W1 to X goes to the retry queue and W2 to the same byte
@@ -150,7 +150,7 @@ Sections named in the table are those of Kochab-PWC plan.
        both pass.
      - Medium
      - Held for the plan. Each synchroniser is followed by two plain flip-flops of its clock, whose output is distributed,
-       so every reset both asserts and releases on a timed clock edge. The minimum reset length is set
+       so each reset both asserts and releases on a timed clock edge. The minimum reset length is set
        to 8 cycles of the reset's own clock (section Minimum reset length).
      - bench run test=reset (each cycle of an ``aclk`` to ``clk`` register transfer), and sign-off timing
        of the reset nets in both modes
@@ -174,12 +174,12 @@ Departures from the plan
      - A retry queue of 4 entries that a waiting request joins.
      - ``RETRY_ENTRIES`` raised to 8 request places, each held from acceptance until the request can no
        longer be sent back.
-     - A request sent back from T must find its own place still there and keep its age, and a place that
+     - A request sent back from T must find its place still there and keep its age, and a place that
        holds the data lets a waiting request keep its order without a second copy.
    * - 1, S1, S2
      - Stage I matches the set for tag-row writes and the line for data writes, of requests and walker
        accesses only.
-     - The match is on the set for both kinds of write, for every operation, fills included.
+     - The match is on the set for both kinds of write, for all operations, fills included.
      - A victim choice can evict or overwrite any way of the set, so a line match misses S2.
    * - 5
      - An uncorrectable tag error is replayed once.
