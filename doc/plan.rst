@@ -168,7 +168,10 @@ captured in the ``mrd_*`` input registers and written into the slot in the next 
 sends the slot's line as the response, POISONED if ``mrd_poison`` was set. The entry is freed when the
 response has been loaded into the ``rsp_*`` output registers, so a later write to the line, which waits on
 the entry, completes after it. The slot is freed at the same load and returns its credit on
-``mrd_credit``. Nothing is allocated.
+``mrd_credit``. Nothing is allocated. Several read misses to one line can be in flight, since a read
+ignores read-miss entries, and memory returns them in any order. A slot therefore sends its response
+only once no older read miss to the same line is waiting for its own, so the responses to one line keep
+their acceptance order.
 
 A full-line write miss chooses its victim in its first T pass: the lowest-numbered invalid way in the
 host's mask, else the way that the set's 7-bit PLRU tree gives within the mask. If the victim is invalid
