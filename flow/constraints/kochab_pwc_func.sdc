@@ -16,10 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs
-# the flow leaves both test inputs free (FLOW_SCAN_FREE=1), so that shift paths get hold repair too
+# functional mode: reset synchronisers in use
+set_case_analysis 0 [get_ports scan_mode]
+# the flow leaves scan_enable free (FLOW_SCAN_FREE=1), so that shift paths get hold repair too
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
-  # functional mode: reset synchronisers in use and every scan flop on its functional input
-  set_case_analysis 0 [get_ports scan_mode]
+  # functional mode: every scan flop on its functional input
   set_case_analysis 0 [get_ports scan_enable]
 }
 
@@ -77,9 +78,11 @@ set_output_delay {*}$outside_axil -max [expr {0.4 * $aclk_period}] [get_ports {s
 set_output_delay {*}$outside_axil -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
-# rst_n and aresetn assert asynchronously at the clear pins of pwc_reset_sync, whose release stages
-# synchronise them, so each keeps only a bound of one period of its clock and no hold check
+# rst_n asserts at the clear pins of pwc_reset_sync, whose release stages synchronise it, so it keeps a bound of one clk period
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# rst_n asserts asynchronously, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
+# aresetn asserts at the clear pins of its pwc_reset_sync in the aclk domain, so it keeps a bound of one aclk period
 set_max_delay -ignore_clock_latency $aclk_period -from [get_ports aresetn]
+# aresetn asserts asynchronously, so it has no hold check
 set_false_path -hold -from [get_ports aresetn]

@@ -17,8 +17,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test inputs
 # shift mode: reset synchronisers bypassed and every scan flop on its scan input
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_enable]
+set_case_analysis 1 [get_ports {scan_mode scan_enable}]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -41,9 +40,11 @@ set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # asynchronous resets
-# rst_n and aresetn assert asynchronously at the clear pins of pwc_reset_sync, whose release stages
-# synchronise them, so each keeps only a bound of one period of its clock and no hold check
+# rst_n asserts at the clear pins of pwc_reset_sync, whose release stages synchronise it, so it keeps a bound of one clk period
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# rst_n asserts asynchronously, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
+# aresetn asserts at the clear pins of its pwc_reset_sync in the aclk domain, so it keeps a bound of one aclk period
 set_max_delay -ignore_clock_latency $aclk_period -from [get_ports aresetn]
+# aresetn asserts asynchronously, so it has no hold check
 set_false_path -hold -from [get_ports aresetn]

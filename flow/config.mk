@@ -1,0 +1,52 @@
+design_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+flow_scripts := $(design_root)/flow/scripts
+
+export DESIGN_NAME = kochab_pwc
+export DESIGN_NICKNAME = kochab_pwc
+export PLATFORM = asap7
+export PLATFORM_HOME = $(design_root)/build/kit
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(design_root)/rtl/*.v))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(design_root)/flow/constraints/kochab_pwc_func.sdc
+export KOCHAB_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# macros
+macro_masters = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach master,$(macro_masters),$(PLATFORM_HOME)/asap7/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(macro_masters),$(PLATFORM_HOME)/asap7/lib/NLDM/$(master).lib)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# the first Vt named gives flops, ties and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(flow_scripts)/pins.tcl
+export POST_FLOORPLAN_TCL = $(flow_scripts)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(flow_scripts)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(flow_scripts)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(flow_scripts)/scan_stitch.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

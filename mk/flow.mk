@@ -1,0 +1,45 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_CORES := 8
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+
+# DFFHQx4 has no scan twin; the platform sets this list, so only make's command line can extend it
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_work := $(abspath build/flow)
+flow_results := $(flow_work)/results/asap7/kochab_pwc/$(FLOW_VARIANT)
+flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
+
+.PHONY: kit check-kit test-check-kit synth floorplan place check-floorplan test-check-floorplan flow-clean
+
+kit: build/kit/asap7/config.mk
+
+build/kit/asap7/config.mk: flow/kit_setup.sh flow/check_kit.sh
+	sh flow/kit_setup.sh build/kit
+
+check-kit: kit
+	sh flow/check_kit.sh build/kit/asap7 $(FLOW_RTL) $(wildcard $(flow_results)/1_2_yosys.v)
+
+test-check-kit:
+	! sh flow/check_kit.sh tests/cases/kit_withdrawn.lef
+
+synth: kit
+	$(flow_make) synth
+	sh flow/check_kit.sh $(flow_results)/1_2_yosys.v
+
+floorplan: synth
+	$(flow_make) floorplan
+
+place: floorplan
+	$(flow_make) place
+
+check-floorplan: place
+	FLOW_RESULTS=$(flow_results) openroad -no_init -exit flow/check_floorplan.tcl
+
+test-check-floorplan:
+	! FLOW_RESULTS=$(flow_results) FLOW_CHECK_DAMAGE=tests/cases/floorplan_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(flow_work)/*/asap7/kochab_pwc/$(FLOW_VARIANT)
