@@ -41,8 +41,9 @@ Clocks and resets
      - Scan chain outputs. They read 0 in functional operation of the RTL.
 
 Both clocks must run during either reset. A reset must be held low for at least 8 cycles of its own clock.
-Each reset passes through a synchroniser whose output both asserts and releases on a clock edge, four
-cycles of its clock after the pin changes.
+Each reset passes through a synchroniser whose output both asserts and releases on a clock edge: the
+logic sees the reset within three edges of its clock after the pin falls, and leaves it five edges after
+the pin rises.
 
 Core reset alone (``rst_n``) returns every register to its default, marks every line invalid, and drops
 every queued request, in-flight memory operation and undelivered response. Modified data is lost. The
@@ -248,6 +249,8 @@ with these freedoms and rules:
 * Responses to requests for one line are returned in acceptance order, and each sees the data left by all
   the earlier ones and none of the later ones. This holds across hosts, across hits and misses, and across
   a partial write waiting for its memory read.
+* Reads of one line with no write to that line accepted between them may be answered in any order. They
+  return the same data.
 * Requests to different lines of one set may complete in any order, but each completes as if the others
   had not been reordered around it: no write to one line is lost or moved to another line because of a
   victim choice, an allocation, a tag correction or a flush in the same set.
@@ -303,7 +306,8 @@ severe first, follow the machine-check ordering of the MPC7450 exception handlin
    * - 1
      - Uncorrectable data error
      - A read gets POISONED and the data as read. A write-back of the line carries ``mreq_poison``.
-       The affected words are stored as poisoned.
+       A partial write merged into such a word stores it as poisoned, unless the write covers all eight
+       bytes of the word.
    * - 2
      - Poisoned memory return
      - ``mrd_poison`` on a return. A read miss gets POISONED. A partial-write fill stores the line
@@ -432,4 +436,5 @@ is set.
 An injected tag error is written into the way entry being allocated, so the next access to that set sees
 a correctable (one bit) or uncorrectable (two bits) tag error in a valid way. An injected data error is
 written into word 0 of the line being written (a full-line write, a merge or a fill), so the next read or
-write-back of that line sees a correctable or uncorrectable error there.
+write-back of that line sees a correctable or uncorrectable error there. The class seen after an injection into a
+word that is itself written as poisoned is not specified.
