@@ -191,7 +191,9 @@ module pwc_ingress #(
   wire        request_read = ~request_opcode[0];
 
   wire [7:0] request_mask = way_mask[request_host*8 +: 8];
-  wire request_denied = request_opcode[1] | ~host_enable[request_host] | (request_mask == 8'd0) | (fence_valid & (fence_host == request_host));
+  // host checks are made once, at a request's first pass through I
+  wire request_checked = select_retry & admitted[candidate_place];
+  wire request_denied = ~request_checked & (request_opcode[1] | ~host_enable[request_host] | (request_mask == 8'd0) | (fence_valid & (fence_host == request_host)));
 
   assign i_set = select_fill ? fill_line[11:6] : select_walk ? walk_set : select_merge ? place_line[merge_place][11:6] : request_line[11:6];
 
@@ -335,6 +337,7 @@ module pwc_ingress #(
 
       if (request_back) begin
         waiting[request_place] <= 1'b1;
+        admitted[request_place] <= 1'b1;
         wait_active[request_place] <= back_wait & ~back_clear;
         wait_type[request_place] <= back_type;
         wait_index[request_place] <= back_index;
