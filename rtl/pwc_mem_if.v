@@ -305,7 +305,16 @@ module pwc_mem_if #(
       queue_id[queue_tail[2:0]] <= push_id;
       queue_wb[queue_tail[2:0]] <= push_wb;
     end
-    if (send) begin
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      mreq_write <= 1'b0;
+      mreq_addr <= 46'd0;
+      mreq_id <= 5'd0;
+      mreq_poison <= 1'b0;
+    end
+    else if (send) begin
       mreq_write <= queue_write[head];
       mreq_addr <= lookup_line;
       mreq_id <= queue_id[head];
