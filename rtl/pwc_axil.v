@@ -43,6 +43,7 @@ module pwc_axil (
   reg  data_held;
   reg  write_wait;
   reg  read_wait;
+  reg  core_down;
 
   wire accepting;
   wire address_fire;
@@ -103,6 +104,11 @@ module pwc_axil (
     end
   end
 
+  // a transfer handed over while the core reset is seen is refused with SLVERR, because its toggle is held
+  always @(posedge aclk) begin
+    core_down <= ~core_rst_n;
+  end
+
   // write response, bready acts in the cycle it is sampled
   always @(posedge aclk) begin
     if (!rst_n) begin
@@ -114,7 +120,7 @@ module pwc_axil (
 
   always @(posedge aclk) begin
     if (axil_bready | ~axil_bvalid) begin
-      axil_bresp <= {write_error, 1'b0};
+      axil_bresp <= {write_error | core_down, 1'b0};
     end
   end
 
@@ -147,7 +153,7 @@ module pwc_axil (
   always @(posedge aclk) begin
     if (axil_rready | ~axil_rvalid) begin
       axil_rdata <= read_data;
-      axil_rresp <= {read_error, 1'b0};
+      axil_rresp <= {read_error | core_down, 1'b0};
     end
   end
 

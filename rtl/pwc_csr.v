@@ -123,11 +123,12 @@ module pwc_csr #(
   assign write_err_log = write_fire & (write_address == ERR_LOG_WORD);
   assign write_inject = write_fire & (write_address == INJECT_WORD);
 
+  // the response bits follow a request even in the edge the core reset takes effect
   always @(posedge clk) begin
-    if (!rst_n) begin
-      write_error <= 1'b0;
-    end else if (write_fire) begin
+    if (write_fire) begin
       write_error <= ~mapped(write_address);
+    end else if (!rst_n) begin
+      write_error <= 1'b0;
     end
   end
 
@@ -272,10 +273,10 @@ module pwc_csr #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      read_error <= 1'b0;
-    end else if (read_fire) begin
+    if (read_fire) begin
       read_error <= ~mapped(read_address);
+    end else if (!rst_n) begin
+      read_error <= 1'b0;
     end
   end
 
