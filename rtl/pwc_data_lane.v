@@ -86,6 +86,36 @@ module pwc_data_lane #(
     a_be <= req_be;
   end
 
+  // check bits are stored with the data, so the array write in T needs no encoder.
+  // the code is linear, so a place holds the check bits of its own bytes alone
+  // and a merge or fill adds those of the bytes it takes
+  wire [15:0] a_check;
+  wire [15:0] c_merge_check;
+  wire [15:0] fill_check;
+  wire [127:0] a_take = byte_bits(a_be);
+  wire [127:0] c_take_array;
+  wire [127:0] fill_take_memory;
+  reg [127:0] mrd_q;
+
+  generate
+    for (w = 0; w < 2; w = w + 1) begin : encode
+      pwc_secded_encode request (
+        .data  (a_data[64 * w +: 64] & a_take[64 * w +: 64]),
+        .check (a_check[8 * w +: 8])
+      );
+
+      pwc_secded_encode merge (
+        .data  (c_data[64 * w +: 64] & c_take_array[64 * w +: 64]),
+        .check (c_merge_check[8 * w +: 8])
+      );
+
+      pwc_secded_encode fill (
+        .data  (mrd_q[64 * w +: 64] & fill_take_memory[64 * w +: 64]),
+        .check (fill_check[8 * w +: 8])
+      );
+    end
+  endgenerate
+
   // corrected read data in C
   wire [127:0] c_data;
   wire [1:0] c_word_correctable;
@@ -96,7 +126,7 @@ module pwc_data_lane #(
   // request places
   wire [127:0] place_data [0:7];
   wire [15:0] place_be [0:7];
-  wire [1:0] place_poison [0:7];
+  wire [15:0] place_check [0:7];
   wire c_merge = c_read & (c_dest == 2'd2);
 
   generate
@@ -106,10 +136,12 @@ module pwc_data_lane #(
       wire gated_clk;
       reg [127:0] data;
       reg [15:0] be;
-      reg [1:0] poison;
+      reg [15:0] check;
       wire [127:0] take_request = {128{load}};
       wire [127:0] take_array = byte_bits(~be & {16{~load}});
       wire [127:0] keep = byte_bits(be & {16{~load}});
+      wire [1:0] poison = c_word_bad & {~(&be[15:8]), ~(&be[7:0])};
+      wire [15:0] poison_check = {POISON_MASK & {8{poison[1]}}, POISON_MASK & {8{poison[0]}}};
 
       pwc_clock_gate gate (
         .clk         (clk),
@@ -123,36 +155,40 @@ module pwc_data_lane #(
       always @(posedge gated_clk) begin
         data <= (a_data & take_request) | (c_data & take_array) | (data & keep);
         be <= a_be | {16{~load}};
-        poison[0] <= ~load & c_word_bad[0] & ~(&be[7:0]);
-        poison[1] <= ~load & c_word_bad[1] & ~(&be[15:8]);
+        check <= load ? a_check : check ^ c_merge_check ^ poison_check;
       end
 
       assign place_data[p] = data;
       assign place_be[p] = be;
-      assign place_poison[p] = poison;
+      assign place_check[p] = check;
     end
   endgenerate
 
   reg [127:0] t_place_data;
   reg [15:0] t_place_be;
-  reg [1:0] t_place_poison;
+  reg [15:0] t_place_check;
+  reg [15:0] c_place_be;
   integer place_index;
 
   always @* begin
     t_place_data = 128'd0;
     t_place_be = 16'd0;
-    t_place_poison = 2'd0;
+    t_place_check = 16'd0;
+    c_place_be = 16'd0;
     for (place_index = 0; place_index < 8; place_index = place_index + 1) begin
       t_place_data = t_place_data | (place_data[place_index] & {128{t_place == place_index[2:0]}});
       t_place_be = t_place_be | (place_be[place_index] & {16{t_place == place_index[2:0]}});
-      t_place_poison = t_place_poison | (place_poison[place_index] & {2{t_place == place_index[2:0]}});
+      t_place_check = t_place_check | (place_check[place_index] & {16{t_place == place_index[2:0]}});
+      c_place_be = c_place_be | (place_be[place_index] & {16{c_dest_index == place_index[3:0]}});
     end
   end
 
+  assign c_take_array = byte_bits(~c_place_be);
+
   // return slots
-  reg [127:0] mrd_q;
   wire [127:0] slot_data [0:3];
-  wire [1:0] slot_poison [0:3];
+  wire [15:0] slot_mask [0:3];
+  wire [15:0] slot_check [0:3];
 
   generate
     for (s = 0; s < 4; s = s + 1) begin : slot
@@ -162,10 +198,12 @@ module pwc_data_lane #(
       wire gated_clk;
       reg [127:0] data;
       reg [15:0] mask;
-      reg [1:0] poison;
+      reg [15:0] check;
       wire [127:0] take_request = {128{copy}};
       wire [127:0] take_memory = byte_bits(~mask & {16{~copy}});
       wire [127:0] keep = byte_bits(mask & {16{~copy}});
+      wire [1:0] poison = {2{mrd_poison_q}} & {~(&mask[15:8]), ~(&mask[7:0])};
+      wire [15:0] poison_check = {POISON_MASK & {8{poison[1]}}, POISON_MASK & {8{poison[0]}}};
 
       pwc_clock_gate gate (
         .clk         (clk),
@@ -174,49 +212,50 @@ module pwc_data_lane #(
         .gated_clk   (gated_clk)
       );
 
-      // a clear leaves the data undefined, since the fill that follows
-      // overwrites every byte outside the mask
+      // a clear leaves data and check bits undefined: the fill that follows
+      // overwrites every byte outside the mask, and only a slot that took a
+      // copy of request bytes is ever written to the array
       always @(posedge gated_clk) begin
         data <= (t_place_data & take_request) | (mrd_q & take_memory) | (data & keep);
         mask <= copy ? t_place_be : mask & ~{16{clear}};
-        poison[0] <= fill & mrd_poison_q & ~(&mask[7:0]);
-        poison[1] <= fill & mrd_poison_q & ~(&mask[15:8]);
+        check <= copy ? t_place_check : check ^ fill_check ^ poison_check;
       end
 
       assign slot_data[s] = data;
-      assign slot_poison[s] = poison;
+      assign slot_mask[s] = mask;
+      assign slot_check[s] = check;
     end
   endgenerate
 
+  reg [15:0] fill_mask;
+  integer fill_index;
+
+  always @* begin
+    fill_mask = 16'd0;
+    for (fill_index = 0; fill_index < 4; fill_index = fill_index + 1) begin
+      fill_mask = fill_mask | (slot_mask[fill_index] & {16{slot_fill_index == fill_index[1:0]}});
+    end
+  end
+
+  assign fill_take_memory = byte_bits(~fill_mask);
+
   // array write data
   reg [127:0] t_slot_data;
-  reg [1:0] t_slot_poison;
+  reg [15:0] t_slot_check;
   integer slot_index;
 
   always @* begin
     t_slot_data = 128'd0;
-    t_slot_poison = 2'd0;
+    t_slot_check = 16'd0;
     for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
       t_slot_data = t_slot_data | (slot_data[slot_index] & {128{t_slot == slot_index[1:0]}});
-      t_slot_poison = t_slot_poison | (slot_poison[slot_index] & {2{t_slot == slot_index[1:0]}});
+      t_slot_check = t_slot_check | (slot_check[slot_index] & {16{t_slot == slot_index[1:0]}});
     end
   end
 
   wire [127:0] write_data = (t_slot_data & {128{t_wsrc}}) | (t_place_data & {128{~t_wsrc}});
-  wire [1:0] write_poison = (t_slot_poison & {2{t_wsrc}}) | (t_place_poison & {2{~t_wsrc}});
 
-  generate
-    for (w = 0; w < 2; w = w + 1) begin : encode
-      wire [7:0] check;
-
-      pwc_secded_encode encoder (
-        .data  (write_data[64 * w +: 64]),
-        .check (check)
-      );
-
-      assign check_wdata[8 * w +: 8] = check ^ (POISON_MASK & {8{write_poison[w]}});
-    end
-  endgenerate
+  assign check_wdata = (t_slot_check & {16{t_wsrc}}) | (t_place_check & {16{~t_wsrc}});
 
   // data macros
   wire [127:0] rdata_0;
