@@ -86,6 +86,13 @@ module pwc_data_lane #(
     a_be <= req_be;
   end
 
+  // corrected read data in C
+  wire [127:0] c_data;
+  wire [1:0] c_word_correctable;
+  wire [1:0] c_word_uncorrectable;
+  wire [1:0] c_word_poison;
+  wire [1:0] c_word_bad = c_word_uncorrectable | c_word_poison;
+
   // check bits are stored with the data, so the array write in T needs no encoder.
   // the code is linear, so a place holds the check bits of its own bytes alone
   // and a merge or fill adds those of the bytes it takes
@@ -115,13 +122,6 @@ module pwc_data_lane #(
       );
     end
   endgenerate
-
-  // corrected read data in C
-  wire [127:0] c_data;
-  wire [1:0] c_word_correctable;
-  wire [1:0] c_word_uncorrectable;
-  wire [1:0] c_word_poison;
-  wire [1:0] c_word_bad = c_word_uncorrectable | c_word_poison;
 
   // request places
   wire [127:0] place_data [0:7];
