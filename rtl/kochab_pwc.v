@@ -295,8 +295,6 @@ module kochab_pwc #(
   wire        walk_advance;
   wire        walk_result_replay;
 
-  wire        t_busy_valid;
-  wire [5:0]  t_busy_set;
   wire        d_busy_valid;
   wire [5:0]  d_busy_set;
 
@@ -428,8 +426,6 @@ module kochab_pwc #(
     .walk_mode              (walk_mode),
     .walk_replay            (walk_replay),
     .walk_go                (walk_go),
-    .t_busy_valid           (t_busy_valid),
-    .t_busy_set             (t_busy_set),
     .d_busy_valid           (d_busy_valid),
     .d_busy_set             (d_busy_set),
     .compare_line           (compare_line),
@@ -524,8 +520,6 @@ module kochab_pwc #(
     .i_entry                   (i_entry),
     .i_mode                    (i_mode),
     .second_valid              (second_valid),
-    .t_busy_valid              (t_busy_valid),
-    .t_busy_set                (t_busy_set),
     .d_busy_valid              (d_busy_valid),
     .d_busy_set                (d_busy_set),
     .host_busy                 (pipe_busy),

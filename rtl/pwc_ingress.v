@@ -39,8 +39,6 @@ module pwc_ingress #(
   input             walk_replay,
   output            walk_go,
 
-  input             t_busy_valid,
-  input      [5:0]  t_busy_set,
   input             d_busy_valid,
   input      [5:0]  d_busy_set,
 
@@ -207,7 +205,7 @@ module pwc_ingress #(
     end
   end
 
-  wire pipe_block = (t_busy_valid & (t_busy_set == i_set)) | (d_busy_valid & (d_busy_set == i_set));
+  wire pipe_block = d_busy_valid & (d_busy_set == i_set);
   wire merge_block = |set_match;
   wire set_block = pipe_block | merge_block;
 

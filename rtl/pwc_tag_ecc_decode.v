@@ -6,18 +6,18 @@ module pwc_tag_ecc_decode (
   output        uncorrectable
 );
 
-  function automatic [5:0] data_position;
+  function automatic [5:0] bit_position;
     input integer index;
     integer position;
     integer count;
     begin
       position = 3;
       count = 0;
-      data_position = 6'd0;
+      bit_position = 6'd0;
       while (count <= index) begin
         if ((position & (position - 1)) != 0) begin
           if (count == index) begin
-            data_position = position[5:0];
+            bit_position = position[5:0];
           end
           count = count + 1;
         end
@@ -46,7 +46,7 @@ module pwc_tag_ecc_decode (
   genvar j;
   generate
     for (j = 0; j < 43; j = j + 1) begin : flip
-      localparam [5:0] POSITION = data_position(j);
+      localparam [5:0] POSITION = bit_position(j);
       assign corrected[j] = data[j] ^ (single & (syndrome[5:0] == POSITION));
     end
   endgenerate

@@ -23,8 +23,6 @@ module pwc_tag_pipe #(
   output reg        second_valid,
 
   // pipeline state for the stage I checks
-  output            t_busy_valid,
-  output     [5:0]  t_busy_set,
   output            d_busy_valid,
   output     [5:0]  d_busy_set,
   output reg [7:0]  host_busy,
@@ -383,7 +381,11 @@ module pwc_tag_pipe #(
 
   wire [7:0] error_way = valid_way & raw_error;
   wire [7:0] uncorrectable_way = valid_way & raw_uncorrectable;
-  wire       cancel = looks_up & ~t_replay & (|error_way);
+  // the op just ahead wrote this set after our tag read, so this pass is void
+  reg        d_set_write;
+  reg [5:0]  d_set;
+  wire       conflict = looks_up & d_set_write & (d_set == t_set);
+  wire       cancel = looks_up & ~conflict & ~t_replay & (|error_way);
   wire [7:0] live_way = valid_way & ~(t_replay ? error_way : 8'd0);
 
   wire [7:0] hit_way = live_way & tag_match;
@@ -413,7 +415,7 @@ module pwc_tag_pipe #(
   wire need_slot = read_miss | write_miss_part;
   wire need_wb = ((write_miss_full | is_fill) & victim_modified) | (is_walk & walk_needs);
   wire resources = (~need_hazard | hazard_free_any) & (~need_slot | slot_free_any) & (~need_wb | wb_free_any);
-  wire go = ~cancel & resources;
+  wire go = ~conflict & ~cancel & resources;
 
   wire do_read_hit = read_hit & go;
   wire do_read_miss = read_miss & go;
@@ -505,15 +507,11 @@ module pwc_tag_pipe #(
     end
   end
 
-  // stage I checks see ops that may still write their set
-  assign t_busy_valid = (is_request & t_write) | is_fill | is_walk;
-  assign t_busy_set = t_set;
-
   // place feedback
   assign feedback_release = do_read_hit | do_read_miss | do_write_hit | do_part_miss | is_merge | (is_pass & t_pass_release_place);
   assign feedback_sendback = is_request & ~go;
   assign feedback_replay = t_replay | cancel;
-  assign feedback_wait_resource = ~cancel;
+  assign feedback_wait_resource = ~cancel & ~conflict;
   assign feedback_merge = do_merge_read;
   assign feedback_way = access_index;
   assign feedback_place = t_place_q;
@@ -612,6 +610,7 @@ module pwc_tag_pipe #(
       d_push <= 1'b0;
       d_merge <= 1'b0;
       d_victim_line <= 1'b0;
+      d_set_write <= 1'b0;
       d_tag_ue <= 1'b0;
       d_tag_ce <= 1'b0;
       slot_clear <= 1'b0;
@@ -622,8 +621,9 @@ module pwc_tag_pipe #(
       d_push <= do_read_miss | do_part_miss | do_victim | do_walk_victim;
       d_merge <= do_merge_read;
       d_victim_line <= do_victim | do_walk_victim;
-      d_tag_ue <= looks_up & (|uncorrectable_way);
-      d_tag_ce <= looks_up & (|(error_way & ~uncorrectable_way));
+      d_set_write <= do_alloc | cancel | do_merge_read | do_walk_victim;
+      d_tag_ue <= looks_up & ~conflict & (|uncorrectable_way);
+      d_tag_ce <= looks_up & ~conflict & (|(error_way & ~uncorrectable_way));
       slot_clear <= do_read_miss;
     end
   end
@@ -637,6 +637,7 @@ module pwc_tag_pipe #(
     d_tag <= t_tag;
     d_host <= t_host;
     d_line <= t_line;
+    d_set <= t_set;
     d_way <= access_index;
     d_push_write <= do_victim | do_walk_victim;
     d_push_id <= push_entry;
