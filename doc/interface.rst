@@ -139,7 +139,8 @@ cycle in which it is sampled. The switch may drive ``rsp_ready`` in any pattern.
      - 512 (out)
      - Line data of a read with status OK or POISONED. Zero for a completion or a denied read.
 
-``rsp_opcode`` is 0 for a read and 1 for a write, whatever the status. A request completes with DENIED,
+``rsp_opcode`` is 0 for a read and 1 for a write, whatever the status. A request with a reserved opcode
+is answered with ``rsp_opcode`` equal to bit 0 of its ``req_opcode``. A request completes with DENIED,
 with no other effect, when any of these holds as it is processed: the opcode is reserved, the host's bit
 in HOST_ENABLE is 0, the host's WAY_MASK is 0, or the host is fenced by a flush or clean in progress.
 
@@ -284,7 +285,8 @@ Throughput and latency
 
 With ``rsp_ready`` high and no contention, a read hit accepted at edge n is sampled by the switch at edge
 n+6. The slice accepts one request per cycle for read hits and full-line write hits to any mix of
-addresses (70.4 GB/s), and at least one per two cycles when every write misses and evicts a modified
+addresses (70.4 GB/s), except that a write that follows another request to the same line, or a read that
+follows a write to the same line, waits one cycle more, and at least one per two cycles when every write misses and evicts a modified
 line, provided memory credits are available and the memory operations in flight fit in the hazard table.
 
 Errors
