@@ -61,9 +61,14 @@ foreach inst [$block getInsts] {
   if {[string match DFFHQx4* [$master getName]]} { fail "[$inst getName] is a DFFHQx4, which has no scan twin" }
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set synth [open "$results/../../../../reports/asap7/kochab_pwc/[file tail $results]/synth_stat.txt"]
-regexp {Chip area for module '\\kochab_pwc': ([0-9.]+)} [read $synth] -> synth_area
-close $synth
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db "$results/1_synth.odb"
+set synth_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+odb::dbDatabase_destroy $synth_db
 set start [expr {100.0 * $synth_area / $core_area}]
 if {abs($start - 52.0) > 1.5} { fail "starting utilisation [format %.1f $start]%, not 52%" } else { pass "starting utilisation [format %.1f $start]% (synthesis over the core)" }
 if {$utilisation > 70.0} { fail "placed utilisation [format %.1f $utilisation]%" } else { pass "placed utilisation [format %.1f $utilisation]%, $cells cells" }

@@ -12,12 +12,13 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: kit check-kit test-check-kit synth floorplan place check-floorplan test-check-floorplan flow-clean
+.PHONY: kit check-kit test-check-kit synth floorplan place place-timing check-floorplan test-check-floorplan flow-clean
 
-kit: build/kit/asap7/config.mk
+kit: build/kit/asap7/kit.stamp
 
-build/kit/asap7/config.mk: flow/kit_setup.sh flow/check_kit.sh
+build/kit/asap7/kit.stamp: flow/kit_setup.sh flow/check_kit.sh
 	sh flow/kit_setup.sh build/kit
+	touch $@
 
 check-kit: kit
 	sh flow/check_kit.sh build/kit/asap7 $(FLOW_RTL) $(wildcard $(flow_results)/1_2_yosys.v)
@@ -34,6 +35,12 @@ floorplan: synth
 
 place: floorplan
 	$(flow_make) place
+
+place-timing: place
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode FLOW_SDC=$(abspath flow/constraints/kochab_pwc_$$mode.sdc) \
+	    $(flow_make) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
+	done
 
 check-floorplan: place
 	FLOW_RESULTS=$(flow_results) openroad -no_init -exit flow/check_floorplan.tcl

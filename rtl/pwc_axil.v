@@ -104,7 +104,7 @@ module pwc_axil (
     end
   end
 
-  // a transfer handed over while the core reset is seen is refused with SLVERR, because its toggle is held
+  // a transfer handed over while the core reset is seen never reaches clk, so it is answered SLVERR
   always @(posedge aclk) begin
     core_down <= ~core_rst_n;
   end
