@@ -86,11 +86,14 @@ module pwc_rsp #(
   wire take_slot = slot_ready & (prefer_slot | ~queue_ready);
   wire take_queue = queue_ready & ~take_slot;
 
+  // completions and denied reads carry zero data, which index 15 selects in the lanes
+  wire head_data = ~head_write & (head_status != 2'd2);
+
   // rsp_ready reaches these flops through the load enable alone
   assign rsp_load = rsp_ready | ~rsp_valid;
-  assign rsp_src_c = take_queue & queue_empty;
+  assign rsp_src_c = take_queue & queue_empty & head_data;
   assign rsp_src_slot = take_slot;
-  assign rsp_src_index = take_slot ? {2'b00, slot_pick} : {{(4-INDEX){1'b0}}, head[INDEX-1:0]};
+  assign rsp_src_index = take_slot ? {2'b00, slot_pick} : (head_data ? {{(4-INDEX){1'b0}}, head[INDEX-1:0]} : 4'd15);
 
   always @(posedge clk) begin
     if (!rst_n) begin
