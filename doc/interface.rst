@@ -258,6 +258,8 @@ with these freedoms and rules:
 * A read miss returns the memory's data at the time its memory read is executed. A read that follows a
   write-back of the same line in acceptance order sees the written-back data.
 * A request may be held inside the slice and retried without any sign at the ports other than latency.
+* A write is completed (posted) once the slice has taken responsibility for it, which for a partial-write
+  miss is before its memory read is sent. Later requests to the line still see the write.
 * DENIED completions take no part in the order of their line. They are returned in any order relative
   to other responses.
 

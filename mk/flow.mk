@@ -12,7 +12,7 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: kit check-kit test-check-kit synth floorplan place place-timing check-floorplan test-check-floorplan flow-clean
+.PHONY: kit check-kit test-check-kit synth floorplan place place-timing bump-sources check-floorplan test-check-floorplan flow-clean
 
 kit: build/kit/asap7/kit.stamp
 
@@ -41,6 +41,10 @@ place-timing: place
 	  SIGNOFF_MODE=$$mode FLOW_SDC=$(abspath flow/constraints/kochab_pwc_$$mode.sdc) \
 	    $(flow_make) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
 	done
+
+bump-sources: floorplan
+	echo 'read_db $(flow_results)/2_floorplan.odb; source flow/scripts/bump_sources.tcl' > $(flow_results)/bump_sources.tcl
+	BUMP_SOURCES=$(flow_results)/bump_sources.toml openroad -no_init -exit $(flow_results)/bump_sources.tcl
 
 check-floorplan: place
 	FLOW_RESULTS=$(flow_results) openroad -no_init -exit flow/check_floorplan.tcl

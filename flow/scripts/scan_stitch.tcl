@@ -114,7 +114,11 @@ dict set order $aclk_chain $axil_order
 set report {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [dict get $order $chain]
-  if {![llength $flops]} { error "scan_stitch: chain $chain is empty" }
+  if {![llength $flops]} {
+    utl::warn FLW 906 "scan_stitch: chain $chain has no flops, so scan_out\[$chain\] stays tied"
+    lappend report "$chain:0"
+    continue
+  }
   set previous [scan_source [$block findBTerm "scan_in\[$chain\]"]]
   foreach flop $flops {
     set si [$flop findITerm SI]
