@@ -1,5 +1,5 @@
 module kochab_pwc #(
-  parameter HAZARD_ENTRIES = 16
+  parameter HAZARD_ENTRIES = 8
 ) (
   input          clk,
   input          aclk,
