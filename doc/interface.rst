@@ -437,6 +437,16 @@ is set.
      - [1:0] tag check bits flipped on the next tag write, [5:4] data check bits flipped on the next
        data write (0 none, 1 one bit, 2 two bits). Each field returns to 0 when used.
 
+Register writes and reads take effect in the core clock domain one ``clk`` cycle after their AXI4-Lite
+handshake. A read and a write that reach the registers in the same cycle return the old value. Address
+bits 1:0 are ignored. In a write-one-to-clear register, and in ERR_LOG, an event in the same cycle as a
+clear wins, so it is not lost. Writing 1 to ERR_LOG.valid clears the whole log. Several classes in one
+cycle each set their own ERR_STATUS bit, and the log takes the most severe. A FLUSH_CTRL write while a
+walk is busy is ignored whole, host and mode included. INJECT field value 3 is reserved.
+
+An AXI4-Lite transfer whose handshake falls on the ``aclk`` edge at which the core reset is first seen
+has no effect and gets SLVERR.
+
 An injected tag error is written into the way entry being allocated, so the next access to that set sees
 a correctable (one bit) or uncorrectable (two bits) tag error in a valid way. An injected data error is
 written into word 0 of the line being written (a full-line write, a merge or a fill), so the next read or
