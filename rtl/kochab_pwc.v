@@ -310,6 +310,7 @@ module kochab_pwc #(
   wire        feedback_replay;
   wire        feedback_wait_resource;
   wire        feedback_merge;
+  wire        feedback_line_done;
   wire [2:0]  feedback_way;
   wire [2:0]  feedback_place;
   wire        merge_ready;
@@ -439,6 +440,7 @@ module kochab_pwc #(
     .feedback_replay        (feedback_replay),
     .feedback_wait_resource (feedback_wait_resource),
     .feedback_merge         (feedback_merge),
+    .feedback_line_done     (feedback_line_done),
     .feedback_way           (feedback_way),
     .feedback_place         (feedback_place),
     .merge_ready            (merge_ready),
@@ -528,6 +530,7 @@ module kochab_pwc #(
     .feedback_replay           (feedback_replay),
     .feedback_wait_resource    (feedback_wait_resource),
     .feedback_merge            (feedback_merge),
+    .feedback_line_done        (feedback_line_done),
     .feedback_way              (feedback_way),
     .feedback_place            (feedback_place),
     .merge_ready               (merge_ready),

@@ -54,6 +54,7 @@ module pwc_ingress #(
   input             feedback_replay,
   input             feedback_wait_resource,
   input             feedback_merge,
+  input             feedback_line_done,
   input      [2:0]  feedback_way,
   input      [2:0]  feedback_place,
   input             merge_ready,
@@ -209,10 +210,19 @@ module pwc_ingress #(
   wire merge_block = |set_match;
   wire set_block = pipe_block | merge_block;
 
-  // rule 2: older places and hazard entries on the same line
+  // rule 2: older places and hazard entries on the same line; an older
+  // request that finishes with the line in T this cycle does not hold it
+  reg [PLACES-1:0] line_wait;
+  always @(*) begin
+    line_wait = line_match;
+    if (feedback_line_done) begin
+      line_wait[feedback_place] = 1'b0;
+    end
+  end
+
   assign compare_line = request_line;
   assign compare_read = request_read;
-  wire line_block = |line_match;
+  wire line_block = |line_wait;
   wire request_block = set_block | line_block | compare_match;
   wire request_pass = select_request & ~request_denied & ~request_block;
   wire request_deny = select_request & request_denied;
@@ -224,7 +234,7 @@ module pwc_ingress #(
     line_place = 3'd0;
     set_place = 3'd0;
     for (p = PLACES - 1; p >= 0; p = p - 1) begin
-      if (line_match[p]) begin
+      if (line_wait[p]) begin
         line_place = p[2:0];
       end
       if (set_match[p]) begin
