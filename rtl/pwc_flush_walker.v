@@ -6,7 +6,7 @@ module pwc_flush_walker (
   input      [2:0] flush_host,
   input            flush_mode,
   output           flush_busy,
-  output reg       flush_done,
+  output           flush_done,
 
   output           fence_valid,
   output reg [2:0] fence_host,
@@ -43,18 +43,19 @@ module pwc_flush_walker (
   assign walk_valid = (state == WALK) & pending;
   assign walk_host = fence_host;
 
+  // done reaches the status register at the edge that drops busy, so a read never sees neither
+  assign flush_done = (state == DRAIN) & ~walker_busy;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       pending <= 1'b0;
-      flush_done <= 1'b0;
       fence_host <= 3'd0;
       walk_set <= 6'd0;
       walk_mode <= 1'b0;
       walk_replay <= 1'b0;
     end
     else begin
-      flush_done <= 1'b0;
       case (state)
         IDLE: begin
           if (flush_start) begin
@@ -98,9 +99,8 @@ module pwc_flush_walker (
 
         // done once the last write-back has left on mreq
         default: begin
-          if (!walker_busy) begin
+          if (flush_done) begin
             state <= IDLE;
-            flush_done <= 1'b1;
           end
         end
       endcase
