@@ -120,6 +120,7 @@ package pwc_ref_pkg;
     bit         poisoned_ok;
     bit         opcode;
     bit         opcode_any;
+    bit         reserved;
     bit [2:0]   host;
     bit [15:0]  tag;
     data_t      data;
@@ -384,11 +385,8 @@ package pwc_ref_pkg;
       op.poison = (poison[set][way] != 0) || (data_error[set][way] == 2);
       if (data_error[set][way] == 1)
         note_error(STAGE_DATA, CLASS_DATA_CE, set, way, 0, 0, op.addr, op.addr);
-      if (data_error[set][way] == 2) begin
+      if (data_error[set][way] == 2)
         note_error(STAGE_DATA, CLASS_DATA_UE, set, way, 0, 0, op.addr, op.addr);
-        poison[set][way][0] = 1;
-        data_error[set][way] = 0;
-      end
       write_memory(op.addr, op.data, op.poison);
       outcome.memops.push_back(op);
     endfunction
@@ -444,7 +442,8 @@ package pwc_ref_pkg;
       outcome = new();
       set = request.addr[5:0];
       outcome.opcode = request.opcode[0];
-      outcome.opcode_any = request.opcode[1];
+      outcome.opcode_any = 0;
+      outcome.reserved = request.opcode[1];
       outcome.host = request.host;
       outcome.tag = request.tag;
       outcome.addr = request.addr;
@@ -473,11 +472,8 @@ package pwc_ref_pkg;
             outcome.status = STATUS_POISONED;
           if (data_error[set][way] == 1)
             note_error(STAGE_DATA, CLASS_DATA_CE, set, way, 0, 0, request.addr, request.addr);
-          if (data_error[set][way] == 2) begin
+          if (data_error[set][way] == 2)
             note_error(STAGE_DATA, CLASS_DATA_UE, set, way, 0, 0, request.addr, request.addr);
-            poison[set][way][0] = 1;
-            data_error[set][way] = 0;
-          end
           plru_touch(set, way);
         end else begin
           read_memory(request.addr, value, poisoned);
@@ -508,8 +504,9 @@ package pwc_ref_pkg;
         if (way >= 0) begin
           data[set][way] = merge_bytes(data[set][way], request.data, request.be);
           poison[set][way] = poison[set][way] & ~words;
-          if (words[0])
-            data_error[set][way] = 0;
+          if (data_error[set][way] == 2 && !words[0])
+            poison[set][way][0] = 1;
+          data_error[set][way] = 0;
           if (inject_data != 0)
             data_error[set][way] = inject_data;
           inject_data = 0;
@@ -561,9 +558,9 @@ package pwc_ref_pkg;
     endfunction
 
     // registers
-    function bit mapped(bit [11:0] addr);
-      if (addr[1:0] != 0)
-        return 0;
+    function bit mapped(bit [11:0] byte_addr);
+      bit [11:0] addr;
+      addr = {byte_addr[11:2], 2'b00};
       case (addr)
         REG_ID, REG_PARAMS, REG_HOST_ENABLE, REG_FLUSH_CTRL, REG_FLUSH_STATUS, REG_ERR_STATUS,
         REG_IRQ_ENABLE, REG_ERR_LOG, REG_ERR_ADDR_LO, REG_ERR_ADDR_HI, REG_INJECT:
@@ -574,8 +571,10 @@ package pwc_ref_pkg;
     endfunction
 
     // Busy, done and the log address are kept by the caller, which knows the walk's state.
-    function bit [31:0] read_register(bit [11:0] addr, bit [31:0] params, bit busy, bit done);
+    function bit [31:0] read_register(bit [11:0] byte_addr, bit [31:0] params, bit busy, bit done);
       bit [31:0] value;
+      bit [11:0] addr;
+      addr = {byte_addr[11:2], 2'b00};
       value = 0;
       if (addr == REG_ID)
         value = ID_VALUE;
@@ -599,10 +598,12 @@ package pwc_ref_pkg;
     endfunction
 
     // Applies a register write. Returns 1 when it starts a walk (the caller decides whether one is busy).
-    function bit write_register(bit [11:0] addr, bit [31:0] value, bit [3:0] strobe, bit walk_busy);
+    function bit write_register(bit [11:0] byte_addr, bit [31:0] value, bit [3:0] strobe, bit walk_busy);
+      bit [11:0] addr;
       bit [31:0] old_value;
       bit [31:0] bytes;
       bit [31:0] merged;
+      addr = {byte_addr[11:2], 2'b00};
       for (int i = 0; i < 4; i++)
         bytes[i*8 +: 8] = {8{strobe[i]}};
       old_value = read_register(addr, 0, walk_busy, 0);

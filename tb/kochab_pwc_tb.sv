@@ -21,6 +21,7 @@ module kochab_pwc_tb;
   real         period_ns;
   int unsigned rng_state;
   int          errors;
+  bit          trace;
   int          cycle;
 
   // clocks and resets
@@ -157,9 +158,11 @@ module kochab_pwc_tb;
   pwc_outcome   expect_by_tag[bit [15:0]];
   int           accept_cycle_by_tag[bit [15:0]];
   int           seq_by_tag[bit [15:0]];
-  bit           reader_by_tag[bit [15:0]];
+  bit           read_by_tag[bit [15:0]];
+  int           read_budget[line_t];
+  int           fills_pending[line_t];
+  int           set_quiet_until[64];
   bit [15:0]    line_order[line_t][$];
-  int           readers_by_line[line_t];
   int           set_memory_busy[64];
   int           host_outstanding[8];
   int           outstanding;
@@ -244,6 +247,7 @@ module kochab_pwc_tb;
 
   // walks
   bit           walk_busy;
+  int           walk_start_cycle;
   int           walk_host;
   bit           done_expected;
 
@@ -385,6 +389,9 @@ module kochab_pwc_tb;
       end
       outcome = model.process(request);
       last_response_cycle = cycle;
+      if (trace)
+        $display("%0d accept %s -> status %0d hit %0d way %0d memops %0d", cycle, request.describe(), outcome.status,
+                 outcome.hit, outcome.way, outcome.memops.size());
       expect_by_tag[request.tag] = outcome;
       accept_cycle_by_tag[request.tag] = cycle;
       seq_by_tag[request.tag] = request.seq;
@@ -396,11 +403,17 @@ module kochab_pwc_tb;
       touched[request.addr] = 1;
       if (!outcome.denied) begin
         line_order[request.addr].push_back(request.tag);
-        reader_by_tag[request.tag] = (request.opcode == 2'd0 || !request.is_full());
-        if (reader_by_tag[request.tag]) begin
-          if (!readers_by_line.exists(request.addr))
-            readers_by_line[request.addr] = 0;
-          readers_by_line[request.addr]++;
+        read_by_tag[request.tag] = (request.opcode == 2'd0);
+        if (request.opcode == 2'd0 || !request.is_full()) begin
+          if (!read_budget.exists(request.addr))
+            read_budget[request.addr] = 0;
+          read_budget[request.addr]++;
+        end
+        if (request.opcode == 2'd1 && outcome.memops.size() != 0 && !outcome.memops[0].write) begin
+          if (!fills_pending.exists(request.addr))
+            fills_pending[request.addr] = 0;
+          fills_pending[request.addr]++;
+          set_memory_busy[request.addr[5:0]]++;
         end
         if (request.opcode == 2'd1) begin
           model.line_value(request.addr, value, poisoned);
@@ -441,6 +454,8 @@ module kochab_pwc_tb;
       int         latency;
       int         seq;
       tag = s_rsp_tag;
+      if (trace)
+        $display("%0d response tag=%04h status %0d", cycle, tag, s_rsp_status);
       if (!expect_by_tag.exists(tag)) begin
         fail($sformatf("response with unknown tag %04h (status %0d host %0d)", tag, s_rsp_status, s_rsp_host));
         return;
@@ -454,21 +469,31 @@ module kochab_pwc_tb;
       if (!(s_rsp_status == outcome.status || (outcome.poisoned_ok && s_rsp_status == STATUS_POISONED)))
         fail($sformatf("tag %04h line %012h host %0d accepted at cycle %0d: status %0d, expected %0d", tag, outcome.addr,
                        outcome.host, accept_cycle_by_tag[tag], s_rsp_status, outcome.status));
-      expected_data = (outcome.opcode == 0 && !outcome.opcode_any && outcome.status != STATUS_DENIED) ? outcome.data : '0;
+      expected_data = (outcome.opcode == 0 && !outcome.reserved && outcome.status != STATUS_DENIED) ? outcome.data : '0;
       if (s_rsp_data != expected_data)
         fail($sformatf("tag %04h line %012h: data differs, word 0 %016h expected %016h, words differing %0d",
                        tag, outcome.addr, s_rsp_data[63:0], expected_data[63:0], words_differing(s_rsp_data, expected_data)));
       if (!outcome.denied) begin
-        if (line_order[outcome.addr].size() == 0 || line_order[outcome.addr][0] != tag)
-          fail($sformatf("tag %04h line %012h: response out of acceptance order for its line", tag, outcome.addr));
-        for (int i = 0; i < line_order[outcome.addr].size(); i++)
-          if (line_order[outcome.addr][i] == tag) begin
-            line_order[outcome.addr].delete(i);
-            break;
-          end
-        if (reader_by_tag.exists(tag) && reader_by_tag[tag])
-          readers_by_line[outcome.addr]--;
-        reader_by_tag.delete(tag);
+        // reads of a line may pass other reads of it, never a write
+        begin
+          int position;
+          position = -1;
+          for (int i = 0; i < line_order[outcome.addr].size(); i++)
+            if (line_order[outcome.addr][i] == tag) begin
+              position = i;
+              break;
+            end
+          if (position < 0)
+            fail($sformatf("tag %04h line %012h: response not in its line's order", tag, outcome.addr));
+          for (int i = 0; i < position; i++)
+            if (!read_by_tag[tag] || !read_by_tag[line_order[outcome.addr][i]]) begin
+              fail($sformatf("tag %04h line %012h: response overtakes an earlier request of its line", tag, outcome.addr));
+              break;
+            end
+          if (position >= 0)
+            line_order[outcome.addr].delete(position);
+        end
+        read_by_tag.delete(tag);
       end
       latency = cycle - accept_cycle_by_tag[tag];
       if (measure_latency) begin
@@ -504,6 +529,9 @@ module kochab_pwc_tb;
       expected_write_t expected;
       bit              found;
       addr = s_mreq_addr;
+      if (trace)
+        $display("%0d mreq %s line=%012h set=%0d id=%0d poison=%0d", cycle, s_mreq_write ? "write" : "read", addr, addr[5:0],
+                 s_mreq_id, s_mreq_poison);
       if (mreq_beats >= mreq_credits_given)
         fail($sformatf("mreq beat without a credit (%0d beats, %0d credits)", mreq_beats, mreq_credits_given));
       mreq_beats++;
@@ -544,11 +572,14 @@ module kochab_pwc_tb;
       end else begin
         if (s_mreq_data != 0)
           fail($sformatf("memory read of %012h with nonzero mreq_data", addr));
-        if (!readers_by_line.exists(addr) || readers_by_line[addr] == 0)
-          fail($sformatf("memory read of %012h with no read or partial write of that line outstanding", addr));
+        if (!read_budget.exists(addr) || read_budget[addr] == 0)
+          fail($sformatf("memory read of %012h beyond the reads and partial writes of that line", addr));
+        else
+          read_budget[addr]--;
         if (read_inflight[s_mreq_id])
           fail($sformatf("mreq_id %0d reused while its read is in flight", s_mreq_id));
         read_inflight[s_mreq_id] = 1;
+    inflight_line[s_mreq_id] = addr;
         reads_inflight++;
         if (params_known && reads_inflight > hazard_entries)
           fail($sformatf("%0d memory reads in flight, more than HAZARD_ENTRIES", reads_inflight));
@@ -564,17 +595,33 @@ module kochab_pwc_tb;
       end
     endfunction
 
-    function void partner_reset();
+    // a partial-write fill ends its set's wait a little after its return
+  line_t inflight_line[32];
+
+  function void return_delivered();
+    line_t addr;
+    addr = inflight_line[mrd_id];
+    if (fills_pending.exists(addr) && fills_pending[addr] > 0) begin
+      fills_pending[addr]--;
+      set_memory_busy[addr[5:0]]--;
+      set_quiet_until[addr[5:0]] = cycle + 24;
+    end
+  endfunction
+
+  function void partner_reset();
       send_q.delete();
       offering = 0;
       expect_by_tag.delete();
       accept_cycle_by_tag.delete();
       seq_by_tag.delete();
-      reader_by_tag.delete();
+      read_by_tag.delete();
       line_order.delete();
-      readers_by_line.delete();
-      for (int s = 0; s < 64; s++)
+      read_budget.delete();
+      fills_pending.delete();
+      for (int s = 0; s < 64; s++) begin
         set_memory_busy[s] = 0;
+        set_quiet_until[s] = 0;
+      end
       for (int h = 0; h < 8; h++)
         host_outstanding[h] = 0;
       outstanding = 0;
@@ -837,7 +884,8 @@ module kochab_pwc_tb;
         if (value[0] && value[1])
           fail("FLUSH_STATUS shows done and busy together");
         if (!value[0] && !value[1])
-          fail("FLUSH_STATUS shows neither busy nor done during a walk");
+          fail($sformatf("FLUSH_STATUS reads %08h, neither busy nor done, %0d cycles after the start of a walk of host %0d",
+                         value, cycle - walk_start_cycle, walk_host));
         if (cycle - start > limit) begin
           fail("walk did not finish");
           break;
@@ -855,6 +903,7 @@ module kochab_pwc_tb;
 
     task automatic walk(int host, bit clean);
       reg_write(REG_FLUSH_CTRL, {1'b1, 22'd0, clean, 5'd0, host[2:0]});
+      walk_start_cycle = cycle;
       wait_walk_done();
       reg_write(REG_FLUSH_STATUS, 32'h1);
     endtask
@@ -1058,11 +1107,14 @@ module kochab_pwc_tb;
       quiesce();
       measure = 1;
       measure_count = 0;
+      // same-line requests may wait a few cycles, so a line does not repeat within 16 requests
       for (int i = 0; i < 400; i++) begin
+        int index;
+        index = (i % 16) * 8 + (rnd() % 8);
         if (chance(50))
-          void'(send_read(pool[rnd() % pool.size()], rnd() % 8));
+          void'(send_read(pool[index], rnd() % 8));
         else
-          void'(send_write(pool[rnd() % pool.size()], rnd() % 8, random_data()));
+          void'(send_write(pool[index], rnd() % 8, random_data()));
       end
       quiesce();
       measure = 0;
@@ -2205,8 +2257,10 @@ module kochab_pwc_tb;
         rsp_ready_dropped = 1;
 
       // memory returns delivered at this edge
-      if (mrd_valid)
+      if (mrd_valid) begin
         read_inflight[mrd_id] = 0;
+        bench.return_delivered();
+      end
 
       // memory requests
       if (s_mreq_valid)
@@ -2225,7 +2279,7 @@ module kochab_pwc_tb;
         offering = 0;
       end
       if (!offering && send_q.size() != 0 && send_q[0].not_before <= cycle && !bench.chance(req_gap_percent)) begin
-        if (!exact || send_q[0].no_gate || set_memory_busy[send_q[0].addr[5:0]] == 0) begin
+        if (!exact || send_q[0].no_gate || (set_memory_busy[send_q[0].addr[5:0]] == 0 && set_quiet_until[send_q[0].addr[5:0]] <= cycle)) begin
           offered = send_q.pop_front();
           offered.tag = bench.allocate_tag();
           offering = 1;
@@ -2336,6 +2390,7 @@ module kochab_pwc_tb;
     errors = 0;
     cycle = 0;
     test_name = "workload";
+    trace = $test$plusargs("trace");
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     foreach (test_name[i])
@@ -2413,8 +2468,10 @@ module kochab_pwc_tb;
     mreq_beats = 0;
     core_ready_seen = 0;
     bench.traffic_stop = 0;
-    for (int s = 0; s < 64; s++)
+    for (int s = 0; s < 64; s++) begin
       set_memory_busy[s] = 0;
+      set_quiet_until[s] = 0;
+    end
     for (int h = 0; h < 8; h++) begin
       host_outstanding[h] = 0;
       bench.paused[h] = 0;
