@@ -652,10 +652,14 @@ module pwc_tag_pipe #(
   end
 
   // victim line of a write-back goes into its entry the cycle after T
-  wire [2:0] victim_index = d_way;
+  wire [51:6] victim_line = {row[d_way][39:0], d_line[11:6]};
   assign hazard_line_write = d_victim_line;
   assign hazard_line_index = d_victim_entry;
-  assign hazard_line_value = {row[victim_index][39:0], d_line[11:6]};
+  assign hazard_line_value = victim_line;
+
+  // errors are logged with the line of the entry or data in error
+  wire [51:6] tag_error_line = {row[d_tag_way][39:0], d_line[11:6]};
+  wire [51:6] data_line = d_victim_line ? victim_line : d_line;
 
   // a write-back whose line is not yet in its entry holds off its set
   assign d_busy_valid = d_victim_line;
@@ -719,7 +723,7 @@ module pwc_tag_pipe #(
     e_response_denied <= d_response_denied;
     e_tag <= d_tag;
     e_host <= d_host;
-    e_line <= d_line;
+    e_line <= data_line;
     e_way <= d_way;
     e_push_write <= d_push_write;
     e_push_id <= d_push_id;
@@ -788,7 +792,7 @@ module pwc_tag_pipe #(
       if (d_tag_ue) begin
         err_set <= d_line[11:6];
         err_way <= d_tag_way;
-        err_line <= d_line;
+        err_line <= tag_error_line;
       end
       else if (data_event & c_ue) begin
         err_set <= c_line[11:6];
@@ -803,7 +807,7 @@ module pwc_tag_pipe #(
       else if (d_tag_ce) begin
         err_set <= d_line[11:6];
         err_way <= d_tag_way;
-        err_line <= d_line;
+        err_line <= tag_error_line;
       end
       else if (data_event & c_ce) begin
         err_set <= c_line[11:6];
