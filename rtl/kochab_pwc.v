@@ -311,6 +311,7 @@ module kochab_pwc #(
   wire        feedback_wait_resource;
   wire        feedback_merge;
   wire        feedback_line_done;
+  wire [5:0]  feedback_set;
   wire [2:0]  feedback_way;
   wire [2:0]  feedback_place;
   wire        merge_ready;
@@ -441,6 +442,7 @@ module kochab_pwc #(
     .feedback_wait_resource (feedback_wait_resource),
     .feedback_merge         (feedback_merge),
     .feedback_line_done     (feedback_line_done),
+    .feedback_set           (feedback_set),
     .feedback_way           (feedback_way),
     .feedback_place         (feedback_place),
     .merge_ready            (merge_ready),
@@ -531,6 +533,7 @@ module kochab_pwc #(
     .feedback_wait_resource    (feedback_wait_resource),
     .feedback_merge            (feedback_merge),
     .feedback_line_done        (feedback_line_done),
+    .feedback_set              (feedback_set),
     .feedback_way              (feedback_way),
     .feedback_place            (feedback_place),
     .merge_ready               (merge_ready),

@@ -55,6 +55,7 @@ module pwc_ingress #(
   input             feedback_wait_resource,
   input             feedback_merge,
   input             feedback_line_done,
+  input      [5:0]  feedback_set,
   input      [2:0]  feedback_way,
   input      [2:0]  feedback_place,
   input             merge_ready,
@@ -90,6 +91,7 @@ module pwc_ingress #(
   localparam WAIT_HAZARD   = 2'd0;
   localparam WAIT_PLACE    = 2'd1;
   localparam WAIT_RESOURCE = 2'd2;
+  localparam WAIT_SET      = 2'd3;
 
   integer p;
   integer q;
@@ -220,19 +222,35 @@ module pwc_ingress #(
     end
   end
 
+  // requests of one set pass T in acceptance order, so victim choices and
+  // pseudo-LRU see them as if run one at a time; an older request of the set
+  // that waits, or is sent back from T this cycle, holds the younger one
+  reg [PLACES-1:0] order_wait;
+  always @(*) begin
+    for (p = 0; p < PLACES; p = p + 1) begin
+      order_wait[p] = request_older[p] & waiting[p] & (place_line[p][11:6] == request_line[11:6]);
+    end
+    if (feedback_sendback && (feedback_set == request_line[11:6]) && request_older[feedback_place]) begin
+      order_wait[feedback_place] = 1'b1;
+    end
+  end
+
   assign compare_line = request_line;
   assign compare_read = request_read;
   wire line_block = |line_wait;
-  wire request_block = set_block | line_block | compare_match;
+  wire order_block = |order_wait;
+  wire request_block = set_block | line_block | compare_match | order_block;
   wire request_pass = select_request & ~request_denied & ~request_block;
   wire request_deny = select_request & request_denied;
   wire request_back = select_request & ~request_denied & request_block;
 
   reg [2:0] line_place;
   reg [2:0] set_place;
+  reg [2:0] order_place;
   always @(*) begin
     line_place = 3'd0;
     set_place = 3'd0;
+    order_place = 3'd0;
     for (p = PLACES - 1; p >= 0; p = p - 1) begin
       if (line_wait[p]) begin
         line_place = p[2:0];
@@ -240,14 +258,17 @@ module pwc_ingress #(
       if (set_match[p]) begin
         set_place = p[2:0];
       end
+      if (order_wait[p]) begin
+        order_place = p[2:0];
+      end
     end
   end
 
   // a request sent back waits for the place or entry it met; a pipeline
   // conflict clears within a few cycles, so that one retries at once
-  wire       back_wait = line_block | merge_block | compare_match;
-  wire [1:0] back_type = (line_block | merge_block) ? WAIT_PLACE : WAIT_HAZARD;
-  wire [4:0] back_index = line_block ? {2'b00, line_place} : merge_block ? {2'b00, set_place} : compare_index;
+  wire       back_wait = line_block | merge_block | compare_match | order_block;
+  wire [1:0] back_type = (line_block | merge_block) ? WAIT_PLACE : compare_match ? WAIT_HAZARD : WAIT_SET;
+  wire [4:0] back_index = line_block ? {2'b00, line_place} : merge_block ? {2'b00, set_place} : compare_match ? compare_index : {2'b00, order_place};
 
   assign fill_go = select_fill & ~set_block;
   assign walk_go = select_walk & ~set_block;
@@ -279,12 +300,22 @@ module pwc_ingress #(
     end
   end
 
+  // an older request of the set lets the younger ones go once it passes I
+  reg [PLACES-1:0] pass_vector;
+  always @(*) begin
+    pass_vector = {PLACES{1'b0}};
+    if (request_pass) begin
+      pass_vector[request_place] = 1'b1;
+    end
+  end
+
   reg [PLACES-1:0] wait_clear;
   always @(*) begin
     for (p = 0; p < PLACES; p = p + 1) begin
       case (wait_type[p])
         WAIT_HAZARD: wait_clear[p] = entry_event[wait_index[p]];
         WAIT_PLACE: wait_clear[p] = release_vector[wait_index[p][2:0]];
+        WAIT_SET: wait_clear[p] = release_vector[wait_index[p][2:0]] | pass_vector[wait_index[p][2:0]];
         default: wait_clear[p] = resource_freed;
       endcase
     end

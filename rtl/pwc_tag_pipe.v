@@ -34,6 +34,7 @@ module pwc_tag_pipe #(
   output            feedback_wait_resource,
   output            feedback_merge,
   output            feedback_line_done,
+  output     [5:0]  feedback_set,
   output     [2:0]  feedback_way,
   output     [2:0]  feedback_place,
   output            merge_ready,
@@ -515,6 +516,7 @@ module pwc_tag_pipe #(
   assign feedback_wait_resource = ~cancel & ~conflict;
   assign feedback_merge = do_merge_read;
   assign feedback_line_done = do_read_hit | do_write_hit | is_merge | (is_pass & t_pass_release_place);
+  assign feedback_set = t_set;
   assign feedback_way = access_index;
   assign feedback_place = t_place_q;
 
