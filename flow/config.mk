@@ -47,6 +47,11 @@ export PDN_TCL = $(flow_scripts)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(flow_scripts)/scan_stitch.tcl
 
+# clock tree
+export PRE_CTS_TCL = $(flow_scripts)/cts_pre.tcl
+export POST_CTS_TCL = $(flow_scripts)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
