@@ -221,7 +221,6 @@ module pwc_tag_pipe #(
   reg [5:0]  pass_set;
   reg [1:0]  pass_groups;
   reg [2:0]  pass_way;
-  reg [2:0]  pass_primary;
   reg [42:0] pass_entry;
   reg [42:0] row [0:7];
   reg        pass_data;
@@ -248,7 +247,7 @@ module pwc_tag_pipe #(
       for (w = 0; w < 4; w = w + 1) begin : way
         wire [42:0] entry = (pass_alloc && pass_way == (4 * g + w)) ? pass_entry : row[4 * g + w];
         wire [6:0]  check;
-        wire [6:0]  flip = (pass_primary == (4 * g + w)) ? {5'd0, tag_inject} : 7'd0;
+        wire [6:0]  flip = (pass_alloc && pass_way == (4 * g + w)) ? {5'd0, tag_inject} : 7'd0;
         pwc_tag_ecc_encode encode (
           .data  (entry),
           .check (check)
@@ -267,7 +266,8 @@ module pwc_tag_pipe #(
     end
   endgenerate
 
-  assign inject_tag_used = second_valid & (tag_inject != 2'd0);
+  // an injection goes only into an allocated entry, never into a correction
+  assign inject_tag_used = second_valid & pass_alloc & (tag_inject != 2'd0);
 
   // stage T registers
   reg        t_valid;
@@ -561,7 +561,6 @@ module pwc_tag_pipe #(
     pass_set <= t_set;
     pass_groups <= cancel ? {|error_way[7:4], |error_way[3:0]} : {victim_way[7:4] != 4'd0, victim_way[3:0] != 4'd0};
     pass_way <= access_index;
-    pass_primary <= cancel ? encode_way(first_one(error_way)) : access_index;
     pass_entry <= {t_host, t_line[51:12]};
     for (j = 0; j < 8; j = j + 1) begin
       row[j] <= corrected[j];
