@@ -115,6 +115,7 @@ module kochab_pwc #(
   wire [2:0]  err_way;
   wire [45:0] err_line;
   wire        err_lost;
+  wire        err_lost_any;
 
   pwc_axil u_axil (
     .aclk          (aclk),
@@ -183,7 +184,8 @@ module kochab_pwc #(
     .err_set          (err_set),
     .err_way          (err_way),
     .err_line         (err_line),
-    .err_lost         (err_lost)
+    .err_lost         (err_lost),
+    .err_lost_any     (err_lost_any)
   );
 
   // control <-> data path
@@ -608,7 +610,8 @@ module kochab_pwc #(
     .err_set                   (err_set),
     .err_way                   (err_way),
     .err_line                  (err_line),
-    .err_lost                  (err_lost)
+    .err_lost                  (err_lost),
+    .err_lost_any              (err_lost_any)
   );
 
   pwc_mem_if #(

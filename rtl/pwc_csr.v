@@ -36,7 +36,8 @@ module pwc_csr #(
   input      [5:0]  err_set,
   input      [2:0]  err_way,
   input      [45:0] err_line,
-  input             err_lost
+  input             err_lost,
+  input             err_lost_any
 );
 
   localparam [9:0] ID_WORD           = 10'h000;
@@ -175,7 +176,7 @@ module pwc_csr #(
       err_status_lost <= 1'b0;
     end else begin
       err_status <= err_event | (err_status & ~({6{write_err_status & write_strobe[0]}} & write_data[5:0]));
-      err_status_lost <= (err_event[0] & err_lost) | (err_status_lost & ~(write_err_status & write_strobe[1] & write_data[8]));
+      err_status_lost <= (err_event[0] & err_lost_any) | (err_status_lost & ~(write_err_status & write_strobe[1] & write_data[8]));
     end
   end
 

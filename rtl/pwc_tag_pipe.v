@@ -121,7 +121,8 @@ module pwc_tag_pipe #(
   output reg [5:0]  err_set,
   output reg [2:0]  err_way,
   output reg [45:0] err_line,
-  output reg        err_lost
+  output reg        err_lost,
+  output reg        err_lost_any
 );
 
   localparam KIND_REQUEST = 3'd0;
@@ -390,6 +391,11 @@ module pwc_tag_pipe #(
   wire       cancel = looks_up & ~conflict & ~t_replay & (|error_way);
   wire [7:0] live_way = valid_way & ~(t_replay ? error_way : 8'd0);
 
+  // ways set invalid: uncorrectable ones, and on a replay every way still in
+  // error, since its correction did not hold; their M data is reported lost
+  wire [7:0] dropped_way = cancel ? uncorrectable_way : (looks_up & ~conflict & t_replay) ? error_way : 8'd0;
+  wire [7:0] corrected_way = cancel ? (error_way & ~uncorrectable_way) : 8'd0;
+
   wire [7:0] hit_way = live_way & tag_match;
   wire       hit = |hit_way;
 
@@ -472,7 +478,7 @@ module pwc_tag_pipe #(
   always @(*) begin
     next_state_row = state_row;
     for (j = 0; j < 8; j = j + 1) begin
-      if (cancel && uncorrectable_way[j]) begin
+      if (dropped_way[j]) begin
         next_state_row[2 * j +: 2] = STATE_I;
       end
       if ((do_write_hit || do_merge_read) && hit_way[j]) begin
@@ -602,9 +608,11 @@ module pwc_tag_pipe #(
   reg        d_tag_ue;
   reg        d_tag_ce;
   reg        d_tag_lost;
+  reg        d_tag_lost_any;
   reg [2:0]  d_tag_way;
 
-  wire [7:0] first_error = first_one(error_way);
+  wire [7:0] first_dropped = first_one(dropped_way);
+  wire [7:0] first_corrected = first_one(corrected_way);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -625,8 +633,8 @@ module pwc_tag_pipe #(
       d_merge <= do_merge_read;
       d_victim_line <= do_victim | do_walk_victim;
       d_set_write <= do_alloc | cancel | do_merge_read | do_walk_victim;
-      d_tag_ue <= looks_up & ~conflict & (|uncorrectable_way);
-      d_tag_ce <= looks_up & ~conflict & (|(error_way & ~uncorrectable_way));
+      d_tag_ue <= |dropped_way;
+      d_tag_ce <= |corrected_way;
       slot_clear <= do_read_miss;
     end
   end
@@ -647,8 +655,9 @@ module pwc_tag_pipe #(
     d_push_wb <= wb_free_index;
     d_place <= t_place_q;
     d_victim_entry <= push_entry;
-    d_tag_lost <= |(uncorrectable_way & modified_way);
-    d_tag_way <= encode_way(first_error);
+    d_tag_lost <= |(first_dropped & modified_way);
+    d_tag_lost_any <= |(dropped_way & modified_way);
+    d_tag_way <= encode_way((|dropped_way) ? first_dropped : first_corrected);
     slot_clear_index <= slot_free_index;
   end
 
@@ -786,10 +795,12 @@ module pwc_tag_pipe #(
       err_way <= 3'd0;
       err_line <= 46'd0;
       err_lost <= 1'b0;
+      err_lost_any <= 1'b0;
     end
     else begin
       err_event <= {c_response_q & c_response_denied, data_event & c_ce, d_tag_ce, poison_event, data_event & c_ue, d_tag_ue};
       err_lost <= d_tag_ue & d_tag_lost;
+      err_lost_any <= d_tag_ue & d_tag_lost_any;
       if (d_tag_ue) begin
         err_set <= d_line[11:6];
         err_way <= d_tag_way;
