@@ -2,8 +2,9 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 CONFIG := signoff/kochab_pwc.toml
+PLACED := build/flow/results/asap7/kochab_pwc/base/3_place.odb
 
-.PHONY: all ci check-lock bench mutants signoff model clean
+.PHONY: all ci ci-function ci-flow check-lock bench mutants x-after-reset early signoff model clean
 
 all: place
 
@@ -13,10 +14,24 @@ check-lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+x-after-reset:
+	sh tests/x_after_reset.sh
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED)
+
+# what every landing runs
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-flow: place check-floorplan check-kit test-check-kit test-check-floorplan early
+
+ci: check-lock ci-function x-after-reset ci-flow
 
 clean:
 	rm -rf build/*

@@ -130,7 +130,7 @@ module pwc_rsp #(
         rsp_tag <= slot_response_tag[16 * slot_pick +: 16];
         rsp_host <= slot_response_host[3 * slot_pick +: 3];
       end
-      else begin
+      else if (take_queue) begin
         rsp_opcode <= head_write;
         rsp_status <= head_status;
         rsp_tag <= head_tag;
