@@ -615,8 +615,9 @@ module kochab_pwc #(
   );
 
   pwc_mem_if #(
-    .RETURN_SLOTS (RETURN_SLOTS),
-    .WB_ENTRIES   (WB_ENTRIES)
+    .HAZARD_ENTRIES (HAZARD_ENTRIES),
+    .RETURN_SLOTS   (RETURN_SLOTS),
+    .WB_ENTRIES     (WB_ENTRIES)
   ) u_mem_if (
     .clk                  (clk),
     .rst_n                (core_rst_n),

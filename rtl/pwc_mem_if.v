@@ -1,4 +1,5 @@
 module pwc_mem_if #(
+  parameter HAZARD_ENTRIES = 16,
   parameter RETURN_SLOTS = 4,
   parameter WB_ENTRIES = 4
 ) (
@@ -79,7 +80,9 @@ module pwc_mem_if #(
   output reg [7:0]  host_busy
 );
 
-  localparam QUEUE = 8;
+  // every queued request holds a hazard entry, so the queue never overflows
+  localparam QUEUE_BITS = $clog2(HAZARD_ENTRIES);
+  localparam QUEUE = 1 << QUEUE_BITS;
 
   integer s;
 
@@ -245,17 +248,18 @@ module pwc_mem_if #(
   end
 
   // memory request queue
-  reg [7:0] queue_write;
+  reg [QUEUE-1:0] queue_write;
   reg [4:0] queue_id [0:QUEUE-1];
   reg [1:0] queue_wb [0:QUEUE-1];
-  reg [3:0] queue_head;
-  reg [3:0] queue_tail;
+  reg [QUEUE_BITS:0] queue_head;
+  reg [QUEUE_BITS:0] queue_tail;
   reg [5:0] credits;
   reg       credit_sample;
 
   wire queue_empty = (queue_head == queue_tail);
   wire send = ~queue_empty & (credits != 6'd0);
-  wire [2:0] head = queue_head[2:0];
+  wire [QUEUE_BITS-1:0] head = queue_head[QUEUE_BITS-1:0];
+  wire [QUEUE_BITS-1:0] tail = queue_tail[QUEUE_BITS-1:0];
 
   assign lookup_index = queue_id[head];
   assign mreq_load = send;
@@ -275,18 +279,18 @@ module pwc_mem_if #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 4'd0;
-      queue_tail <= 4'd0;
+      queue_head <= {(QUEUE_BITS+1){1'b0}};
+      queue_tail <= {(QUEUE_BITS+1){1'b0}};
       credits <= 6'd0;
       wb_busy <= {WB_ENTRIES{1'b0}};
       mreq_valid <= 1'b0;
     end
     else begin
       if (push_valid) begin
-        queue_tail <= queue_tail + 4'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
       if (send) begin
-        queue_head <= queue_head + 4'd1;
+        queue_head <= queue_head + 1'b1;
       end
       credits <= credits + {5'd0, credit_sample} - {5'd0, send};
       if (send && queue_write[head]) begin
@@ -301,9 +305,9 @@ module pwc_mem_if #(
 
   always @(posedge clk) begin
     if (push_valid) begin
-      queue_write[queue_tail[2:0]] <= push_write;
-      queue_id[queue_tail[2:0]] <= push_id;
-      queue_wb[queue_tail[2:0]] <= push_wb;
+      queue_write[tail] <= push_write;
+      queue_id[tail] <= push_id;
+      queue_wb[tail] <= push_wb;
     end
   end
 
