@@ -131,8 +131,20 @@ module pwc_mem_if #(
   assign return_index = return_id;
   assign slot_fill = return_valid;
   assign slot_fill_index = return_slot;
-  assign release_read = return_valid & ~return_fill;
-  assign release_read_index = return_id;
+  // a read miss keeps its hazard entry until its response is loaded, so a
+  // later write to the line, which waits on the entry, completes after it
+  reg [1:0] consumed_index;
+  always @(*) begin
+    consumed_index = 2'd0;
+    for (s = 3; s >= 0; s = s - 1) begin
+      if (slot_consumed[s]) begin
+        consumed_index = s[1:0];
+      end
+    end
+  end
+
+  assign release_read = |slot_consumed;
+  assign release_read_index = slot_entry[consumed_index];
   assign poison_event = return_valid & mrd_poison_q;
   assign poison_line = slot_line[return_slot];
 
