@@ -105,6 +105,8 @@ module pwc_ingress #(
   reg [15:0] a_tag;
   reg [63:0] a_be;
   reg [2:0]  a_place;
+  reg        a_fence_valid;
+  reg [2:0]  a_fence_host;
   reg [2:0]  offer_place;
 
   wire a_valid = valid_sample & ready_sample;
@@ -131,6 +133,8 @@ module pwc_ingress #(
       a_tag <= req_tag;
       a_be <= req_be;
       a_place <= offer_place;
+      a_fence_valid <= fence_valid;
+      a_fence_host <= fence_host;
     end
   end
 
@@ -150,6 +154,7 @@ module pwc_ingress #(
   reg [PLACES-1:0] replay;
   reg [PLACES-1:0] admitted;
   reg [PLACES-1:0] place_full;
+  reg [PLACES-1:0] place_fenced;
   reg [1:0]        place_opcode [0:PLACES-1];
   reg [51:6]       place_line [0:PLACES-1];
   reg [2:0]        place_host [0:PLACES-1];
@@ -191,10 +196,14 @@ module pwc_ingress #(
   wire [PLACES-1:0] request_older = select_retry ? (older[candidate_place] & occupied) : occupied;
   wire        request_read = ~request_opcode[0];
 
+  // the fence is taken at the acceptance edge, the other host checks at a
+  // request's first pass through I, so a request that waits in its place for
+  // its first pass is still denied after the walk ends
+  wire a_fenced = a_fence_valid & (a_fence_host == a_host);
+  wire request_fenced = select_retry ? place_fenced[candidate_place] : a_fenced;
   wire [7:0] request_mask = way_mask[request_host*8 +: 8];
-  // host checks are made once, at a request's first pass through I
   wire request_checked = select_retry & admitted[candidate_place];
-  wire request_denied = ~request_checked & (request_opcode[1] | ~host_enable[request_host] | (request_mask == 8'd0) | (fence_valid & (fence_host == request_host)));
+  wire request_denied = ~request_checked & (request_opcode[1] | ~host_enable[request_host] | (request_mask == 8'd0) | request_fenced);
 
   assign i_set = select_fill ? fill_line[11:6] : select_walk ? walk_set : select_merge ? place_line[merge_place][11:6] : request_line[11:6];
 
@@ -403,6 +412,7 @@ module pwc_ingress #(
       place_host[a_place] <= a_host;
       place_tag[a_place] <= a_tag;
       place_full[a_place] <= a_full;
+      place_fenced[a_place] <= a_fenced;
       for (q = 0; q < PLACES; q = q + 1) begin
         older[a_place][q] <= (q[2:0] != a_place);
         if (q[2:0] != a_place) begin
