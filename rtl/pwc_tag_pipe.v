@@ -19,6 +19,7 @@ module pwc_tag_pipe #(
   input      [2:0]  i_way,
   input      [1:0]  i_slot,
   input      [4:0]  i_entry,
+  input      [7:0]  i_mask,
   input             i_mode,
   output reg        second_valid,
 
@@ -71,6 +72,7 @@ module pwc_tag_pipe #(
   output            slot_alloc,
   output     [4:0]  slot_alloc_entry,
   output     [2:0]  slot_alloc_host,
+  output     [7:0]  slot_alloc_mask,
   output     [15:0] slot_alloc_tag,
   output            slot_release,
   output     [1:0]  slot_release_index,
@@ -283,6 +285,7 @@ module pwc_tag_pipe #(
   reg [2:0]  t_way;
   reg [1:0]  t_slot_q;
   reg [4:0]  t_entry;
+  reg [7:0]  t_mask;
   reg        t_mode;
   reg        t_pass_data;
   reg        t_pass_from_slot;
@@ -331,6 +334,7 @@ module pwc_tag_pipe #(
       t_way <= i_way;
       t_slot_q <= i_slot;
       t_entry <= i_entry;
+      t_mask <= i_mask;
       t_mode <= i_mode;
       t_pass_data <= 1'b0;
       t_pass_from_slot <= 1'b0;
@@ -399,7 +403,8 @@ module pwc_tag_pipe #(
   wire [7:0] hit_way = live_way & tag_match;
   wire       hit = |hit_way;
 
-  wire [7:0] host_mask = way_mask[t_host*8 +: 8];
+  // a fill allocates under the mask its write completed with
+  wire [7:0] host_mask = is_fill ? t_mask : way_mask[t_host*8 +: 8];
   wire [7:0] alloc_mask = (host_mask == 8'd0) ? 8'hFF : host_mask;
   wire [7:0] free_way = ~live_way & alloc_mask;
   wire [7:0] victim_way = (|free_way) ? first_one(free_way) : plru_victim(plru_row, alloc_mask);
@@ -449,14 +454,17 @@ module pwc_tag_pipe #(
   assign t_row = {t_set, access_index[1:0]};
   assign t_wsrc = is_fill | (is_pass & t_pass_from_slot);
   assign t_place = t_place_q;
-  assign t_slot = (do_part_miss | do_read_miss) ? slot_free_index : t_slot_q;
+  // the write source must not wait for the compare: a slot write comes only from a fill or a tag pass,
+  // whose slot is registered, and every other op names the free slot for a miss's copy or clear
+  assign t_slot = t_wsrc ? t_slot_q : slot_free_index;
   assign t_read = access_read;
   assign t_dest = do_read_hit ? DEST_RESPONSE : do_merge_read ? DEST_MERGE : DEST_WB;
   assign t_dest_index = do_read_hit ? {{(4-$clog2(RSP_ENTRIES)){1'b0}}, response_pointer} : do_merge_read ? {1'b0, t_place_q} : {2'b00, wb_free_index};
   assign t_slot_copy = do_part_miss;
 
   wire [1:0] data_inject = inject_data[1] ? 2'd2 : {1'b0, inject_data[0]};
-  assign t_inject = access_write ? data_inject : 2'd0;
+  // flips only matter on a write, so the armed value goes to the check bits whatever the compare says
+  assign t_inject = data_inject;
   assign inject_data_used = access_write & (data_inject != 2'd0);
 
   // responses are numbered in T, in the order they reach C
@@ -547,6 +555,7 @@ module pwc_tag_pipe #(
   assign slot_alloc = do_read_miss | do_part_miss;
   assign slot_alloc_entry = hazard_free_index;
   assign slot_alloc_host = t_host;
+  assign slot_alloc_mask = host_mask;
   assign slot_alloc_tag = t_tag;
   assign slot_release = (do_alloc & is_fill & ~victim_modified) | (is_pass & t_pass_release_slot);
   assign slot_release_index = t_slot_q;
