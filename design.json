@@ -82,8 +82,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "flow/constraints/kochab_pwc_func.sdc",
-   "flow/constraints/kochab_pwc_shift.sdc"
+   "flow/constraints/kochab_pwc_func.sdc"
   ]
  },
  "goal": {
