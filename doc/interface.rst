@@ -238,7 +238,10 @@ not change on a hit.
 
 The victim is the lowest-numbered invalid way in the host's mask, else the way that the set's pseudo-LRU
 tree points to within the mask. The tree has seven bits per set and is updated on every hit and
-allocation to point away from the way used.
+allocation to point away from the way used. At each node of the tree the walk follows the node's bit when both halves
+below it hold ways of the mask, and otherwise goes to the half that does. Walks and tag-error
+invalidations do not update the tree. Requests to one set are processed in acceptance order, so victim
+choices and tree updates are those of a one-at-a-time run.
 
 Ordering
 ~~~~~~~~
@@ -326,6 +329,13 @@ severe first, follow the machine-check ordering of the MPC7450 exception handlin
      - Denied access
      - The request completes with DENIED.
 
+Tag errors count only for valid ways. The flush walker reads the tag row of every set and treats a tag
+error there as a request does. The log address of a tag error is the line held by the way in error (its
+stored tag and the set). A poisoned memory return for a read miss logs way 0. A partial-write miss is
+completed with OK before its fill returns, so a poisoned fill shows only in the line's later reads and
+write-back and in ERR_STATUS. A merge rewrites the whole line corrected, so a correctable error in the
+line is gone after it.
+
 Tag errors count only for valid ways. A word stored as poisoned is reported on reads with POISONED and
 class 2 is not set again: reading a poisoned word sets no status bit. A read or write-back of a line
 sets class 1 only for a word with a true uncorrectable error.
@@ -340,7 +350,9 @@ Flush and clean
 
 Writing FLUSH_CTRL with start set and a host number starts a walk for that host, following the
 block-flush semantics (``dcbf``, ``dcbst``) of the PowerQUICC III cache coherence document, section 2.3.
-From the next cycle the host is fenced: its new requests complete at once with DENIED. The walk waits
+From the cycle after the write reaches the registers, which is before its B beat, the host is fenced:
+its new requests complete at once with DENIED. A request of the host that passed its first check before
+then is processed normally, and the walk waits for it. The walk waits
 until no operation of that host remains in the slice (pipeline, retry, memory operation or read return),
 then visits sets 0 to 63 in order. In flush mode each of the host's M lines is written back and made
 invalid and each of its E lines is made invalid. In clean mode each of its M lines is written back and
@@ -445,7 +457,8 @@ cycle each set their own ERR_STATUS bit, and the log takes the most severe. A FL
 walk is busy is ignored whole, host and mode included. INJECT field value 3 is reserved.
 
 An AXI4-Lite transfer whose handshake falls on the ``aclk`` edge at which the core reset is first seen
-has no effect and gets SLVERR.
+has no effect and gets SLVERR. A transfer already accepted when the core reset asserts still gets its
+B or R beat, and a register it wrote reads afterwards either its default or the written value.
 
 An injected tag error is written into the way entry being allocated, so the next access to that set sees
 a correctable (one bit) or uncorrectable (two bits) tag error in a valid way. An injected data error is

@@ -11,6 +11,11 @@ const
   REQUESTS: 3;
   FLUSHES: 1;
 
+  -- false gives the rtl as built, which frees a read miss's hazard entry
+  -- when its data reaches the return slot; true holds it until the read's
+  -- response has left on rsp
+  READ_ENTRY_HELD: true;
+
 type
   host_t: 0..HOSTS-1;
   way_t: 0..WAYS-1;
@@ -35,6 +40,7 @@ type
 
   place_r: record
     busy: boolean;
+    admitted: boolean;
     id: id_t;
     host: host_t;
     request: request_t;
@@ -64,6 +70,10 @@ type
 
   slot_r: record
     busy: boolean;
+    response: boolean;
+    id: id_t;
+    host: host_t;
+    entry: entry_t;
     be: 0..3;
     data: data_t;
   end;
@@ -86,13 +96,14 @@ type
     data: data_t;
   end;
 
-  track_kind_t: enum { UNUSED, OUTSTANDING, ANSWERED, DONE };
-
-  track_r: record
-    kind: track_kind_t;
+  check_t: enum { UNUSED, UNCHECKED, ADMITTED, REFUSED };
+  history_r: record
+    check: check_t;
+    done: boolean;
     op: op_t;
     line: line_t;
-    expect: data_t;
+    be: be_t;
+    data: data_t;
   end;
 
   walk_t: enum { IDLE, DRAIN, WALK, LAST_WB };
@@ -121,7 +132,7 @@ var
 
   rsp_chan: array [0..RSP_ENTRIES-1] of rsp_r;
   rsp_count: 0..RSP_ENTRIES;
-  rsp_reserved: 0..RSP_ENTRIES;
+  owed: 0..RSP_ENTRIES;
 
   fence: array [host_t] of boolean;
   walk: walk_t;
@@ -137,8 +148,7 @@ var
 
   finished: boolean;
   walk_unsent: 0..WAYS;
-  golden: array [line_t] of data_t;
-  track: array [id_t] of track_r;
+  history: array [id_t] of history_r;
 
 function in_mask(h: host_t; w: way_t): boolean;
 begin
@@ -200,7 +210,7 @@ end;
 
 function rsp_room(): boolean;
 begin
-  return rsp_count + rsp_reserved < RSP_ENTRIES;
+  return owed < RSP_ENTRIES;
 end;
 
 procedure clear_entry(e: entry_t);
@@ -218,6 +228,7 @@ end;
 procedure clear_place(p: place_t);
 begin
   place[p].busy := false;
+  undefine place[p].admitted;
   undefine place[p].id;
   undefine place[p].host;
   undefine place[p].request;
@@ -226,6 +237,10 @@ end;
 procedure clear_slot(s: slot_t);
 begin
   slot[s].busy := false;
+  slot[s].response := false;
+  undefine slot[s].id;
+  undefine slot[s].host;
+  undefine slot[s].entry;
   undefine slot[s].be;
   undefine slot[s].data;
   mrd_credit_chan := mrd_credit_chan + 1;
@@ -246,32 +261,69 @@ begin
   issue_count := issue_count + 1;
 end;
 
--- order: a same-line pair completes in arrival order unless both are reads,
--- whose order is free
-procedure complete(id: id_t; status: status_t; data: data_t);
+-- the value of line l after every admitted write accepted before the
+-- request numbered before
+function expected(l: line_t; before: count_t): data_t;
+var v: data_t;
 begin
-  assert rsp_reserved > 0 "response without a reservation";
-  assert rsp_count < RSP_ENTRIES "response queue overflow";
-  if status = OK then
-    for older: id_t do
-      if older < id & track[older].kind = OUTSTANDING then
-        if track[older].line = track[id].line &
-           (track[older].op != READ | track[id].op != READ) then
-          error "same-line requests completed out of arrival order";
-        end;
+  v := 0;
+  for i: id_t do
+    if i < before & history[i].check = ADMITTED & !isundefined(history[i].op) then
+      if history[i].op != READ & history[i].line = l then
+        v := merge(v, history[i].data, history[i].be);
       end;
     end;
   end;
-  rsp_reserved := rsp_reserved - 1;
-  track[id].kind := ANSWERED;
+  return v;
+end;
+
+procedure complete(id: id_t; status: status_t; data: data_t);
+begin
+  assert rsp_count < RSP_ENTRIES "response queue overflow";
   rsp_chan[rsp_count].id := id;
   rsp_chan[rsp_count].status := status;
-  if track[id].op = READ & status = OK then
+  if history[id].op = READ & status = OK then
     rsp_chan[rsp_count].data := data;
   else
     undefine rsp_chan[rsp_count].data;
   end;
   rsp_count := rsp_count + 1;
+end;
+
+-- order and data at the port: a same-line pair leaves in acceptance order
+-- unless both are reads, and a read returns the line as the admitted
+-- writes accepted before it left it
+procedure port_check(r: rsp_r);
+var id: id_t;
+begin
+  id := r.id;
+  if history[id].done then error "second response for one request"; end;
+  if r.status = DENIED then
+    if history[id].check != REFUSED then error "DENIED for a request that was admitted"; end;
+  else
+    if history[id].check != ADMITTED then error "response for a request that was never admitted"; end;
+    for older: id_t do
+      if older < id & history[older].check != UNUSED & history[older].check != REFUSED then
+        if !history[older].done & history[older].line = history[id].line
+           & (history[older].op != READ | history[id].op != READ) then
+          error "same-line requests answered out of acceptance order";
+        end;
+      end;
+    end;
+    if history[id].op = READ then
+      if r.data != expected(history[id].line, id) then
+        error "read returned a value other than the last write in acceptance order";
+      end;
+    end;
+  end;
+  history[id].done := true;
+  if r.status = DENIED | history[id].op = READ then
+    undefine history[id].op;
+    undefine history[id].line;
+    undefine history[id].be;
+    undefine history[id].data;
+  end;
+  owed := owed - 1;
 end;
 
 procedure install(w: way_t; l: line_t; h: host_t; d: data_t);
@@ -283,9 +335,13 @@ begin
   way[w].visited := false;
 end;
 
+-- places count once they have passed their host check
 function host_busy(h: host_t): boolean;
 begin
-  if exists p: place_t do place[p].busy & place[p].host = h endexists then return true; end;
+  if exists p: place_t do place[p].busy & place[p].admitted & place[p].host = h endexists then
+    return true;
+  end;
+  if exists s: slot_t do slot[s].busy & slot[s].host = h endexists then return true; end;
   return exists e: entry_t do
     entry[e].kind != FREE & entry[e].kind != WRITE_BACK & entry[e].host = h
   endexists;
@@ -296,7 +352,8 @@ begin
   return accepted = REQUESTS
        & forall p: place_t do !place[p].busy endforall
        & forall e: entry_t do entry[e].kind = FREE endforall
-       & mreq_count = 0 & rsp_count = 0 & rsp_reserved = 0
+       & forall s: slot_t do !slot[s].busy endforall
+       & mreq_count = 0 & rsp_count = 0 & owed = 0
        & walk = IDLE & !flush_cmd & !flush_done_msg & !flush_busy;
 end;
 
@@ -317,6 +374,10 @@ begin
   end;
   for s: slot_t do
     slot[s].busy := false;
+    slot[s].response := false;
+    undefine slot[s].id;
+    undefine slot[s].host;
+    undefine slot[s].entry;
     undefine slot[s].be;
     undefine slot[s].data;
   end;
@@ -325,12 +386,12 @@ begin
   for i: 0..MREQ_CREDITS-1 do undefine mreq_chan[i]; end;
   mreq_count := 0;
   mreq_credit_chan := 0;
-  for l: line_t do memory[l] := 0; golden[l] := 0; end;
+  for l: line_t do memory[l] := 0; end;
   mrd_credits := SLOTS;
   mrd_credit_chan := 0;
   for i: 0..RSP_ENTRIES-1 do undefine rsp_chan[i]; end;
   rsp_count := 0;
-  rsp_reserved := 0;
+  owed := 0;
   walk := IDLE;
   undefine walk_host;
   undefine walk_clean;
@@ -344,33 +405,22 @@ begin
   finished := false;
   walk_unsent := 0;
   for i: id_t do
-    track[i].kind := UNUSED;
-    undefine track[i].op;
-    undefine track[i].line;
-    undefine track[i].expect;
+    history[i].check := UNUSED;
+    history[i].done := false;
+    undefine history[i].op;
+    undefine history[i].line;
+    undefine history[i].be;
+    undefine history[i].data;
   end;
 end;
 
 -- hosts
 
-rule "switch takes a response"
+rule "switch takes a response from the queue"
   rsp_count > 0
 ==>
-var id: id_t;
 begin
-  id := rsp_chan[0].id;
-  if track[id].kind != ANSWERED then
-    error "response for a request that is not outstanding";
-  end;
-  if rsp_chan[0].status = OK & track[id].op = READ then
-    if rsp_chan[0].data != track[id].expect then
-      error "read returned a value other than the last write in arrival order";
-    end;
-  end;
-  track[id].kind := DONE;
-  undefine track[id].op;
-  undefine track[id].line;
-  undefine track[id].expect;
+  port_check(rsp_chan[0]);
   for i: 0..RSP_ENTRIES-1 do
     if i + 1 < rsp_count then
       rsp_chan[i] := rsp_chan[i + 1];
@@ -380,12 +430,30 @@ begin
   undefine rsp_chan[rsp_count];
 end;
 
--- a request is accepted with a free place and a reserved response; a
--- fenced host is answered DENIED at once and its request has no effect
+-- read-miss data waits in its return slot and may leave before or after
+-- any queued response
+ruleset s: slot_t do
+  rule "switch takes read data from a slot"
+    slot[s].response
+  ==>
+  var r: rsp_r;
+  begin
+    r.id := slot[s].id;
+    r.status := OK;
+    r.data := slot[s].data;
+    port_check(r);
+    if READ_ENTRY_HELD then clear_entry(slot[s].entry); end;
+    clear_slot(s);
+  end;
+end;
+
+-- a request is accepted with a free place and a reserved response; the
+-- host check is made at its first pass through stage I, so a request
+-- accepted before a flush starts may still be DENIED
 ruleset h: host_t; op: op_t; l: line_t; be: be_t; d: data_t do
   rule "host sends a request"
     accepted < REQUESTS & rsp_room()
-    & (fence[h] | exists p: place_t do !place[p].busy endexists)
+    & exists p: place_t do !place[p].busy endexists
     & (op = READ -> be = 3 & d = 0)
     & (op = WRITE -> be = 3 & (d = 1 | d = 2))
     & (op = PARTIAL -> be = 1 & d < 2)
@@ -394,31 +462,42 @@ ruleset h: host_t; op: op_t; l: line_t; be: be_t; d: data_t do
   begin
     id := accepted;
     accepted := accepted + 1;
-    track[id].kind := OUTSTANDING;
-    track[id].op := op;
-    track[id].line := l;
-    if op = READ & !fence[h] then
-      track[id].expect := golden[l];
+    owed := owed + 1;
+    history[id].check := UNCHECKED;
+    history[id].op := op;
+    history[id].line := l;
+    if op != READ then
+      history[id].be := be;
+      history[id].data := d;
     end;
-    rsp_reserved := rsp_reserved + 1;
-    if fence[h] then
-      complete(id, DENIED, 0);
+    for p: place_t do
+      if !place[p].busy then
+        place[p].busy := true;
+        place[p].admitted := false;
+        place[p].id := id;
+        place[p].host := h;
+        place[p].request.op := op;
+        place[p].request.line := l;
+        place[p].request.be := be;
+        place[p].request.data := d;
+        return;
+      end;
+    end;
+  end;
+end;
+
+ruleset p: place_t do
+  rule "request passes stage I the first time"
+    place[p].busy & !place[p].admitted
+  ==>
+  begin
+    if fence[place[p].host] then
+      history[place[p].id].check := REFUSED;
+      complete(place[p].id, DENIED, 0);
+      clear_place(p);
     else
-      if op != READ then
-        golden[l] := merge(golden[l], d, be);
-      end;
-      for p: place_t do
-        if !place[p].busy then
-          place[p].busy := true;
-          place[p].id := id;
-          place[p].host := h;
-          place[p].request.op := op;
-          place[p].request.line := l;
-          place[p].request.be := be;
-          place[p].request.data := d;
-          return;
-        end;
-      end;
+      history[place[p].id].check := ADMITTED;
+      place[p].admitted := true;
     end;
   end;
 end;
@@ -427,7 +506,7 @@ end;
 -- same-line and hazard-entry rules are left to hold the order
 ruleset p: place_t; v: way_t do
   rule "slice serves a place"
-    place[p].busy
+    place[p].busy & place[p].admitted
     & !exists q: place_t do
         place[q].busy & place[q].id < place[p].id
         & place[q].request.line = place[p].request.line
@@ -467,6 +546,8 @@ ruleset p: place_t; v: way_t do
         entry[e].slot := s;
         entry[e].walker := false;
         slot[s].busy := true;
+        slot[s].host := h;
+        slot[s].entry := e;
         if r.op = READ then
           entry[e].kind := READ_MISS;
           slot[s].be := 0;
@@ -475,6 +556,7 @@ ruleset p: place_t; v: way_t do
           entry[e].kind := FILL;
           slot[s].be := r.be;
           slot[s].data := r.data;
+          complete(id, OK, 0);
         end;
         enqueue(e);
         clear_place(p);
@@ -531,7 +613,6 @@ ruleset e: entry_t; v: way_t do
       clear_entry(e);
     end;
     install(v, l, h, slot[s].data);
-    complete(id, OK, 0);
     clear_slot(s);
   end;
 end;
@@ -644,9 +725,9 @@ ruleset e: entry_t do
     s := entry[e].slot;
     slot[s].data := merge(d, slot[s].data, slot[s].be);
     if entry[e].kind = READ_MISS then
-      complete(entry[e].id, OK, slot[s].data);
-      clear_slot(s);
-      clear_entry(e);
+      slot[s].response := true;
+      slot[s].id := entry[e].id;
+      if !READ_ENTRY_HELD then clear_entry(e); end;
     else
       entry[e].phase := FILLED;
     end;
@@ -781,8 +862,8 @@ invariant "a line is cached at most once"
 invariant "every cached or remembered value is the last write"
   quiet() ->
     forall l: line_t do
-      (hit_way(l) < WAYS -> way[hit_way(l)].data = golden[l])
-      & (hit_way(l) = WAYS -> memory[l] = golden[l])
+      (hit_way(l) < WAYS -> way[hit_way(l)].data = expected(l, REQUESTS))
+      & (hit_way(l) = WAYS -> memory[l] = expected(l, REQUESTS))
     endforall;
 
 invariant "an exclusive line equals memory"

@@ -7,21 +7,16 @@ const
   ENTRIES: 2;
   SLOTS: 1;
   WB_ENTRIES: 1;
-  RSP_ENTRIES: 2;
+  RSP_ENTRIES: 3;
   MREQ_CREDITS: 1;
-  PENDING: 2;
   REQUESTS: 3;
   FLUSHES: 1;
 
-  -- false gives the rule set as first written, in which a request in I
-  -- passes a walker access in T and reads memory ahead of its write-back
-  WALKER_HOLDS_SET: true;
-
-  -- a request in I may pass an older place of its line whose request is in
-  -- T in the same cycle: 0 never, 1 when that request is not sent back
-  -- there, 2 only when it hits; 1 and 2 also judge the T stage for rule 1
-  -- from its outcome in the cycle rather than from its opcode
-  SAME_LINE_PASS: 2;
+  -- false gives the rtl as built, which frees a read miss's hazard entry
+  -- when its data reaches the return slot, so that a younger write of the
+  -- line can complete and leave on rsp ahead of the read's data; true
+  -- holds the entry until the slot's response has been taken
+  READ_ENTRY_HELD: true;
 
 type
   host_t: 0..HOSTS-1;
@@ -33,7 +28,6 @@ type
   slot_t: 0..SLOTS-1;
   id_t: 0..REQUESTS-1;
   count_t: 0..REQUESTS;
-  pend_index_t: 0..PENDING-1;
   data_t: 0..3;
   be_t: 0..3;
   op_t: enum { READ, WRITE, PARTIAL };
@@ -46,9 +40,19 @@ type
   end;
   row_t: array [way_t] of tag_r;
 
-  place_kind_t: enum { FREE, WAITING, FLIGHT };
+  -- a place is occupied while WAITING or FLIGHT; ARRIVING is the request
+  -- in the port registers, which is not yet occupied
+  place_kind_t: enum { FREE, ARRIVING, WAITING, FLIGHT };
+  wait_t: enum { NO_WAIT, ON_ENTRY, ON_PLACE, ON_RESOURCE };
   place_r: record
     kind: place_kind_t;
+    admitted: boolean;
+    wait: wait_t;
+    wait_entry: entry_t;
+    wait_place: place_t;
+    merge_pending: boolean;
+    merge_waiting: boolean;
+    merge_way: way_t;
     id: id_t;
     host: host_t;
     op: op_t;
@@ -58,56 +62,89 @@ type
   end;
 
   entry_kind_t: enum { NONE, READ_MISS, FILL, WRITE_BACK };
-  entry_phase_t: enum { QUEUED, ISSUED, FILLED, ALLOCATING, WAIT_DATA };
   entry_r: record
     kind: entry_kind_t;
-    phase: entry_phase_t;
     line: line_t;
-    id: id_t;
     host: host_t;
     slot: slot_t;
-    data: data_t;
     walker: boolean;
+    data: data_t;
   end;
 
+  slot_state_t: enum { OPEN, MEMORY, FILL_READY, FILL_GONE, RESPONSE, TAKEN };
   slot_r: record
-    busy: boolean;
+    state: slot_state_t;
+    entry: entry_t;
+    id: id_t;
+    host: host_t;
+    line: line_t;
     be: be_t;
     data: data_t;
   end;
 
-  -- a second pass of a write miss, a merge or a fill, waiting for stage I
-  pend_kind_t: enum { EMPTY, REQUEST_PASS, FILL_PASS };
-  pend_r: record
-    kind: pend_kind_t;
-    place: place_t;
-    entry: entry_t;
-    slot: slot_t;
-    id: id_t;
-    host: host_t;
-    line: line_t;
+  pass_r: record
+    valid: boolean;
+    set: set_t;
     way: way_t;
     row: row_t;
-    tag_write: boolean;
+    line: line_t;
+    host: host_t;
     data_write: boolean;
+    from_slot: boolean;
+    response: boolean;
+    release_place: boolean;
+    release_slot: boolean;
+    release_entry: boolean;
+    place: place_t;
+    slot: slot_t;
+    entry: entry_t;
+    id: id_t;
   end;
 
-  stage_kind_t: enum { BUBBLE, REQUEST, SECOND, FILLING, WALK };
-  action_t: enum { NOTHING, READ_HIT, MERGE, VICTIM };
-  stage_r: record
-    kind: stage_kind_t;
-    pend: pend_r;
+  kind_t: enum { BUBBLE, REQUEST, MERGE, FILLING, WALKER, DENIAL, TAG };
+  t_r: record
+    kind: kind_t;
     place: place_t;
-    entry: entry_t;
     id: id_t;
     host: host_t;
     op: op_t;
     line: line_t;
     set: set_t;
     way: way_t;
-    action: action_t;
-    data: data_t;
+    slot: slot_t;
+    entry: entry_t;
+    pass: pass_r;
+  end;
+
+  pipe_r: record
+    busy: boolean;
+    host: host_t;
     respond: boolean;
+    status: status_t;
+    id: id_t;
+    read: boolean;
+    data: data_t;
+    push: boolean;
+    push_write: boolean;
+    entry: entry_t;
+    victim: boolean;
+    victim_line: line_t;
+    merge: boolean;
+    place: place_t;
+    set_write: boolean;
+    set: set_t;
+  end;
+
+  rsp_r: record
+    id: id_t;
+    status: status_t;
+    read: boolean;
+    data: data_t;
+  end;
+
+  queue_r: record
+    entry: entry_t;
+    write: boolean;
   end;
 
   mreq_r: record
@@ -122,27 +159,32 @@ type
     data: data_t;
   end;
 
-  track_kind_t: enum { UNUSED, OUTSTANDING, DONE };
-  track_r: record
-    kind: track_kind_t;
+  check_t: enum { UNUSED, UNCHECKED, ADMITTED, REFUSED };
+  history_r: record
+    check: check_t;
+    done: boolean;
     op: op_t;
     line: line_t;
-    expect: data_t;
+    data: data_t;
   end;
 
-  walk_t: enum { IDLE, DRAIN, WALK_SETS, LAST_WB };
+  select_t: enum { SEL_NONE, SEL_TAG, SEL_MERGE, SEL_FILL, SEL_WALK, SEL_RETRY, SEL_NEW };
+  walk_t: enum { IDLE, WAIT, WALK, DRAIN };
 
 var
-  ready: boolean;
+  req_ready: boolean;
+  offer: place_t;
   a_valid: boolean;
   a_place: place_t;
-
   place: array [place_t] of place_r;
-  stage_t: stage_r;
-  stage_d: stage_r;
-  stage_e: stage_r;
-  stage_c: stage_r;
-  pend: array [pend_index_t] of pend_r;
+  candidate_valid: boolean;
+  candidate: place_t;
+
+  pass: pass_r;
+  stage_t: t_r;
+  stage_d: pipe_r;
+  stage_e: pipe_r;
+  stage_c: pipe_r;
 
   line_state: array [set_t] of array [way_t] of state_t;
   plru: array [set_t] of way_t;
@@ -152,8 +194,11 @@ var
 
   entry: array [entry_t] of entry_r;
   slot: array [slot_t] of slot_r;
-  issue_queue: array [entry_t] of entry_t;
-  issue_count: 0..ENTRIES;
+  fill_valid: boolean;
+  fill_index: slot_t;
+
+  queue: array [entry_t] of queue_r;
+  queue_count: 0..ENTRIES;
   mreq_credits: 0..MREQ_CREDITS;
   mreq_chan: array [0..MREQ_CREDITS-1] of mreq_r;
   mreq_count: 0..MREQ_CREDITS;
@@ -161,22 +206,26 @@ var
   memory: array [line_t] of data_t;
   memory_read: array [entry_t] of held_r;
   mrd_credits: 0..SLOTS;
+  return_valid: boolean;
+  return_entry: entry_t;
+  return_data: data_t;
 
+  rsp_queue: array [0..RSP_ENTRIES-1] of rsp_r;
   rsp_count: 0..RSP_ENTRIES;
-  rsp_reserved: 0..RSP_ENTRIES;
+  out_valid: boolean;
+  out: rsp_r;
+  prefer_slot: boolean;
+  owed: 0..RSP_ENTRIES;
 
-  fence: array [host_t] of boolean;
   walk: walk_t;
   walk_host: host_t;
   walk_clean: boolean;
   walk_set: set_t;
-  walk_way: way_t;
-  walk_unsent: 0..SETS*WAYS;
+  walk_pending: boolean;
   flushes: 0..FLUSHES;
 
   accepted: count_t;
-  golden: array [line_t] of data_t;
-  track: array [id_t] of track_r;
+  history: array [id_t] of history_r;
   finished: boolean;
 
 function set_of(l: line_t): set_t;
@@ -187,6 +236,12 @@ end;
 function in_mask(h: host_t; w: way_t): boolean;
 begin
   return h = 1 | w = 0;
+end;
+
+function be_of(op: op_t): be_t;
+begin
+  if op = PARTIAL then return 1; end;
+  return 3;
 end;
 
 function merge(old: data_t; new: data_t; be: be_t): data_t;
@@ -207,7 +262,7 @@ begin
   return WAYS;
 end;
 
--- invalid way of the mask first, else the pseudo-LRU way if the mask has
+-- lowest invalid way of the mask, else the pseudo-LRU way if the mask has
 -- it, else the lowest way of the mask
 function victim(h: host_t; s: set_t): way_t;
 begin
@@ -235,14 +290,6 @@ begin
   return ENTRIES;
 end;
 
-function free_slot(): 0..SLOTS;
-begin
-  for s: slot_t do
-    if !slot[s].busy then return s; end;
-  end;
-  return SLOTS;
-end;
-
 function write_backs(): 0..ENTRIES;
 var n: 0..ENTRIES;
 begin
@@ -253,63 +300,122 @@ begin
   return n;
 end;
 
-function pend_count(): 0..PENDING;
-var n: 0..PENDING;
+function occupied(p: place_t): boolean;
 begin
-  n := 0;
-  for i: pend_index_t do
-    if pend[i].kind != EMPTY then n := n + 1; end;
+  return place[p].kind = WAITING | place[p].kind = FLIGHT;
+end;
+
+-- rule 1 at I: a place with a pending merge in the set
+function merge_place(s: set_t): 0..PLACES;
+begin
+  for p: place_t do
+    if occupied(p) then
+      if place[p].merge_pending & set_of(place[p].line) = s then return p; end;
+    end;
   end;
-  return n;
+  return PLACES;
 end;
 
-procedure clear_pend(var p: pend_r);
+-- rule 1 at I: the op in D took a write-back whose line reaches its entry
+-- only at the end of D
+function pipe_block(s: set_t): boolean;
 begin
-  p.kind := EMPTY;
-  undefine p.place;
-  undefine p.entry;
-  undefine p.slot;
-  undefine p.id;
-  undefine p.host;
-  undefine p.line;
-  undefine p.way;
-  undefine p.row;
-  undefine p.tag_write;
-  undefine p.data_write;
+  return stage_d.victim & stage_d.set = s;
 end;
 
-procedure clear_stage(var x: stage_r);
+function set_block(s: set_t): boolean;
 begin
-  x.kind := BUBBLE;
-  clear_pend(x.pend);
-  undefine x.place;
-  undefine x.entry;
-  undefine x.id;
-  undefine x.host;
-  undefine x.op;
-  undefine x.line;
-  undefine x.set;
-  undefine x.way;
-  undefine x.action;
-  undefine x.data;
-  undefine x.respond;
+  return pipe_block(s) | merge_place(s) < PLACES;
 end;
 
-procedure clear_entry(e: entry_t);
+-- rule 2: an older occupied place of the line, unless both are reads
+function line_place(p: place_t): 0..PLACES;
 begin
-  entry[e].kind := NONE;
-  undefine entry[e].phase;
-  undefine entry[e].line;
-  undefine entry[e].id;
-  undefine entry[e].host;
-  undefine entry[e].slot;
-  undefine entry[e].data;
-  undefine entry[e].walker;
+  for q: place_t do
+    if occupied(q) then
+      if place[q].id < place[p].id & place[q].line = place[p].line
+         & !(place[p].op = READ & place[q].op = READ) then
+        return q;
+      end;
+    end;
+  end;
+  return PLACES;
+end;
+
+-- rule 2: a hazard entry of the line; reads ignore read-miss entries
+function compare(p: place_t): 0..ENTRIES;
+begin
+  for e: entry_t do
+    if entry[e].kind != NONE then
+      if entry[e].line = place[p].line & !(place[p].op = READ & entry[e].kind = READ_MISS) then
+        return e;
+      end;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+-- the value of line l after every admitted write accepted before the
+-- request numbered before
+function expected(l: line_t; before: count_t): data_t;
+var v: data_t;
+begin
+  v := 0;
+  for i: id_t do
+    if i < before & history[i].check = ADMITTED & !isundefined(history[i].op) then
+      if history[i].op != READ & history[i].line = l then
+        v := merge(v, history[i].data, be_of(history[i].op));
+      end;
+    end;
+  end;
+  return v;
+end;
+
+-- a write's data is chosen at acceptance to differ in every written byte
+-- from the line as the older writes that are not refused leave it, so
+-- that a lost or reordered write changes what is read
+function expected_if_admitted(l: line_t; before: count_t): data_t;
+var v: data_t;
+begin
+  v := 0;
+  for i: id_t do
+    if i < before & (history[i].check = ADMITTED | history[i].check = UNCHECKED)
+       & !isundefined(history[i].op) then
+      if history[i].op != READ & history[i].line = l then
+        v := merge(v, history[i].data, be_of(history[i].op));
+      end;
+    end;
+  end;
+  return v;
+end;
+
+-- the tag of a way whose tag pass is due reads as the new line
+function line_of(s: set_t; w: way_t): line_t;
+begin
+  if pass.valid then
+    if pass.set = s & pass.way = w then return pass.line; end;
+  end;
+  return tag_row[s][w].line;
+end;
+
+function owner_of(s: set_t; w: way_t): host_t;
+begin
+  if pass.valid then
+    if pass.set = s & pass.way = w then return pass.host; end;
+  end;
+  return tag_row[s][w].owner;
 end;
 
 procedure clear_place(p: place_t);
 begin
   place[p].kind := FREE;
+  undefine place[p].admitted;
+  undefine place[p].wait;
+  undefine place[p].wait_entry;
+  undefine place[p].wait_place;
+  undefine place[p].merge_pending;
+  undefine place[p].merge_waiting;
+  undefine place[p].merge_way;
   undefine place[p].id;
   undefine place[p].host;
   undefine place[p].op;
@@ -318,157 +424,127 @@ begin
   undefine place[p].data;
 end;
 
-procedure clear_slot(s: slot_t; var credit_back: 0..SLOTS);
+procedure set_wait(p: place_t; w: wait_t; e: 0..ENTRIES; q: 0..PLACES);
 begin
-  slot[s].busy := false;
+  place[p].wait := w;
+  undefine place[p].wait_entry;
+  undefine place[p].wait_place;
+  if w = ON_ENTRY then place[p].wait_entry := e; end;
+  if w = ON_PLACE then place[p].wait_place := q; end;
+end;
+
+procedure clear_entry(e: entry_t);
+begin
+  entry[e].kind := NONE;
+  undefine entry[e].line;
+  undefine entry[e].host;
+  undefine entry[e].slot;
+  undefine entry[e].walker;
+  undefine entry[e].data;
+end;
+
+procedure clear_slot(s: slot_t);
+begin
+  slot[s].state := OPEN;
+  undefine slot[s].entry;
+  undefine slot[s].id;
+  undefine slot[s].host;
+  undefine slot[s].line;
   undefine slot[s].be;
   undefine slot[s].data;
-  credit_back := credit_back + 1;
 end;
 
-procedure push_pend(p: pend_r);
-var n: 0..PENDING;
+procedure clear_pass(var x: pass_r);
 begin
-  n := pend_count();
-  if n = PENDING then error "second pass with no room to wait"; end;
-  pend[n] := p;
+  x.valid := false;
+  undefine x.set;
+  undefine x.way;
+  undefine x.row;
+  undefine x.line;
+  undefine x.host;
+  undefine x.data_write;
+  undefine x.from_slot;
+  undefine x.response;
+  undefine x.release_place;
+  undefine x.release_slot;
+  undefine x.release_entry;
+  undefine x.place;
+  undefine x.slot;
+  undefine x.entry;
+  undefine x.id;
 end;
 
-procedure enqueue(e: entry_t);
+procedure clear_t(var x: t_r);
 begin
-  issue_queue[issue_count] := e;
-  issue_count := issue_count + 1;
+  x.kind := BUBBLE;
+  undefine x.place;
+  undefine x.id;
+  undefine x.host;
+  undefine x.op;
+  undefine x.line;
+  undefine x.set;
+  undefine x.way;
+  undefine x.slot;
+  undefine x.entry;
+  clear_pass(x.pass);
 end;
 
--- order: a same-line pair completes in arrival order unless both are reads
-procedure complete(id: id_t; status: status_t; data: data_t);
+procedure clear_pipe(var x: pipe_r);
 begin
-  if rsp_reserved = 0 then error "response without a reservation"; end;
-  if rsp_count = RSP_ENTRIES then error "response queue overflow"; end;
-  if track[id].kind != OUTSTANDING then error "second response for one request"; end;
-  if status = OK then
-    for older: id_t do
-      if older < id & track[older].kind = OUTSTANDING then
-        if track[older].line = track[id].line &
-           (track[older].op != READ | track[id].op != READ) then
-          error "same-line requests completed out of arrival order";
-        end;
-      end;
-    end;
-    if track[id].op = READ & data != track[id].expect then
-      error "read returned a value other than the last write in arrival order";
-    end;
-  end;
-  rsp_reserved := rsp_reserved - 1;
-  rsp_count := rsp_count + 1;
-  track[id].kind := DONE;
-  undefine track[id].op;
-  undefine track[id].line;
-  undefine track[id].expect;
+  x.busy := false;
+  undefine x.host;
+  x.respond := false;
+  undefine x.status;
+  undefine x.id;
+  undefine x.read;
+  undefine x.data;
+  x.push := false;
+  undefine x.push_write;
+  undefine x.entry;
+  x.victim := false;
+  undefine x.victim_line;
+  x.merge := false;
+  undefine x.place;
+  x.set_write := false;
+  undefine x.set;
 end;
 
--- the request in T keeps going this cycle: a hit, or a miss that finds
--- what it needs
-function t_passes(): boolean;
-var v: way_t;
+function pipe_idle(x: pipe_r): boolean;
 begin
-  if stage_t.kind != REQUEST then return false; end;
-  if hit_way(stage_t.line) < WAYS then return true; end;
-  if stage_t.op = WRITE then
-    v := victim(stage_t.host, stage_t.set);
-    if line_state[stage_t.set][v] != MOD then return true; end;
-    return free_entry() < ENTRIES & write_backs() < WB_ENTRIES;
-  end;
-  return free_entry() < ENTRIES & free_slot() < SLOTS;
+  return !x.busy & !x.respond & !x.push & !x.victim & !x.merge & !x.set_write;
 end;
 
--- the request in T will still write its set after this cycle, as the
--- plan's late T decision gives it: a partial-write hit, or a write miss
--- that is not sent back
-function t_writes(): boolean;
+-- host h still has an operation in the slice, as the walker's drain sees it
+function host_busy(h: host_t): boolean;
 begin
-  if stage_t.kind != REQUEST then return false; end;
-  if hit_way(stage_t.line) < WAYS then return stage_t.op = PARTIAL; end;
-  return stage_t.op = WRITE & t_passes();
-end;
-
--- an operation that will still write the tag row of set s or the data of a
--- way of it; the T stage is judged from its opcode, before its compare
-function will_write(x: stage_r; s: set_t; in_t: boolean): boolean;
-begin
-  switch x.kind
-  case BUBBLE:
-    return false;
-  case REQUEST:
-    if x.set != s then return false; end;
-    if in_t & SAME_LINE_PASS > 0 then return t_writes(); end;
-    if in_t then return x.op != READ; end;
-    return x.action = MERGE;
-  case SECOND:
-    return in_t & x.set = s & x.pend.data_write;
-  case FILLING:
-    return in_t & x.set = s;
-  case WALK:
-    return WALKER_HOLDS_SET & in_t & x.set = s;
-  end;
-  return false;
-end;
-
-function set_busy(s: set_t): boolean;
-begin
-  if will_write(stage_t, s, true) then return true; end;
-  if will_write(stage_d, s, false) | will_write(stage_e, s, false) | will_write(stage_c, s, false) then return true; end;
-  return exists i: pend_index_t do
-    pend[i].kind != EMPTY & set_of(pend[i].line) = s
-  endexists;
-end;
-
--- rule 2: an older occupied place or a hazard entry on the line
-function line_busy(p: place_t): boolean;
-begin
-  if exists q: place_t do
-       place[q].kind != FREE & place[q].id < place[p].id & place[q].line = place[p].line
-       & !(SAME_LINE_PASS > 0 & stage_t.kind = REQUEST & stage_t.place = q & t_passes()
-            & (SAME_LINE_PASS = 1 | hit_way(stage_t.line) < WAYS))
+  if exists p: place_t do
+       occupied(p) & place[p].admitted & place[p].host = h
      endexists then
     return true;
   end;
-  return exists e: entry_t do
-    entry[e].kind != NONE & entry[e].line = place[p].line
-    & !(entry[e].kind = READ_MISS & place[p].op = READ)
-  endexists;
-end;
-
-function host_busy(h: host_t): boolean;
-begin
-  if a_valid then
-    if place[a_place].host = h then return true; end;
+  if stage_t.kind = REQUEST | stage_t.kind = MERGE then
+    if stage_t.host = h then return true; end;
   end;
-  if exists p: place_t do place[p].kind != FREE & place[p].host = h endexists then return true; end;
+  if stage_t.kind = TAG then
+    if stage_t.pass.release_place & stage_t.host = h then return true; end;
+  end;
+  if pass.valid then
+    if pass.release_place & pass.host = h then return true; end;
+  end;
+  if stage_d.busy then if stage_d.host = h then return true; end; end;
+  if stage_e.busy then if stage_e.host = h then return true; end; end;
+  if stage_c.busy then if stage_c.host = h then return true; end; end;
   if exists e: entry_t do
        entry[e].kind != NONE & entry[e].kind != WRITE_BACK & entry[e].host = h
      endexists then
     return true;
   end;
-  if exists i: pend_index_t do pend[i].kind != EMPTY & pend[i].host = h endexists then return true; end;
-  if stage_t.kind != BUBBLE & stage_t.kind != WALK then if stage_t.host = h then return true; end; end;
-  if stage_d.kind != BUBBLE & stage_d.kind != WALK then if stage_d.host = h then return true; end; end;
-  if stage_e.kind != BUBBLE & stage_e.kind != WALK then if stage_e.host = h then return true; end; end;
-  if stage_c.kind != BUBBLE & stage_c.kind != WALK then if stage_c.host = h then return true; end; end;
-  return false;
+  return exists s: slot_t do slot[s].state != OPEN & slot[s].host = h endexists;
 end;
 
-function fill_ready(): 0..ENTRIES;
+function walker_busy(): boolean;
 begin
-  for e: entry_t do
-    if entry[e].kind = FILL & entry[e].phase = FILLED then return e; end;
-  end;
-  return ENTRIES;
-end;
-
-function walker_in_flight(): boolean;
-begin
-  return stage_t.kind = WALK | stage_d.kind = WALK | stage_e.kind = WALK | stage_c.kind = WALK;
+  return exists e: entry_t do entry[e].kind != NONE & entry[e].walker endexists;
 end;
 
 function quiet(): boolean;
@@ -476,50 +552,56 @@ begin
   return accepted = REQUESTS & !a_valid
        & forall p: place_t do place[p].kind = FREE endforall
        & forall e: entry_t do entry[e].kind = NONE endforall
-       & pend_count() = 0
-       & stage_t.kind = BUBBLE & stage_d.kind = BUBBLE
-       & stage_e.kind = BUBBLE & stage_c.kind = BUBBLE
-       & mreq_count = 0 & rsp_count = 0 & rsp_reserved = 0 & walk = IDLE;
+       & forall s: slot_t do slot[s].state = OPEN endforall
+       & !pass.valid & stage_t.kind = BUBBLE
+       & pipe_idle(stage_d) & pipe_idle(stage_e) & pipe_idle(stage_c)
+       & queue_count = 0 & mreq_count = 0 & !return_valid
+       & rsp_count = 0 & !out_valid & walk = IDLE;
 end;
 
--- between a first pass in T and its tag write in I the state of the victim
--- way is already M under the old tag, which stage I keeps every access of
--- the set from seeing; the checks read the tag that is on its way
-function line_of(s: set_t; w: way_t): line_t;
+-- order and data at the port: no older request of the line may still be
+-- unanswered unless both are reads, and a read returns the line as the
+-- admitted writes accepted before it left it
+procedure port_check(r: rsp_r);
+var id: id_t;
 begin
-  for i: pend_index_t do
-    if pend[i].kind != EMPTY then
-      if pend[i].tag_write & set_of(pend[i].line) = s & pend[i].way = w then
-        return pend[i].line;
+  id := r.id;
+  if history[id].done then error "second response for one request"; end;
+  if r.status = DENIED then
+    if history[id].check != REFUSED then error "DENIED for a request that was admitted"; end;
+    return;
+  end;
+  if history[id].check != ADMITTED then error "response for a request that was never admitted"; end;
+  for older: id_t do
+    if older < id & history[older].check != UNUSED & history[older].check != REFUSED then
+      if !history[older].done & history[older].line = history[id].line
+         & (history[older].op != READ | history[id].op != READ) then
+        error "same-line requests answered out of acceptance order";
       end;
     end;
   end;
-  return tag_row[s][w].line;
-end;
-
-function owner_of(s: set_t; w: way_t): host_t;
-begin
-  for i: pend_index_t do
-    if pend[i].kind != EMPTY then
-      if pend[i].tag_write & set_of(pend[i].line) = s & pend[i].way = w then
-        return pend[i].host;
-      end;
+  if history[id].op = READ then
+    if !r.read then error "read answered without data"; end;
+    if r.data != expected(history[id].line, id) then
+      error "read returned a value other than the last write in acceptance order";
     end;
   end;
-  return tag_row[s][w].owner;
 end;
 
 startstate
 begin
-  ready := true;
+  req_ready := true;
+  offer := 0;
   a_valid := false;
   undefine a_place;
   for p: place_t do clear_place(p); end;
-  clear_stage(stage_t);
-  clear_stage(stage_d);
-  clear_stage(stage_e);
-  clear_stage(stage_c);
-  for i: pend_index_t do clear_pend(pend[i]); end;
+  candidate_valid := false;
+  undefine candidate;
+  clear_pass(pass);
+  clear_t(stage_t);
+  clear_pipe(stage_d);
+  clear_pipe(stage_e);
+  clear_pipe(stage_c);
   for s: set_t do
     plru[s] := 0;
     for w: way_t do
@@ -532,173 +614,623 @@ begin
   end;
   for e: entry_t do
     clear_entry(e);
-    undefine issue_queue[e];
+    undefine queue[e];
     memory_read[e].busy := false;
     undefine memory_read[e].data;
   end;
-  for s: slot_t do
-    slot[s].busy := false;
-    undefine slot[s].be;
-    undefine slot[s].data;
-  end;
-  issue_count := 0;
+  for s: slot_t do clear_slot(s); end;
+  fill_valid := false;
+  undefine fill_index;
+  queue_count := 0;
   mreq_credits := MREQ_CREDITS;
   for i: 0..MREQ_CREDITS-1 do undefine mreq_chan[i]; end;
   mreq_count := 0;
-  for l: line_t do memory[l] := 0; golden[l] := 0; end;
+  for l: line_t do memory[l] := 0; end;
   mrd_credits := SLOTS;
+  return_valid := false;
+  undefine return_entry;
+  undefine return_data;
+  for i: 0..RSP_ENTRIES-1 do undefine rsp_queue[i]; end;
   rsp_count := 0;
-  rsp_reserved := 0;
-  for h: host_t do fence[h] := false; end;
+  out_valid := false;
+  undefine out;
+  prefer_slot := false;
+  owed := 0;
   walk := IDLE;
   undefine walk_host;
   undefine walk_clean;
   undefine walk_set;
-  undefine walk_way;
-  walk_unsent := 0;
+  walk_pending := false;
   flushes := 0;
   accepted := 0;
   for i: id_t do
-    track[i].kind := UNUSED;
-    undefine track[i].op;
-    undefine track[i].line;
-    undefine track[i].expect;
+    history[i].check := UNUSED;
+    history[i].done := false;
+    undefine history[i].op;
+    undefine history[i].line;
+    undefine history[i].data;
   end;
   finished := false;
 end;
 
--- one clock edge; the rule's parameters are what the switch, memory and
--- control do in the cycle (request = 0 is no request, returned = ENTRIES
--- is no return, flush = 0 is no flush command)
-ruleset request: 0..20; take: boolean; returned: 0..ENTRIES; drain: boolean; flush: 0..4 do
+-- one clock edge; its parameters are what the switch, memory and the flush
+-- control do in the cycle: a request (0 is none), memory executing the head
+-- of mreq, memory returning the read of an entry (ENTRIES is none), the
+-- switch taking the response on rsp, and a flush or clean of a host
+-- (0 is none)
+ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flush: 0..4 do
   rule "clock"
-    (request > 0 -> accepted < REQUESTS)
+    (request > 0 -> accepted < REQUESTS & req_ready)
     & (take -> mreq_count > 0)
     & (returned < ENTRIES -> memory_read[returned].busy & mrd_credits > 0)
-    & (drain -> rsp_count > 0)
+    & (taken -> out_valid)
     & (flush > 0 -> walk = IDLE & flushes < FLUSHES)
   ==>
   var
-    next_t: stage_r;
-    x: stage_r;
-    p: pend_r;
-    tag_p: pend_r;
+    sel: select_t;
+    rp: place_t;
+    mp: place_t;
+    denied: boolean;
+    blocked: boolean;
+    back_wait: wait_t;
+    back_entry: 0..ENTRIES;
+    back_place: 0..PLACES;
+    lp: 0..PLACES;
+    gp: 0..PLACES;
+    ce: 0..ENTRIES;
+    fill_go: boolean;
+    walk_go: boolean;
+
+    start_slot: array [slot_t] of slot_r;
+    free_e: 0..ENTRIES;
+    free_s: 0..SLOTS;
+    wb_free: boolean;
+    drained: boolean;
+    walker_was_busy: boolean;
+    next_ready: boolean;
+    next_offer: 0..PLACES;
+    next_candidate: 0..PLACES;
+    next_fill: 0..SLOTS;
+    response_slot: 0..SLOTS;
+
+    released: array [place_t] of boolean;
+    entry_event: array [entry_t] of boolean;
+    freed: boolean;
+    sendback: boolean;
+    sendback_wait: boolean;
+    merge_read: boolean;
+    fill_held: boolean;
+    walk_result: boolean;
+    walk_advance: boolean;
+    done: boolean;
+
+    t: t_r;
+    x: t_r;
+    nd: pipe_r;
+    np: pass_r;
+    c_rsp: rsp_r;
+    c_rsp_valid: boolean;
     m: mreq_r;
-    slot_credit: 0..SLOTS;
-    mreq_back: 0..MREQ_CREDITS;
-    free_at_end_entry: 0..ENTRIES;
-    free_at_end_place: 0..PLACES;
-    e: 0..ENTRIES;
-    s: 0..SLOTS;
-    chosen: 0..PLACES;
+    q: queue_r;
+    conflict: boolean;
+    go: boolean;
+    need_entry: boolean;
+    need_slot: boolean;
+    need_wb: boolean;
     w: 0..WAYS;
     v: way_t;
-    set: set_t;
-    h: host_t;
+    vm: boolean;
+    more: boolean;
+    found: boolean;
+    s: set_t;
     l: line_t;
+    h: host_t;
+    p: place_t;
+    e: entry_t;
+    f: slot_t;
     op: op_t;
-    d: data_t;
-    be: be_t;
     id: id_t;
-    sent_back: boolean;
+    rid: id_t;
+    d: data_t;
+    take_slot: boolean;
+    take_queue: boolean;
+    queue_ready: boolean;
+    prefer: boolean;
   begin
-    slot_credit := 0;
-    mreq_back := 0;
-    free_at_end_entry := ENTRIES;
-    free_at_end_place := PLACES;
-    clear_pend(tag_p);
-    clear_stage(next_t);
-    clear_stage(x);
+    for i: place_t do released[i] := false; end;
+    for i: entry_t do entry_event[i] := false; end;
+    freed := false;
+    sendback := false;
+    sendback_wait := false;
+    merge_read := false;
+    fill_held := false;
+    walk_result := false;
+    walk_advance := false;
+    done := false;
+    clear_t(x);
+    clear_pipe(nd);
+    clear_pass(np);
+    c_rsp_valid := false;
+    undefine c_rsp;
 
-    -- stage I: slot mux and checks, on the state at the start of the cycle
-    chosen := PLACES;
-    if pend[0].kind != EMPTY then
-      p := pend[0];
-      for i: pend_index_t do
-        if i + 1 < PENDING then pend[i] := pend[i + 1]; end;
-      end;
-      clear_pend(pend[PENDING - 1]);
-      if p.tag_write then
-        tag_p := p;
-        if p.kind = FILL_PASS & !p.data_write then free_at_end_entry := p.entry; end;
-      end;
-      if p.kind = REQUEST_PASS & !p.data_write then free_at_end_place := p.place; end;
-      x.kind := SECOND;
-      x.pend := p;
-      x.id := p.id;
-      x.host := p.host;
-      x.line := p.line;
-      x.set := set_of(p.line);
-      x.way := p.way;
-      x.action := NOTHING;
-      x.respond := true;
+    -- values at the start of the cycle
+    start_slot := slot;
+    free_e := free_entry();
+    free_s := SLOTS;
+    for i: slot_t do
+      if free_s = SLOTS & slot[i].state = OPEN then free_s := i; end;
+    end;
+    wb_free := write_backs() < WB_ENTRIES;
+    drained := true;
+    if walk = WAIT then drained := !host_busy(walk_host); end;
+    walker_was_busy := walker_busy();
+    response_slot := SLOTS;
+    for i: slot_t do
+      if response_slot = SLOTS & slot[i].state = RESPONSE then response_slot := i; end;
+    end;
 
-    elsif fill_ready() < ENTRIES then
-      e := fill_ready();
-      if !set_busy(set_of(entry[e].line)) then
-        entry[e].phase := ALLOCATING;
-        x.kind := FILLING;
-        x.entry := e;
-        x.id := entry[e].id;
-        x.host := entry[e].host;
-        x.line := entry[e].line;
-        x.set := set_of(entry[e].line);
-        x.action := NOTHING;
-        x.respond := true;
-      end;
-
-    elsif walk = WALK_SETS & stage_t.kind != WALK then
-      if !set_busy(walk_set) then
-        x.kind := WALK;
-        x.host := walk_host;
-        x.set := walk_set;
-        x.way := walk_way;
-        x.action := NOTHING;
-        x.respond := false;
-      end;
-
-    else
-      -- oldest waiting place whose wait has ended, else the request in A
-      for q: place_t do
-        if place[q].kind = WAITING & !line_busy(q) then
-          if chosen = PLACES then
-            chosen := q;
-          elsif place[q].id < place[chosen].id then
-            chosen := q;
+    -- stage I: slot mux
+    sel := SEL_NONE;
+    undefine rp;
+    undefine mp;
+    fill_go := false;
+    walk_go := false;
+    denied := false;
+    blocked := false;
+    back_wait := NO_WAIT;
+    back_entry := ENTRIES;
+    back_place := PLACES;
+    if pass.valid then
+      sel := SEL_TAG;
+    elsif exists i: place_t do occupied(i) & place[i].merge_waiting endexists then
+      sel := SEL_MERGE;
+      for i: place_t do
+        if sel = SEL_MERGE & isundefined(mp) then
+          if occupied(i) then
+            if place[i].merge_waiting then mp := i; end;
           end;
         end;
       end;
-      if chosen = PLACES & a_valid then
-        chosen := a_place;
+    elsif fill_valid then
+      sel := SEL_FILL;
+      fill_go := !set_block(set_of(slot[fill_index].line));
+    elsif walk = WALK & walk_pending then
+      sel := SEL_WALK;
+      walk_go := !set_block(walk_set);
+    elsif candidate_valid then
+      sel := SEL_RETRY;
+      rp := candidate;
+      if place[rp].kind != WAITING | place[rp].wait != NO_WAIT then
+        error "retry candidate is not an eligible place";
       end;
-      if chosen < PLACES then
-        h := place[chosen].host;
-        if line_busy(chosen) | set_busy(set_of(place[chosen].line)) then
-          place[chosen].kind := WAITING;
-        else
-          place[chosen].kind := FLIGHT;
-          x.kind := REQUEST;
-          x.place := chosen;
-          x.id := place[chosen].id;
-          x.host := h;
-          x.op := place[chosen].op;
-          x.line := place[chosen].line;
-          x.set := set_of(place[chosen].line);
+    elsif a_valid then
+      sel := SEL_NEW;
+      rp := a_place;
+    end;
+
+    -- stage I: host check at the first pass, rules 1 and 2
+    if sel = SEL_RETRY | sel = SEL_NEW then
+      h := place[rp].host;
+      rid := place[rp].id;
+      denied := !(sel = SEL_RETRY & place[rp].admitted) & walk != IDLE;
+      if denied then denied := walk_host = h; end;
+      if !denied then
+        lp := line_place(rp);
+        gp := merge_place(set_of(place[rp].line));
+        ce := compare(rp);
+        blocked := lp < PLACES | gp < PLACES | ce < ENTRIES | pipe_block(set_of(place[rp].line));
+        if lp < PLACES then
+          back_wait := ON_PLACE;
+          back_place := lp;
+        elsif gp < PLACES then
+          back_wait := ON_PLACE;
+          back_place := gp;
+        elsif ce < ENTRIES then
+          back_wait := ON_ENTRY;
+          back_entry := ce;
         end;
       end;
     end;
-    if a_valid then
-      if place[a_place].kind = FLIGHT & !(x.kind = REQUEST & x.place = a_place) then
-        place[a_place].kind := WAITING;
+
+    -- next retry candidate: the oldest eligible place, leaving out the one
+    -- that takes I now
+    next_candidate := PLACES;
+    for i: place_t do
+      if place[i].kind = WAITING & place[i].wait = NO_WAIT & !(sel = SEL_RETRY & i = rp) then
+        if next_candidate = PLACES then
+          next_candidate := i;
+        elsif place[i].id < place[next_candidate].id then
+          next_candidate := i;
+        end;
       end;
     end;
 
-    -- switch takes a response
-    if drain then
-      rsp_count := rsp_count - 1;
+    -- next fill candidate
+    next_fill := SLOTS;
+    for i: slot_t do
+      if next_fill = SLOTS & slot[i].state = FILL_READY & !(fill_go & i = fill_index) then
+        next_fill := i;
+      end;
     end;
 
-    -- memory takes a request
+    -- admission for the next edge: a place beyond the one in A and the one
+    -- offered, and room for every response owed
+    next_offer := PLACES;
+    for i: place_t do
+      if next_offer = PLACES & place[i].kind = FREE & !(req_ready & i = offer) then
+        next_offer := i;
+      end;
+    end;
+    next_ready := next_offer < PLACES
+      & owed + (a_valid ? 1 : 0) + (req_ready ? 1 : 0) < RSP_ENTRIES;
+
+    -- stage T on the tag row read in I and the state flops
+    t := stage_t;
+    conflict := false;
+    switch t.kind
+    case BUBBLE:
+
+    case REQUEST:
+      s := t.set;
+      l := t.line;
+      h := t.host;
+      p := t.place;
+      op := t.op;
+      conflict := stage_d.set_write & stage_d.set = s;
+      w := hit_way(l);
+      need_entry := false;
+      need_slot := false;
+      need_wb := false;
+      vm := false;
+      if w = WAYS then
+        if op = WRITE then
+          v := victim(h, s);
+          vm := line_state[s][v] = MOD;
+          need_entry := vm;
+          need_wb := vm;
+        else
+          need_entry := true;
+          need_slot := true;
+        end;
+      end;
+      go := !conflict & (!need_entry | free_e < ENTRIES) & (!need_slot | free_s < SLOTS)
+            & (!need_wb | wb_free);
+      nd.busy := true;
+      nd.host := h;
+
+      if !go then
+        sendback := true;
+        sendback_wait := !conflict;
+
+      elsif w < WAYS then
+        touch(s, w);
+        if op = READ then
+          nd.respond := true;
+          nd.status := OK;
+          nd.id := t.id;
+          nd.read := true;
+          nd.data := line_data[s][w];
+          released[p] := true;
+        elsif op = WRITE then
+          line_data[s][w] := place[p].data;
+          line_state[s][w] := MOD;
+          visited[s][w] := false;
+          nd.respond := true;
+          nd.status := OK;
+          nd.id := t.id;
+          nd.read := false;
+          released[p] := true;
+        else
+          line_state[s][w] := MOD;
+          visited[s][w] := false;
+          merge_read := true;
+          place[p].merge_way := w;
+          nd.merge := true;
+          nd.place := p;
+          nd.data := line_data[s][w];
+          nd.set_write := true;
+        end;
+
+      elsif op != WRITE then
+        e := free_e;
+        f := free_s;
+        entry[e].line := l;
+        entry[e].host := h;
+        entry[e].slot := f;
+        entry[e].walker := false;
+        slot[f].state := MEMORY;
+        slot[f].entry := e;
+        slot[f].host := h;
+        slot[f].line := l;
+        if op = READ then
+          entry[e].kind := READ_MISS;
+          slot[f].id := t.id;
+          slot[f].be := 0;
+          slot[f].data := 0;
+        else
+          entry[e].kind := FILL;
+          slot[f].be := place[p].be;
+          slot[f].data := place[p].data;
+          nd.respond := true;
+          nd.status := OK;
+          nd.id := t.id;
+          nd.read := false;
+        end;
+        nd.push := true;
+        nd.push_write := false;
+        nd.entry := e;
+        released[p] := true;
+
+      else
+        if vm then
+          e := free_e;
+          entry[e].kind := WRITE_BACK;
+          entry[e].line := l;
+          entry[e].host := h;
+          entry[e].walker := false;
+          nd.victim := true;
+          nd.victim_line := tag_row[s][v].line;
+          nd.entry := e;
+          nd.data := line_data[s][v];
+          nd.push := true;
+          nd.push_write := true;
+        else
+          line_data[s][v] := place[p].data;
+        end;
+        if !in_mask(h, v) then error "allocation outside the host's way mask"; end;
+        line_state[s][v] := MOD;
+        visited[s][v] := false;
+        touch(s, v);
+        np.valid := true;
+        np.set := s;
+        np.way := v;
+        np.row := tag_row[s];
+        np.line := l;
+        np.host := h;
+        np.data_write := vm;
+        np.from_slot := false;
+        np.response := true;
+        np.release_place := true;
+        np.release_slot := false;
+        np.release_entry := false;
+        np.place := p;
+        np.id := t.id;
+        nd.set_write := true;
+      end;
+      nd.set := s;
+
+    case FILLING:
+      s := t.set;
+      f := t.slot;
+      e := t.entry;
+      l := slot[f].line;
+      h := slot[f].host;
+      conflict := stage_d.set_write & stage_d.set = s;
+      v := victim(h, s);
+      vm := line_state[s][v] = MOD;
+      go := !conflict & (!vm | wb_free);
+      if !go then
+        fill_held := true;
+      else
+        if hit_way(l) < WAYS then error "fill of a line that is already cached"; end;
+        if !in_mask(h, v) then error "allocation outside the host's way mask"; end;
+        if vm then
+          entry[e].kind := WRITE_BACK;
+          undefine entry[e].slot;
+          entry_event[e] := true;
+          nd.victim := true;
+          nd.victim_line := tag_row[s][v].line;
+          nd.entry := e;
+          nd.data := line_data[s][v];
+          nd.push := true;
+          nd.push_write := true;
+        else
+          line_data[s][v] := slot[f].data;
+          clear_slot(f);
+          mrd_credits := mrd_credits + 1;
+          freed := true;
+        end;
+        line_state[s][v] := MOD;
+        visited[s][v] := false;
+        touch(s, v);
+        np.valid := true;
+        np.set := s;
+        np.way := v;
+        np.row := tag_row[s];
+        np.line := l;
+        np.host := h;
+        np.data_write := vm;
+        np.from_slot := true;
+        np.response := false;
+        np.release_place := false;
+        np.release_slot := vm;
+        np.release_entry := !vm;
+        np.slot := f;
+        np.entry := e;
+        nd.set_write := true;
+      end;
+      nd.set := s;
+
+    case WALKER:
+      s := t.set;
+      h := walk_host;
+      conflict := stage_d.set_write & stage_d.set = s;
+      w := WAYS;
+      more := false;
+      for i: way_t do
+        if line_state[s][i] = MOD & tag_row[s][i].owner = h then
+          if w = WAYS then w := i; else more := true; end;
+        end;
+      end;
+      go := !conflict & (w = WAYS | (free_e < ENTRIES & wb_free));
+      walk_result := true;
+      walk_advance := go & !more;
+      if go then
+        if !walk_clean then
+          for i: way_t do
+            if line_state[s][i] = EXC & tag_row[s][i].owner = h then
+              line_state[s][i] := INV;
+            end;
+          end;
+        end;
+        if w < WAYS then
+          e := free_e;
+          entry[e].kind := WRITE_BACK;
+          entry[e].line := s;
+          entry[e].host := h;
+          entry[e].walker := true;
+          nd.victim := true;
+          nd.victim_line := tag_row[s][w].line;
+          nd.entry := e;
+          nd.data := line_data[s][w];
+          nd.push := true;
+          nd.push_write := true;
+          nd.set_write := true;
+          if walk_clean then
+            line_state[s][w] := EXC;
+            visited[s][w] := true;
+          else
+            line_state[s][w] := INV;
+          end;
+        end;
+      end;
+      nd.set := s;
+
+    case MERGE:
+      s := t.set;
+      p := t.place;
+      line_data[s][t.way] := place[p].data;
+      released[p] := true;
+      nd.busy := true;
+      nd.host := t.host;
+      nd.respond := true;
+      nd.status := OK;
+      nd.id := t.id;
+      nd.read := false;
+      nd.set := s;
+
+    case TAG:
+      s := t.pass.set;
+      if t.pass.data_write then
+        if t.pass.from_slot then
+          line_data[s][t.pass.way] := slot[t.pass.slot].data;
+        else
+          line_data[s][t.pass.way] := place[t.pass.place].data;
+        end;
+      end;
+      if t.pass.release_place then released[t.pass.place] := true; end;
+      if t.pass.release_slot then
+        clear_slot(t.pass.slot);
+        mrd_credits := mrd_credits + 1;
+        freed := true;
+      end;
+      if t.pass.response then
+        nd.busy := true;
+        nd.host := t.host;
+        nd.respond := true;
+        nd.status := OK;
+        nd.id := t.pass.id;
+        nd.read := false;
+      end;
+      nd.set := s;
+
+    case DENIAL:
+      nd.respond := true;
+      nd.status := DENIED;
+      nd.id := t.id;
+      nd.read := false;
+      nd.set := t.set;
+    end;
+    if !nd.set_write & !nd.victim then undefine nd.set; end;
+
+    -- stage I: the pass that leaves for T, the tag row write and the fill
+    -- entry freed by a tag pass
+    switch sel
+    case SEL_NONE:
+
+    case SEL_TAG:
+      x.kind := TAG;
+      x.host := pass.host;
+      x.pass := pass;
+      undefine x.pass.row;
+      tag_row[pass.set] := pass.row;
+      tag_row[pass.set][pass.way].line := pass.line;
+      tag_row[pass.set][pass.way].owner := pass.host;
+      if pass.release_entry then
+        clear_entry(pass.entry);
+        entry_event[pass.entry] := true;
+      end;
+
+    case SEL_MERGE:
+      x.kind := MERGE;
+      x.place := mp;
+      x.id := place[mp].id;
+      x.host := place[mp].host;
+      x.line := place[mp].line;
+      x.set := set_of(place[mp].line);
+      x.way := place[mp].merge_way;
+
+    case SEL_FILL:
+      if fill_go then
+        x.kind := FILLING;
+        x.slot := fill_index;
+        x.entry := slot[fill_index].entry;
+        x.host := slot[fill_index].host;
+        x.line := slot[fill_index].line;
+        x.set := set_of(slot[fill_index].line);
+        slot[fill_index].state := FILL_GONE;
+      end;
+
+    case SEL_WALK:
+      if walk_go then
+        x.kind := WALKER;
+        x.host := walk_host;
+        x.set := walk_set;
+      end;
+
+    case SEL_RETRY, SEL_NEW:
+      if denied then
+        x.kind := DENIAL;
+        x.id := place[rp].id;
+        x.host := place[rp].host;
+        x.set := set_of(place[rp].line);
+      elsif !blocked then
+        x.kind := REQUEST;
+        x.place := rp;
+        x.id := place[rp].id;
+        x.host := place[rp].host;
+        x.op := place[rp].op;
+        x.line := place[rp].line;
+        x.set := set_of(place[rp].line);
+      end;
+    end;
+    if fill_held then
+      slot[t.slot].state := FILL_READY;
+    end;
+
+    -- stage D: the victim line reaches its hazard entry
+    if stage_d.victim then
+      entry[stage_d.entry].line := stage_d.victim_line;
+    end;
+
+    -- stage C: write-back data, merges, memory requests and responses
+    if stage_c.victim then
+      entry[stage_c.entry].data := stage_c.data;
+    end;
+    if stage_c.merge then
+      p := stage_c.place;
+      place[p].data := merge(stage_c.data, place[p].data, place[p].be);
+      place[p].be := 3;
+    end;
+    if stage_c.respond then
+      c_rsp_valid := true;
+      c_rsp.id := stage_c.id;
+      c_rsp.status := stage_c.status;
+      c_rsp.read := stage_c.read;
+      if stage_c.read then c_rsp.data := stage_c.data; else undefine c_rsp.data; end;
+    end;
+
+    -- memory executes the head of mreq; its credit is back at the edge
     if take then
       m := mreq_chan[0];
       for i: 0..MREQ_CREDITS-1 do
@@ -713,398 +1245,314 @@ ruleset request: 0..20; take: boolean; returned: 0..ENTRIES; drain: boolean; flu
         memory_read[m.id].busy := true;
         memory_read[m.id].data := memory[m.line];
       end;
-      mreq_back := 1;
     end;
 
-    -- memory returns read data
-    if returned < ENTRIES then
-      e := returned;
-      mrd_credits := mrd_credits - 1;
-      if entry[e].kind != READ_MISS & entry[e].kind != FILL then
-        error "read return for an entry with no read";
-      end;
-      if entry[e].phase != ISSUED then
-        error "read return for an entry not waiting on memory";
-      end;
-      s := entry[e].slot;
-      slot[s].data := merge(memory_read[e].data, slot[s].data, slot[s].be);
-      memory_read[e].busy := false;
-      undefine memory_read[e].data;
-      if entry[e].kind = READ_MISS then
-        complete(entry[e].id, OK, slot[s].data);
-        clear_slot(s, slot_credit);
-        clear_entry(e);
-      else
-        entry[e].phase := FILLED;
-      end;
-    end;
-
-    -- memory request queue, one request per credit
-    if issue_count > 0 & mreq_credits > 0 then
-      e := issue_queue[0];
+    -- memory request queue: the head leaves with a credit, a write frees
+    -- its hazard entry and write-back entry as it goes
+    if queue_count > 0 & mreq_credits > 0 then
+      q := queue[0];
       for i: entry_t do
-        if i + 1 < issue_count then issue_queue[i] := issue_queue[i + 1]; end;
+        if i + 1 < queue_count then queue[i] := queue[i + 1]; end;
       end;
-      issue_count := issue_count - 1;
-      undefine issue_queue[issue_count];
+      queue_count := queue_count - 1;
+      undefine queue[queue_count];
       mreq_credits := mreq_credits - 1;
-      mreq_chan[mreq_count].line := entry[e].line;
-      mreq_chan[mreq_count].id := e;
-      if entry[e].kind = WRITE_BACK then
-        mreq_chan[mreq_count].write := true;
-        mreq_chan[mreq_count].data := entry[e].data;
-        if entry[e].walker then walk_unsent := walk_unsent - 1; end;
-        clear_entry(e);
+      if mreq_count = MREQ_CREDITS then error "mreq sent with no room"; end;
+      mreq_chan[mreq_count].write := q.write;
+      mreq_chan[mreq_count].line := entry[q.entry].line;
+      mreq_chan[mreq_count].id := q.entry;
+      if q.write then
+        if entry[q.entry].kind != WRITE_BACK then error "write-back from an entry of another kind"; end;
+        mreq_chan[mreq_count].data := entry[q.entry].data;
+        clear_entry(q.entry);
+        entry_event[q.entry] := true;
+        freed := true;
       else
-        mreq_chan[mreq_count].write := false;
         undefine mreq_chan[mreq_count].data;
-        entry[e].phase := ISSUED;
       end;
       mreq_count := mreq_count + 1;
     end;
-    if mreq_back > 0 then
+    if take then
       if mreq_credits = MREQ_CREDITS then error "mreq credit beyond the number given"; end;
       mreq_credits := mreq_credits + 1;
     end;
+    if stage_c.push then
+      queue[queue_count].entry := stage_c.entry;
+      queue[queue_count].write := stage_c.push_write;
+      queue_count := queue_count + 1;
+    end;
 
-    -- stage C
-    if stage_c.kind != BUBBLE then
-      if stage_c.action = READ_HIT then
-        complete(stage_c.id, OK, stage_c.data);
-        clear_place(stage_c.place);
-      elsif stage_c.action = MERGE then
-        place[stage_c.place].data := merge(stage_c.data, place[stage_c.place].data, place[stage_c.place].be);
-        place[stage_c.place].be := 3;
-        clear_pend(p);
-        p.kind := REQUEST_PASS;
-        p.place := stage_c.place;
-        p.id := stage_c.id;
-        p.host := stage_c.host;
-        p.line := stage_c.line;
-        p.way := stage_c.way;
-        p.tag_write := false;
-        p.data_write := true;
-        push_pend(p);
-      elsif stage_c.action = VICTIM then
-        entry[stage_c.entry].data := stage_c.data;
-        entry[stage_c.entry].phase := QUEUED;
-        enqueue(stage_c.entry);
+    -- read data in the input registers goes into its slot
+    if return_valid then
+      e := return_entry;
+      if entry[e].kind != READ_MISS & entry[e].kind != FILL then
+        error "read return for an entry with no read";
       end;
-      if stage_c.respond then
-        complete(stage_c.id, OK, 0);
+      f := entry[e].slot;
+      if slot[f].state != MEMORY then error "read return for a slot not waiting on memory"; end;
+      slot[f].data := merge(return_data, slot[f].data, slot[f].be);
+      if entry[e].kind = READ_MISS then
+        slot[f].state := RESPONSE;
+        if !READ_ENTRY_HELD then
+          clear_entry(e);
+          entry_event[e] := true;
+        end;
+      else
+        slot[f].state := FILL_READY;
+      end;
+    end;
+    return_valid := false;
+    undefine return_entry;
+    undefine return_data;
+    if returned < ENTRIES then
+      mrd_credits := mrd_credits - 1;
+      return_valid := true;
+      return_entry := returned;
+      return_data := memory_read[returned].data;
+      memory_read[returned].busy := false;
+      undefine memory_read[returned].data;
+    end;
+
+    -- a slot whose response was taken last cycle is freed
+    for i: slot_t do
+      if start_slot[i].state = TAKEN then
+        if READ_ENTRY_HELD then
+          clear_entry(start_slot[i].entry);
+          entry_event[start_slot[i].entry] := true;
+        end;
+        clear_slot(i);
+        mrd_credits := mrd_credits + 1;
+        freed := true;
       end;
     end;
 
-    -- stage T
-    next_t := stage_t;
-    sent_back := false;
-    switch stage_t.kind
-    case BUBBLE:
-
-    case REQUEST:
-      set := stage_t.set;
-      op := stage_t.op;
-      l := stage_t.line;
-      h := stage_t.host;
-      w := hit_way(l);
-      next_t.action := NOTHING;
-      next_t.respond := false;
-
-      if w < WAYS then
-        next_t.way := w;
-        touch(set, w);
-        if op = READ then
-          next_t.action := READ_HIT;
-          next_t.data := line_data[set][w];
-        elsif op = WRITE then
-          line_data[set][w] := place[stage_t.place].data;
-          line_state[set][w] := MOD;
-          visited[set][w] := false;
-          next_t.respond := true;
-          clear_place(stage_t.place);
-        else
-          next_t.action := MERGE;
-          next_t.data := line_data[set][w];
-        end;
-
-      elsif op = READ | op = PARTIAL then
-        e := free_entry();
-        s := free_slot();
-        if e = ENTRIES | s = SLOTS then
-          sent_back := true;
-        else
-          entry[e].phase := QUEUED;
-          entry[e].line := l;
-          entry[e].id := stage_t.id;
-          entry[e].host := h;
-          entry[e].slot := s;
-          entry[e].walker := false;
-          slot[s].busy := true;
-          if op = READ then
-            entry[e].kind := READ_MISS;
-            slot[s].be := 0;
-            slot[s].data := 0;
-          else
-            entry[e].kind := FILL;
-            slot[s].be := place[stage_t.place].be;
-            slot[s].data := place[stage_t.place].data;
+    -- rsp: the switch takes the output register, which then loads a slot's
+    -- read data or the head of the response queue, alternating when both wait
+    if taken then
+      port_check(out);
+      history[out.id].done := true;
+      if history[out.id].op = READ | history[out.id].check = REFUSED then
+        undefine history[out.id].op;
+        undefine history[out.id].line;
+      end;
+      owed := owed - 1;
+    end;
+    if taken | !out_valid then
+      queue_ready := rsp_count > 0 | c_rsp_valid;
+      take_slot := response_slot < SLOTS & (prefer_slot | !queue_ready);
+      take_queue := queue_ready & !take_slot;
+      undefine out;
+      out_valid := take_slot | take_queue;
+      if take_slot then
+        out.id := start_slot[response_slot].id;
+        out.status := OK;
+        out.read := true;
+        out.data := start_slot[response_slot].data;
+        slot[response_slot].state := TAKEN;
+      elsif take_queue then
+        if rsp_count > 0 then
+          out := rsp_queue[0];
+          for i: 0..RSP_ENTRIES-1 do
+            if i + 1 < rsp_count then rsp_queue[i] := rsp_queue[i + 1]; end;
           end;
-          enqueue(e);
-          clear_place(stage_t.place);
-          clear_stage(next_t);
+          rsp_count := rsp_count - 1;
+          undefine rsp_queue[rsp_count];
+        else
+          out := c_rsp;
+          c_rsp_valid := false;
         end;
+      end;
+      prefer_slot := take_queue;
+    end;
+    if c_rsp_valid then
+      if rsp_count = RSP_ENTRIES then error "response queue overflow"; end;
+      rsp_queue[rsp_count] := c_rsp;
+      rsp_count := rsp_count + 1;
+    end;
 
+    -- places: waits that end, releases, then the outcomes of T and I
+    if sel = SEL_RETRY & denied then released[rp] := true; end;
+    for i: place_t do
+      if place[i].kind = WAITING then
+        switch place[i].wait
+        case ON_PLACE:
+          if released[place[i].wait_place] then set_wait(i, NO_WAIT, ENTRIES, PLACES); end;
+        case ON_ENTRY:
+          if entry_event[place[i].wait_entry] then set_wait(i, NO_WAIT, ENTRIES, PLACES); end;
+        case ON_RESOURCE:
+          if freed | exists j: entry_t do entry_event[j] endexists then
+            set_wait(i, NO_WAIT, ENTRIES, PLACES);
+          end;
+        else
+        end;
+      end;
+    end;
+    for i: place_t do
+      if released[i] then clear_place(i); end;
+    end;
+    if sendback then
+      p := t.place;
+      place[p].kind := WAITING;
+      if sendback_wait & !freed & !exists j: entry_t do entry_event[j] endexists then
+        set_wait(p, ON_RESOURCE, ENTRIES, PLACES);
       else
-        v := victim(h, set);
-        if line_state[set][v] = MOD then
-          e := free_entry();
-          if e = ENTRIES | write_backs() = WB_ENTRIES then
-            sent_back := true;
-          else
-            entry[e].kind := WRITE_BACK;
-            entry[e].phase := WAIT_DATA;
-            entry[e].line := tag_row[set][v].line;
-            entry[e].host := tag_row[set][v].owner;
-            entry[e].walker := false;
-            next_t.action := VICTIM;
-            next_t.entry := e;
-            next_t.data := line_data[set][v];
-          end;
-        end;
-        if !sent_back then
-          clear_pend(p);
-          p.kind := REQUEST_PASS;
-          p.place := stage_t.place;
-          p.id := stage_t.id;
-          p.host := h;
-          p.line := l;
-          p.way := v;
-          p.row := tag_row[set];
-          p.tag_write := true;
-          p.data_write := line_state[set][v] = MOD;
-          if line_state[set][v] != MOD then
-            line_data[set][v] := place[stage_t.place].data;
-            clear_stage(next_t);
-          end;
-          line_state[set][v] := MOD;
-          visited[set][v] := false;
-          touch(set, v);
-          push_pend(p);
-        end;
+        set_wait(p, NO_WAIT, ENTRIES, PLACES);
       end;
-
-      if sent_back then
-        place[stage_t.place].kind := WAITING;
-        clear_stage(next_t);
-      end;
-
-    case FILLING:
-      e := stage_t.entry;
-      set := stage_t.set;
-      h := entry[e].host;
-      l := entry[e].line;
-      s := entry[e].slot;
-      if hit_way(l) < WAYS then error "fill of a line that is already cached"; end;
-      v := victim(h, set);
-      if line_state[set][v] = MOD & write_backs() = WB_ENTRIES then
-        entry[e].phase := FILLED;
-        clear_stage(next_t);
+    end;
+    if merge_read then
+      place[t.place].merge_pending := true;
+    end;
+    if stage_e.merge then
+      place[stage_e.place].merge_waiting := true;
+    end;
+    if sel = SEL_MERGE then
+      place[mp].merge_waiting := false;
+    end;
+    if sel = SEL_RETRY | sel = SEL_NEW then
+      if denied then
+        history[rid].check := REFUSED;
+        if sel = SEL_NEW then clear_place(rp); end;
       else
-        clear_pend(p);
-        p.kind := FILL_PASS;
-        p.slot := s;
-        p.id := entry[e].id;
-        p.host := h;
-        p.line := l;
-        p.way := v;
-        p.row := tag_row[set];
-        p.tag_write := true;
-        p.data_write := line_state[set][v] = MOD;
-        if line_state[set][v] = MOD then
-          entry[e].kind := WRITE_BACK;
-          entry[e].phase := WAIT_DATA;
-          entry[e].line := tag_row[set][v].line;
-          entry[e].host := tag_row[set][v].owner;
-          undefine entry[e].id;
-          undefine entry[e].slot;
-          next_t.action := VICTIM;
-          next_t.respond := false;
-          next_t.data := line_data[set][v];
+        history[rid].check := ADMITTED;
+        place[rp].admitted := true;
+        if blocked then
+          place[rp].kind := WAITING;
+          if back_wait = ON_PLACE then
+            if released[back_place] then back_wait := NO_WAIT; end;
+          elsif back_wait = ON_ENTRY then
+            if entry_event[back_entry] then back_wait := NO_WAIT; end;
+          end;
+          set_wait(rp, back_wait, back_entry, back_place);
         else
-          p.entry := e;
-          line_data[set][v] := slot[s].data;
-          clear_slot(s, slot_credit);
-          undefine p.slot;
-          clear_stage(next_t);
+          place[rp].kind := FLIGHT;
+          undefine place[rp].wait;
+          undefine place[rp].wait_entry;
+          undefine place[rp].wait_place;
         end;
-        line_state[set][v] := MOD;
-        visited[set][v] := false;
-        touch(set, v);
-        push_pend(p);
       end;
+    end;
+    if a_valid & sel != SEL_NEW then
+      place[a_place].kind := WAITING;
+      place[a_place].admitted := false;
+      set_wait(a_place, NO_WAIT, ENTRIES, PLACES);
+    end;
 
-    case SECOND:
-      p := stage_t.pend;
-      set := stage_t.set;
-      if p.data_write then
-        if p.kind = REQUEST_PASS then
-          line_data[set][p.way] := place[p.place].data;
-          clear_place(p.place);
-        else
-          line_data[set][p.way] := slot[p.slot].data;
-          clear_slot(p.slot, slot_credit);
-        end;
-        line_state[set][p.way] := MOD;
-        visited[set][p.way] := false;
+    -- flush and clean: fence, drain, walk, done once the walk's last
+    -- write-back has left on mreq
+    switch walk
+    case IDLE:
+      if flush > 0 then
+        flushes := flushes + 1;
+        walk := WAIT;
+        walk_host := (flush - 1) / 2;
+        walk_clean := (flush - 1) % 2 = 1;
       end;
-
+    case WAIT:
+      if drained then
+        walk := WALK;
+        walk_set := 0;
+        walk_pending := true;
+      end;
     case WALK:
-      set := stage_t.set;
-      v := stage_t.way;
-      if line_state[set][v] != INV & tag_row[set][v].owner = walk_host then
-        if line_state[set][v] = MOD then
-          e := free_entry();
-          if e = ENTRIES | write_backs() = WB_ENTRIES then
-            sent_back := true;
-          else
-            entry[e].kind := WRITE_BACK;
-            entry[e].phase := WAIT_DATA;
-            entry[e].line := tag_row[set][v].line;
-            entry[e].host := walk_host;
-            entry[e].walker := true;
-            walk_unsent := walk_unsent + 1;
-            next_t.action := VICTIM;
-            next_t.entry := e;
-            next_t.data := line_data[set][v];
-          end;
-        end;
-        if !sent_back then
-          if walk_clean then
-            line_state[set][v] := EXC;
-            visited[set][v] := true;
-          else
-            line_state[set][v] := INV;
-          end;
-        end;
-      end;
-      if sent_back | next_t.action != VICTIM then
-        clear_stage(next_t);
-      end;
-      if !sent_back then
-        if v = WAYS - 1 then
-          if set = SETS - 1 then
-            walk := LAST_WB;
+      if walk_go then walk_pending := false; end;
+      if walk_result then
+        if walk_advance then
+          if walk_set = SETS - 1 then
+            walk := DRAIN;
             undefine walk_set;
-            undefine walk_way;
           else
-            walk_set := set + 1;
-            walk_way := 0;
+            walk_set := walk_set + 1;
+            walk_pending := true;
           end;
         else
-          walk_way := v + 1;
+          walk_pending := true;
         end;
       end;
-    end;
-
-    -- tag row write and frees issued in stage I land at the edge
-    if tag_p.kind != EMPTY then
-      set := set_of(tag_p.line);
-      tag_row[set] := tag_p.row;
-      tag_row[set][tag_p.way].line := tag_p.line;
-      tag_row[set][tag_p.way].owner := tag_p.host;
-    end;
-    if free_at_end_entry < ENTRIES then clear_entry(free_at_end_entry); end;
-    if free_at_end_place < PLACES then clear_place(free_at_end_place); end;
-    if slot_credit > 0 then
-      if mrd_credits + slot_credit > SLOTS then error "mrd credit beyond the number of return slots"; end;
-      mrd_credits := mrd_credits + slot_credit;
+    case DRAIN:
+      done := !walker_was_busy;
     end;
 
     -- advance
     stage_c := stage_e;
     stage_e := stage_d;
-    stage_d := next_t;
+    stage_d := nd;
     stage_t := x;
+    pass := np;
+    candidate_valid := next_candidate < PLACES;
+    undefine candidate;
+    if next_candidate < PLACES then candidate := next_candidate; end;
+    fill_valid := next_fill < SLOTS;
+    undefine fill_index;
+    if next_fill < SLOTS then fill_index := next_fill; end;
+    if a_valid then owed := owed + 1; end;
 
-    -- port register A
+    -- port registers
     a_valid := false;
     undefine a_place;
-    if request > 0 & ready then
-      h := (request - 1) / 10;
-      l := ((request - 1) % 10) / 5;
-      switch (request - 1) % 5
-      case 0: op := READ;    be := 0; d := 0;
-      case 1: op := WRITE;   be := 3; d := 1;
-      case 2: op := WRITE;   be := 3; d := 2;
-      case 3: op := PARTIAL; be := 1; d := 0;
-      case 4: op := PARTIAL; be := 1; d := 1;
-      end;
+    if request > 0 then
       id := accepted;
       accepted := accepted + 1;
-      track[id].kind := OUTSTANDING;
-      track[id].op := op;
-      track[id].line := l;
-      rsp_reserved := rsp_reserved + 1;
-      if fence[h] then
-        complete(id, DENIED, 0);
-      elsif op = READ then
-        track[id].expect := golden[l];
-      else
-        golden[l] := merge(golden[l], d, be);
+      p := offer;
+      if place[p].kind != FREE then error "request offered a place in use"; end;
+      a_valid := true;
+      a_place := p;
+      place[p].kind := ARRIVING;
+      place[p].admitted := false;
+      place[p].merge_pending := false;
+      place[p].merge_waiting := false;
+      place[p].id := id;
+      place[p].host := (request - 1) / 6;
+      place[p].line := ((request - 1) % 6) / 3;
+      d := expected_if_admitted(place[p].line, id);
+      switch (request - 1) % 3
+      case 0: place[p].op := READ;    place[p].data := 0;
+      case 1: place[p].op := WRITE;   place[p].data := 3 - d;
+      case 2: place[p].op := PARTIAL; place[p].data := 1 - d % 2;
       end;
-      for q: place_t do
-        if !a_valid & !fence[h] & place[q].kind = FREE then
-          a_valid := true;
-          a_place := q;
-          place[q].kind := FLIGHT;
-          place[q].id := id;
-          place[q].host := h;
-          place[q].op := op;
-          place[q].line := l;
-          place[q].be := be;
-          place[q].data := d;
+      place[p].be := be_of(place[p].op);
+      history[id].check := UNCHECKED;
+      history[id].op := place[p].op;
+      history[id].line := place[p].line;
+      if place[p].op != READ then history[id].data := place[p].data; end;
+    end;
+    req_ready := next_ready;
+    undefine offer;
+    if next_offer < PLACES then offer := next_offer; end;
+
+    -- the tag, owner and data of an invalid way are never used, so they are
+    -- cleared to keep equal states equal
+    for s2: set_t do
+      for w2: way_t do
+        if line_state[s2][w2] = INV then
+          if !(pass.valid & pass.set = s2 & pass.way = w2) then
+            tag_row[s2][w2].line := 0;
+            tag_row[s2][w2].owner := 0;
+          end;
+          line_data[s2][w2] := 0;
+          visited[s2][w2] := false;
         end;
       end;
-      if !a_valid & !fence[h] then error "request accepted with no free place"; end;
     end;
 
-    -- flush control and walker
-    if flush > 0 then
-      flushes := flushes + 1;
-      walk := DRAIN;
-      walk_host := (flush - 1) / 2;
-      walk_clean := (flush - 1) % 2 = 1;
-      fence[walk_host] := true;
-    elsif walk = DRAIN then
-      if !host_busy(walk_host) then
-        walk := WALK_SETS;
-        walk_set := 0;
-        walk_way := 0;
-      end;
-    elsif walk = LAST_WB then
-      if walk_unsent = 0 & !walker_in_flight() then
-        for s2: set_t do
-          for w2: way_t do
-            if line_state[s2][w2] != INV & owner_of(s2, w2) = walk_host then
-              if !walk_clean then
-                error "line of the flushed host still valid after done";
-              end;
-              if line_state[s2][w2] = MOD & visited[s2][w2] then
-                error "line of the cleaned host still modified after done";
-              end;
+    -- done: no line of the host is valid after a flush, and none that the
+    -- clean visited is modified
+    if done then
+      for s2: set_t do
+        for w2: way_t do
+          if line_state[s2][w2] != INV & owner_of(s2, w2) = walk_host then
+            if !walk_clean then
+              error "line of the flushed host still valid after done";
+            end;
+            if line_state[s2][w2] = MOD & visited[s2][w2] then
+              error "line of the cleaned host still modified after done";
             end;
           end;
         end;
-        fence[walk_host] := false;
-        walk := IDLE;
-        undefine walk_host;
-        undefine walk_clean;
       end;
+      walk := IDLE;
+      undefine walk_host;
+      undefine walk_clean;
     end;
-
-    -- ready for the next edge
-    ready := rsp_count + rsp_reserved < RSP_ENTRIES
-           & exists q: place_t do place[q].kind = FREE endexists;
   end;
 end;
 
@@ -1123,9 +1571,14 @@ invariant "a line is cached at most once"
     -> line_of(s, v) != line_of(s, w)
   endforall endforall endforall;
 
+invariant "every valid line sits in a way of its owner's mask"
+  forall s: set_t do forall w: way_t do
+    line_state[s][w] != INV -> in_mask(owner_of(s, w), w)
+  endforall endforall;
+
 invariant "every cached or remembered value is the last write"
   quiet() ->
     forall l: line_t do
-      (hit_way(l) < WAYS -> line_data[set_of(l)][hit_way(l)] = golden[l])
-      & (hit_way(l) = WAYS -> memory[l] = golden[l])
+      (hit_way(l) < WAYS -> line_data[set_of(l)][hit_way(l)] = expected(l, REQUESTS))
+      & (hit_way(l) = WAYS -> memory[l] = expected(l, REQUESTS))
     endforall;

@@ -281,6 +281,7 @@ module kochab_pwc #(
   wire [1:0]  fill_slot;
   wire [4:0]  fill_entry;
   wire [2:0]  fill_host;
+  wire [7:0]  fill_mask;
   wire        fill_replay;
   wire        fill_go;
   wire        fill_held;
@@ -333,6 +334,7 @@ module kochab_pwc #(
   wire [2:0]  i_way;
   wire [1:0]  i_slot;
   wire [4:0]  i_entry;
+  wire [7:0]  i_mask;
   wire        i_mode;
 
   wire [7:0]  place_busy;
@@ -371,6 +373,7 @@ module kochab_pwc #(
   wire        slot_alloc;
   wire [4:0]  slot_alloc_entry;
   wire [2:0]  slot_alloc_host;
+  wire [7:0]  slot_alloc_mask;
   wire [15:0] slot_alloc_tag;
   wire        slot_release;
   wire [1:0]  slot_release_index;
@@ -422,6 +425,7 @@ module kochab_pwc #(
     .fill_slot              (fill_slot),
     .fill_entry             (fill_entry),
     .fill_host              (fill_host),
+    .fill_mask              (fill_mask),
     .fill_replay            (fill_replay),
     .fill_go                (fill_go),
     .walk_valid             (walk_valid),
@@ -463,6 +467,7 @@ module kochab_pwc #(
     .i_way                  (i_way),
     .i_slot                 (i_slot),
     .i_entry                (i_entry),
+    .i_mask                 (i_mask),
     .i_mode                 (i_mode),
     .host_busy              (place_busy)
   );
@@ -524,6 +529,7 @@ module kochab_pwc #(
     .i_way                     (i_way),
     .i_slot                    (i_slot),
     .i_entry                   (i_entry),
+    .i_mask                    (i_mask),
     .i_mode                    (i_mode),
     .second_valid              (second_valid),
     .d_busy_valid              (d_busy_valid),
@@ -566,6 +572,7 @@ module kochab_pwc #(
     .slot_alloc                (slot_alloc),
     .slot_alloc_entry          (slot_alloc_entry),
     .slot_alloc_host           (slot_alloc_host),
+    .slot_alloc_mask           (slot_alloc_mask),
     .slot_alloc_tag            (slot_alloc_tag),
     .slot_release              (slot_release),
     .slot_release_index        (slot_release_index),
@@ -652,6 +659,7 @@ module kochab_pwc #(
     .slot_alloc           (slot_alloc),
     .slot_alloc_entry     (slot_alloc_entry),
     .slot_alloc_host      (slot_alloc_host),
+    .slot_alloc_mask      (slot_alloc_mask),
     .slot_alloc_tag       (slot_alloc_tag),
     .slot_alloc_line      (hazard_alloc_line),
     .slot_release         (slot_release),
@@ -668,6 +676,7 @@ module kochab_pwc #(
     .fill_slot            (fill_slot),
     .fill_entry           (fill_entry),
     .fill_host            (fill_host),
+    .fill_mask            (fill_mask),
     .fill_replay          (fill_replay),
     .fill_go              (fill_go),
     .fill_held            (fill_held),

@@ -29,6 +29,7 @@ module pwc_ingress #(
   input      [1:0]  fill_slot,
   input      [4:0]  fill_entry,
   input      [2:0]  fill_host,
+  input      [7:0]  fill_mask,
   input             fill_replay,
   output            fill_go,
 
@@ -75,6 +76,7 @@ module pwc_ingress #(
   output     [2:0]  i_way,
   output     [1:0]  i_slot,
   output     [4:0]  i_entry,
+  output     [7:0]  i_mask,
   output            i_mode,
 
   output reg [7:0]  host_busy
@@ -295,6 +297,7 @@ module pwc_ingress #(
   assign i_way = merge_way[merge_place];
   assign i_slot = fill_slot;
   assign i_entry = fill_entry;
+  assign i_mask = fill_mask;
   assign i_mode = walk_mode;
 
   // place releases this cycle

@@ -43,6 +43,7 @@ module pwc_mem_if #(
   input             slot_alloc,
   input      [4:0]  slot_alloc_entry,
   input      [2:0]  slot_alloc_host,
+  input      [7:0]  slot_alloc_mask,
   input      [15:0] slot_alloc_tag,
   input      [51:6] slot_alloc_line,
   input             slot_release,
@@ -61,6 +62,7 @@ module pwc_mem_if #(
   output     [1:0]  fill_slot,
   output     [4:0]  fill_entry,
   output     [2:0]  fill_host,
+  output     [7:0]  fill_mask,
   output            fill_replay,
   input             fill_go,
   input             fill_held,
@@ -93,6 +95,7 @@ module pwc_mem_if #(
   reg [3:0]  slot_poison;
   reg [4:0]  slot_entry [0:3];
   reg [2:0]  slot_host [0:3];
+  reg [7:0]  slot_mask [0:3];
   reg [15:0] slot_tag [0:3];
   reg [51:6] slot_line [0:3];
   reg [3:0]  taken_seen;
@@ -197,6 +200,7 @@ module pwc_mem_if #(
     if (slot_alloc) begin
       slot_entry[slot_free_index] <= slot_alloc_entry;
       slot_host[slot_free_index] <= slot_alloc_host;
+      slot_mask[slot_free_index] <= slot_alloc_mask;
       slot_tag[slot_free_index] <= slot_alloc_tag;
       slot_line[slot_free_index] <= slot_alloc_line;
     end
@@ -244,6 +248,7 @@ module pwc_mem_if #(
   assign fill_line = slot_line[fill_index];
   assign fill_entry = slot_entry[fill_index];
   assign fill_host = slot_host[fill_index];
+  assign fill_mask = slot_mask[fill_index];
   assign fill_replay = slot_replay[fill_index];
 
   // write-back entries
