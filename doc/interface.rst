@@ -351,7 +351,7 @@ Flush and clean
 Writing FLUSH_CTRL with start set and a host number starts a walk for that host, following the
 block-flush semantics (``dcbf``, ``dcbst``) of the PowerQUICC III cache coherence document, section 2.3.
 From the cycle after the write reaches the registers, which is before its B beat, the host is fenced:
-its new requests complete at once with DENIED. A request of the host that passed its first check before
+its new requests complete at once with DENIED. A request of the host accepted before
 then is processed normally, and the walk waits for it. The walk waits
 until no operation of that host remains in the slice (pipeline, retry, memory operation or read return),
 then visits sets 0 to 63 in order. In flush mode each of the host's M lines is written back and made

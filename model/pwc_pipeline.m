@@ -12,11 +12,14 @@ const
   REQUESTS: 3;
   FLUSHES: 1;
 
-  -- false gives the rtl as built, which frees a read miss's hazard entry
-  -- when its data reaches the return slot, so that a younger write of the
-  -- line can complete and leave on rsp ahead of the read's data; true
-  -- holds the entry until the slot's response has been taken
-  READ_ENTRY_HELD: true;
+  -- responses from return slots: false gives the rtl as built, in which a
+  -- waiting slot and the response queue take turns for the rsp register;
+  -- true gives a slot its place in the queue's order when its data arrives
+  SLOT_ORDER: true;
+
+  -- false frees a read miss's hazard entry when its data reaches the slot,
+  -- as built; true holds it until the slot's response has been taken
+  READ_ENTRY_HELD: false;
 
 type
   host_t: 0..HOSTS-1;
@@ -136,6 +139,8 @@ type
   end;
 
   rsp_r: record
+    from_slot: boolean;
+    slot: slot_t;
     id: id_t;
     status: status_t;
     read: boolean;
@@ -732,6 +737,8 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
     id: id_t;
     rid: id_t;
     d: data_t;
+    r: rsp_r;
+    marker: 0..SLOTS;
     take_slot: boolean;
     take_queue: boolean;
     queue_ready: boolean;
@@ -752,6 +759,7 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
     clear_pass(np);
     c_rsp_valid := false;
     undefine c_rsp;
+    marker := SLOTS;
 
     -- values at the start of the cycle
     start_slot := slot;
@@ -1224,6 +1232,7 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
     end;
     if stage_c.respond then
       c_rsp_valid := true;
+      c_rsp.from_slot := false;
       c_rsp.id := stage_c.id;
       c_rsp.status := stage_c.status;
       c_rsp.read := stage_c.read;
@@ -1293,6 +1302,7 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
       slot[f].data := merge(return_data, slot[f].data, slot[f].be);
       if entry[e].kind = READ_MISS then
         slot[f].state := RESPONSE;
+        marker := f;
         if !READ_ENTRY_HELD then
           clear_entry(e);
           entry_event[e] := true;
@@ -1337,13 +1347,39 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
       end;
       owed := owed - 1;
     end;
-    if taken | !out_valid then
+    if (taken | !out_valid) & SLOT_ORDER then
+      undefine out;
+      out_valid := rsp_count > 0 | c_rsp_valid;
+      if rsp_count > 0 then
+        r := rsp_queue[0];
+        for i: 0..RSP_ENTRIES-1 do
+          if i + 1 < rsp_count then rsp_queue[i] := rsp_queue[i + 1]; end;
+        end;
+        rsp_count := rsp_count - 1;
+        undefine rsp_queue[rsp_count];
+        if r.from_slot then
+          if start_slot[r.slot].state != RESPONSE then error "response order entry for a slot with no data"; end;
+          out.from_slot := false;
+          out.id := start_slot[r.slot].id;
+          out.status := OK;
+          out.read := true;
+          out.data := start_slot[r.slot].data;
+          slot[r.slot].state := TAKEN;
+        else
+          out := r;
+        end;
+      elsif c_rsp_valid then
+        out := c_rsp;
+        c_rsp_valid := false;
+      end;
+    elsif taken | !out_valid then
       queue_ready := rsp_count > 0 | c_rsp_valid;
       take_slot := response_slot < SLOTS & (prefer_slot | !queue_ready);
       take_queue := queue_ready & !take_slot;
       undefine out;
       out_valid := take_slot | take_queue;
       if take_slot then
+        out.from_slot := false;
         out.id := start_slot[response_slot].id;
         out.status := OK;
         out.read := true;
@@ -1367,6 +1403,13 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
     if c_rsp_valid then
       if rsp_count = RSP_ENTRIES then error "response queue overflow"; end;
       rsp_queue[rsp_count] := c_rsp;
+      rsp_count := rsp_count + 1;
+    end;
+    if SLOT_ORDER & marker < SLOTS then
+      if rsp_count = RSP_ENTRIES then error "response queue overflow"; end;
+      undefine rsp_queue[rsp_count];
+      rsp_queue[rsp_count].from_slot := true;
+      rsp_queue[rsp_count].slot := marker;
       rsp_count := rsp_count + 1;
     end;
 
