@@ -85,6 +85,8 @@ module kochab_pwc_tb;
   wire          mrd_credit;
 
   kochab_pwc dut (.*);
+  logic next_awvalid, next_wvalid, next_bready, next_arvalid, next_rready;
+  logic [11:0] next_awaddr, next_araddr; logic [31:0] next_wdata; logic [3:0] next_wstrb;
 
   // outputs as seen just before the next rising edge
   logic         s_req_ready;
@@ -665,11 +667,11 @@ module kochab_pwc_tb;
           r_active = 0;
           r_aborted = 1;
         end
-        axil_awvalid <= 0;
-        axil_wvalid <= 0;
-        axil_arvalid <= 0;
-        axil_bready <= 0;
-        axil_rready <= 0;
+        next_awvalid = 0;
+        next_wvalid = 0;
+        next_arvalid = 0;
+        next_bready = 0;
+        next_rready = 0;
         return;
       end
 
@@ -698,40 +700,40 @@ module kochab_pwc_tb;
       if (w_active && !w_aw_done) begin
         if (w_aw_delay > 0 && !axil_awvalid) begin
           w_aw_delay--;
-          axil_awvalid <= 0;
+          next_awvalid = 0;
         end else begin
-          axil_awvalid <= 1;
+          next_awvalid = 1;
         end
       end else begin
-        axil_awvalid <= 0;
+        next_awvalid = 0;
       end
       if (w_active && !w_w_done) begin
         if (w_w_delay > 0 && !axil_wvalid) begin
           w_w_delay--;
-          axil_wvalid <= 0;
+          next_wvalid = 0;
         end else begin
-          axil_wvalid <= 1;
+          next_wvalid = 1;
         end
       end else begin
-        axil_wvalid <= 0;
+        next_wvalid = 0;
       end
-      axil_awaddr <= w_addr;
-      axil_wdata <= w_data;
-      axil_wstrb <= w_strb;
-      axil_bready <= chance(axi_ready_percent);
+      next_awaddr = w_addr;
+      next_wdata = w_data;
+      next_wstrb = w_strb;
+      next_bready = chance(axi_ready_percent);
 
       if (r_active && !r_ar_done) begin
         if (r_ar_delay > 0 && !axil_arvalid) begin
           r_ar_delay--;
-          axil_arvalid <= 0;
+          next_arvalid = 0;
         end else begin
-          axil_arvalid <= 1;
+          next_arvalid = 1;
         end
       end else begin
-        axil_arvalid <= 0;
+        next_arvalid = 0;
       end
-      axil_araddr <= r_addr;
-      axil_rready <= chance(axi_ready_percent);
+      next_araddr = r_addr;
+      next_rready = chance(axi_ready_percent);
     endfunction
 
     // register access
@@ -2353,8 +2355,18 @@ module kochab_pwc_tb;
       end
     end
 
-    if (aclk)
+    if (aclk) begin
       bench.register_channel();
+      axil_awvalid <= next_awvalid;
+      axil_awaddr <= next_awaddr;
+      axil_wvalid <= next_wvalid;
+      axil_wdata <= next_wdata;
+      axil_wstrb <= next_wstrb;
+      axil_bready <= next_bready;
+      axil_arvalid <= next_arvalid;
+      axil_araddr <= next_araddr;
+      axil_rready <= next_rready;
+    end
   end
 
   // clocks
@@ -2426,6 +2438,15 @@ module kochab_pwc_tb;
     axil_arvalid = 0;
     axil_araddr = 0;
     axil_rready = 0;
+    next_awvalid = 0;
+    next_awaddr = 0;
+    next_wvalid = 0;
+    next_wdata = 0;
+    next_wstrb = 0;
+    next_bready = 0;
+    next_arvalid = 0;
+    next_araddr = 0;
+    next_rready = 0;
     offering = 0;
     rsp_mode = 0;
     rsp_percent = 100;
