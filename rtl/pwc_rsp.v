@@ -87,7 +87,7 @@ module pwc_rsp #(
   wire take_queue = queue_ready & ~take_slot;
 
   // completions and denied reads carry zero data, which index 15 selects in the lanes
-  wire head_data = ~head_write & (head_status != 2'd2);
+  wire head_data = ~head_write & ~head_status[1];
 
   // rsp_ready reaches these flops through the load enable alone
   assign rsp_load = rsp_ready | ~rsp_valid;
