@@ -1427,6 +1427,40 @@ module kochab_pwc_tb;
       hold_returns = 0;
       quiesce();
 
+      // a read behind the write-back of its line, with none or six other memory operations in flight
+      reg_write(REG_WAY_MASK + 0, 32'h01);
+      for (int round = 0; round < 2; round++) begin
+        line_t victims[3];
+        for (int i = 0; i < 3; i++) begin
+          victims[i] = new_line(40 + i);
+          seq = send_write(victims[i], 0, random_data());
+        end
+        wait_response(seq);
+        quiesce();
+        drain_credits();
+        if (round == 1) begin
+          for (int i = 0; i < 4; i++)
+            seq = send_read(new_line(50 + i), 3);
+          wait_accepted(seq);
+          repeat (10) @(posedge clk);
+          for (int i = 0; i < 2; i++) begin
+            seq = send_write(new_line(40 + i), 0, random_data());
+            wait_response(seq);
+          end
+        end
+        seq = send_write(new_line(42), 0, random_data());
+        wait_response(seq);
+        repeat (20) @(posedge clk);
+        seq = send_read(victims[2], 1 + round);
+        repeat (100) @(posedge clk);
+        if (responded_seq.exists(seq))
+          fail($sformatf("read of %012h answered while the write-back of its line waits for a credit", victims[2]));
+        credit_mode = 0;
+        wait_response(seq, 500);
+        quiesce();
+      end
+      reg_write(REG_WAY_MASK + 0, 32'hff);
+
       // misses of every kind with random return order and random credits
       make_pool(200);
       credit_mode = 1;
@@ -1869,6 +1903,40 @@ module kochab_pwc_tb;
       walk(6, 1);
       error_case_done();
       read_line(x, 6);
+      error_case_done();
+
+      // uncorrectable tag error on a modified line in every way
+      for (int way = 1; way < 8; way++) begin
+        for (int i = 0; i < way; i++) begin
+          seq = send_write(new_line(24 + way), 1, random_data());
+          wait_response(seq);
+        end
+        x = new_line(24 + way);
+        inject_line(x, 1, 32'h2);
+        read_line(x, 2);
+        error_case_done();
+      end
+      flush_all();
+      error_case_done();
+
+      // poisoned write-backs queued behind clean ones, one per write-back entry
+      for (int i = 0; i < 4; i++) begin
+        x = new_line(40 + i);
+        if (i < 2) begin
+          seq = send_write(x, 5, random_data());
+          wait_response(seq);
+        end else begin
+          inject_line(x, 5, 32'h20);
+        end
+      end
+      quiesce();
+      drain_credits();
+      reg_write(REG_FLUSH_CTRL, {1'b1, 22'd0, 1'b0, 8'd5});
+      walk_start_cycle = cycle;
+      repeat (200) @(posedge clk);
+      credit_mode = 0;
+      wait_walk_done();
+      reg_write(REG_FLUSH_STATUS, 32'h1);
       error_case_done();
 
       reg_write(REG_IRQ_ENABLE, 32'h0);
