@@ -6,7 +6,7 @@ one for each pair of DRAM channels behind the switch. The slice holds 32 KB of h
 ways of 64-byte lines. It takes 512-bit requests from the switch on a valid/ready channel, answers on a
 512-bit response channel, and reaches memory over credit-based 512-bit write and read-return channels. It
 is controlled over AXI4-Lite. The slice is implemented flat on ASAP7 as the single level ``kochab_pwc`` at
-1.1 GHz, with about 50,000 standard cells and twelve SRAM macros.
+1.1 GHz, with twelve SRAM macros and about 102,000 standard cells (section Size).
 
 This plan is the specification of the slice. The ports and registers, and the outcome wherever requests
 meet on one line or resource, are given in Kochab-PWC interface. The place of each bit in the arrays is
@@ -22,22 +22,25 @@ Units
    * - Unit
      - Work
    * - ``pwc_ingress``
-     - Request port registers and request places, opcode, host-enable, way-mask and fence check, the
-       stage-I checks, the choice of the operation that enters stage I, and admission (``req_ready``).
+     - Request port registers and the control of the request places, the host checks, the choice of the
+       operation that enters stage I, the stage-I checks, and admission (``req_ready``).
    * - ``pwc_hazard_table``
      - ``HAZARD_ENTRIES`` lines with a memory operation in flight (read miss, fill, write-back), all
        compared with the line in stage I in one cycle. The entry index is the memory request id.
    * - ``pwc_tag_pipe``
      - Both tag macros, SEC-DED (50,43) per way entry, the 8-way compare on the raw tag bits, state and
-       PLRU flip-flops, victim choice and tag row writes.
+       PLRU flip-flops, victim choice, the T-stage void, tag passes, the destinations of stages D to C,
+       and the error events.
    * - ``pwc_data_path``
-     - Four ``pwc_data_lane``. Lane k carries line bits 128k+127:128k through its group mux, write
-       register, SEC-DED (72,64) of words 2k and 2k+1, byte merge and poison, and holds its quarter of the
-       places' data, the return slots, the write-back queue and the response queue.
+     - The two check macros and four ``pwc_data_lane``. Lane k carries line bits 128k+127:128k: its two
+       data macros, group mux, lane and syndrome registers, SEC-DED (72,64) of words 2k and 2k+1, byte
+       merge and poison, and its quarter of the request port data, the places, the return slots, the
+       write-back entries, the response entries and the ``rsp``, ``mreq`` and ``mrd`` data registers.
    * - ``pwc_mem_if``
-     - Memory request queue and credit count, write-back and return-slot control, read-return credits.
+     - Memory request queue and credit count, write-back entries, return slots and their fills, and the
+       read-return credits.
    * - ``pwc_flush_walker``
-     - The flush and clean walk, which shares stage I with traffic.
+     - The fence and the flush and clean walk, which shares stage I with traffic.
    * - ``pwc_rsp``
      - Response queue control, and the choice of each response between stage C, the queue and the return
        slots.
@@ -49,36 +52,48 @@ Units
      - ``pwc_sram_256x128``, ``pwc_sram_256x64``, ``pwc_sram_64x256``, ``pwc_clock_gate`` (ICG cell, test
        enable on ``scan_enable``), ``pwc_reset_sync``.
 
-.. list-table:: Parameters
-   :header-rows: 1
-   :widths: 25 12 63
+``HAZARD_ENTRIES`` is the top's only parameter. The other sizes are fixed in the RTL.
 
-   * - Parameter
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Item
      - Value
      - Meaning
    * - ``HAZARD_ENTRIES``
-     - 16
-     - Memory operations in flight. The range is 8 to 32, and the first synthesis may move it to bring
-       the cell count nearest 50,000.
+     - 8
+     - Memory operations in flight. The range is 8 to 32. It was set to 8 after the first synthesis (at
+       commit e643b18), which gave 89,731 cells with a table of 16, because the smallest table comes
+       nearest the planned 50,000 cells.
    * - ``RETRY_ENTRIES``
      - 8
      - Request places. Every accepted request owns one until it can no longer be sent back.
    * - ``RETURN_SLOTS``
      - 4
      - Line buffers for read-miss and fill data. A memory read is sent only with one reserved.
-   * - ``WB_ENTRIES``
+   * - Write-back entries
      - 4
-     - Write-back queue entries.
-   * - ``RSP_ENTRIES``
+     - Victim lines waiting for ``mreq``.
+   * - Response entries
      - 8
-     - Response queue entries. Room for a response is reserved at acceptance.
+     - Response queue. Room for a response is reserved at acceptance.
+   * - Memory request queue
+     - 8
+     - The next power of two from ``HAZARD_ENTRIES``. Every queued request holds a hazard entry, so the
+       queue cannot overflow.
+   * - ``mreq`` credit count
+     - 6 bits
+     - Credits held. The memory may give at most 32 beyond the beats it has received.
+
+PARAMS reports ``HAZARD_ENTRIES``, ``RETRY_ENTRIES``, ``RETURN_SLOTS`` and the write-back entries.
 
 Pipeline
 --------
 
-One operation enters stage I in each cycle. An operation is one pass of a request, a fill or a walker
-access. Edge n is the n-th rising edge of ``clk`` and cycle n lies between edges n and n+1. The table
-follows a request accepted at edge 0 that is not held anywhere.
+One operation enters stage I in each cycle. An operation is one pass of a request, a tag pass, a merge
+pass, a fill or a walker access. Edge n is the n-th rising edge of ``clk`` and cycle n lies between edges
+n and n+1. The table follows a request accepted at edge 0 that is not held anywhere.
 
 .. list-table::
    :header-rows: 1
@@ -89,27 +104,36 @@ follows a request accepted at edge 0 that is not held anywhere.
      - Work
    * - A
      - edge 0
-     - The port registers capture the request. In cycle 0 its data and byte enables are copied into its
-       place.
+     - The port registers capture the request. The request can enter stage I in cycle 0 straight from
+       them. Its data, byte enables and their check bits are loaded into its place at edge 1.
    * - I
      - 0
-     - Choice of the operation, opcode, enable, mask and fence check, hazard compare, the checks against
-       older operations and places, tag macro address from the set. A second pass issues its tag row
-       write here. The tag macros sample at edge 1.
+     - Choice of the operation, host checks at a request's first pass, hazard compare, the stage-I checks,
+       tag macro address from the set. A tag pass writes its tag row here. The tag macros sample at
+       edge 1.
    * - T
      - 1
      - Tag rows out, 8-way compare, tag syndromes in parallel, state and PLRU read and written, victim
-       choice, address, enables and write data of the data and check macros. These sample at edge 2.
+       choice, the void against the operation in D, resources, address, enables and write data of the
+       data and check macros. These sample at edge 2.
    * - D
      - 2
-     - Data and check bits out, group mux, lane register.
+     - Data and check bits out, group mux, lane register. A victim's line is written into its hazard
+       entry.
    * - E
      - 3
      - Syndromes of the eight 64-bit words.
    * - C
      - 4
-     - Correction and poison, then the destination write: the response output register or a response
-       queue entry, a write-back entry, or a merge into the place.
+     - Correction and poison, then the destination write: the ``rsp`` output registers when the response
+       queue is empty, else a response entry, a write-back entry, or a merge into the place. Memory
+       requests enter the memory request queue.
+
+Write data never passes through an encoder in T. A place and a return slot hold the check bits of the
+bytes they hold, and a merge or a fill adds the check bits of the bytes that it takes, because the code
+is linear. The data and check write data are selected between the place and the slot by the kind of the
+operation in T, which is a register, and the injected check-bit flips come from the INJECT register
+whatever the compare gives.
 
 Read-hit latency
 ~~~~~~~~~~~~~~~~
@@ -117,10 +141,9 @@ Read-hit latency
 A read hit accepted at edge 0 reads its tag row at edge 1 and its data at edge 2. The lane register loads
 at edge 3 and the syndrome register at edge 4. In cycle 4 the corrected data goes straight into the
 ``rsp_data`` output register, which loads at edge 5, so ``rsp_valid`` is high in cycle 5 and the switch
-samples the response at edge 6. That is 6 cycles from request pin to response pin against the limit of 8.
-The two spare cycles can take a register stage on a port bus if placed timing asks for one. The tag
-compare drives the data macro address in T, and the group mux follows the data read in D, so neither path
-takes an added stage.
+samples the response at edge 6. That is 6 cycles from request pin to response pin against the limit of 8,
+which bench run test=latency measures. The two spare cycles can take a register stage on a port bus if
+placed timing asks for one.
 
 Throughput
 ~~~~~~~~~~
@@ -130,85 +153,100 @@ write hit uses one pass, one tag read and one data access. State is held in flip
 that makes a line M needs no tag write. These requests therefore run at one per cycle to any mix of
 addresses, as long as these queues keep up:
 
-* A response holds its queue entry from acceptance at edge n until its transfer at edge n+6, and the
-  freed entry can admit a request at edge n+7 through the registered ``req_ready``. A stream needs 7
-  entries, and ``RSP_ENTRIES`` is 8.
-* A hit holds its place from acceptance until the end of its T pass, and the registered ``req_ready``
-  reuses it one edge later. A stream keeps three places busy and leaves five for requests that wait.
+* A response holds its reservation from acceptance at edge n until its transfer at edge n+6, and the
+  freed reservation can admit a request at edge n+7 through the registered ``req_ready``. A stream needs
+  7 response entries, and there are 8.
+* A hit holds its place from acceptance until the end of its T pass. A stream keeps about three places
+  busy and leaves five for requests that wait.
 
-A full-line write miss whose victim is M takes two passes, the first reading the tag rows and the victim's
-data and the second writing the tag row and the new data. Such traffic runs at one request per two cycles
-(35.2 GB/s). Each of these evictions holds a hazard entry from its first T pass until its write-back
-leaves on ``mreq``, about 5 cycles with credits at hand, so about 3 entries are in use at that rate. A
-partial-write hit also takes two passes.
+Two requests to one line follow each other at one per cycle when the older one finishes with the line in
+its T pass (section Stage-I checks and request places). A partial-write hit holds its set for about five
+cycles, until its merge pass has written.
+
+A full-line write miss whose victim is M takes two passes, the first reading the tag rows and the
+victim's data and the tag pass writing the tag row and the new data. The tag pass takes stage I in the
+next cycle, so such traffic runs at one request per two cycles (35.2 GB/s). Each of these evictions
+holds a hazard entry from its first T pass until its write-back leaves on ``mreq``, about 5 cycles with
+credits at hand, so about 3 entries are in use at that rate.
 
 Request flows
 -------------
 
-A request that completes in the pipeline writes its response at C of its last pass, so these
-responses leave in the order of their passes. A read miss responds from its return slot, and a denied
-request from stage I.
+Responses written at C are numbered in T in the order of their passes, and leave in that order. A read
+miss responds from its return slot. A request that is sent back has no effect on tags, state, PLRU, data
+or resources in that pass.
 
 Hits
 ~~~~
 
 A read hit reads the line in its T pass and returns it from C. A full-line write hit writes data and check
-bits in its T pass from its place, sets the line to M, updates PLRU, and writes its completion at C. A
-partial-write hit reads the line in its first pass. At C the enabled bytes are merged from the place into
-the corrected line, which replaces the place's data. A word keeps its poison flag if the old word was
-uncorrectable or poisoned and the request did not write all 8 of its bytes. The second pass enters stage
-I in cycle 5 and writes the merged line in its T pass. The completion is written at C of the second pass.
+bits from its place in its T pass, sets the line to M, updates PLRU, and writes its completion at C.
+
+A partial-write hit reads the line in its first T pass, sets the line to M and updates PLRU there. At C
+the enabled bytes of the place are kept and the rest are taken from the corrected line, with their check
+bits. A word is stored poisoned if the old word was uncorrectable or poisoned and the request did not
+write all 8 of its bytes. The merge pass enters stage I in cycle 4, while the first pass is in C, unless a
+tag pass takes stage I in that cycle. It writes the merged line in its T pass without reading the tags,
+and writes the completion at C.
 
 Misses, fills and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read miss takes a hazard entry of the read-miss kind and a return slot in T, and its place is released.
-``pwc_mem_if`` sends the read with the entry index as ``mreq_id`` once it holds a credit. The return is
-captured in the ``mrd_*`` input registers and written into the slot in the next cycle, and ``pwc_rsp``
-sends the slot's line as the response, POISONED if ``mrd_poison`` was set. The entry is freed when the
-response has been loaded into the ``rsp_*`` output registers, so a later write to the line, which waits on
-the entry, completes after it. The slot is freed at the same load and returns its credit on
-``mrd_credit``. Nothing is allocated. Several read misses to one line can be in flight, since a read
-ignores read-miss entries, and memory returns them in any order. A slot therefore sends its response
-only once no older read miss to the same line is waiting for its own, so the responses to one line keep
-their acceptance order.
+The memory read enters the memory request queue at C and is sent with the entry index as ``mreq_id`` once
+a credit is held. The return is captured in the ``mrd_*`` input registers and written into the slot in the
+next cycle, and ``pwc_rsp`` sends the slot's line as the response, POISONED if ``mrd_poison`` was set. The
+hazard entry and the slot are freed when the response is loaded into the ``rsp_*`` output registers, so a
+later write to the line, which waits on the entry, completes after the read. The freed slot returns its
+credit on ``mrd_credit``. Nothing is allocated. Several read misses to one line can be in flight, since a
+read ignores read-miss entries. Waiting slot responses are taken lowest slot first, in turn with the
+response queue, so reads of one line may be answered in any order.
 
 A full-line write miss chooses its victim in its first T pass: the lowest-numbered invalid way in the
-host's mask, else the way that the set's 7-bit PLRU tree gives within the mask. If the victim is invalid
-or E, the new data is written in that same T pass. If it is M, the victim's line is read instead, and the
-request takes a write-back entry and a hazard entry of the write-back kind for the victim's line. The
-second pass follows in cycle 2. It writes the tag row in I, rewriting the other three ways of the row from
-the first pass's read, and in T it sets the line to M with the host as owner, updates PLRU, and writes the
-new data if the victim was M. The write-back leaves on ``mreq`` when a credit is held, with
-``mreq_poison`` if any of its words was uncorrectable or poisoned, and its hazard entry is freed then.
+host's mask, else the way that the set's 7-bit PLRU tree gives within the mask. A mask that has become 0
+since the request's first pass counts as all eight ways. That pass sets the victim
+way to M and updates PLRU. If the victim is invalid or E, the new data is written in that same T pass. If
+it is M, the victim's line is read instead, and the request takes a write-back entry and a hazard entry of
+the write-back kind, whose line is written in D from the tag row that the pass read. The tag pass follows
+in cycle 2. It writes the tag row in I, with the new entry in the victim way and the other three ways of
+the row rewritten from the first pass's read, and in T it writes the new data if the victim was M. The
+completion is written at C of the tag pass. The write-back leaves on ``mreq`` when a credit is held, with
+``mreq_poison`` if any of its words was uncorrectable or poisoned, and its hazard entry and write-back
+entry are freed then.
 
-A partial-write miss takes a hazard entry of the fill kind and a return slot in T. Its enabled bytes and
-their mask are copied from the place into the slot, the memory read is sent, and the completion is written
-at C. From then on the hazard entry holds later requests to the line back until the fill is done.
+A partial-write miss takes a hazard entry of the fill kind and a return slot in T. The place's data, byte
+enables and check bits are copied into the slot, the host's way mask is recorded with it, and the place is
+released. The completion is written at C, before the memory read is sent, and the memory read enters the
+queue at C. From then on the hazard entry holds later requests to the line back until the fill is done.
 The return fills only the bytes that the request did not write. A poisoned return marks as poisoned each
 word that the request did not write whole. The fill then enters stage I as a separate operation and
-allocates like a full-line write miss, with the slot as its data source. When the victim is M, the fill's
-hazard entry becomes the victim's write-back entry.
+allocates like a full-line write miss under the recorded mask, with the slot as its data source. If the
+victim is clean, the fill writes the data in its T pass, frees the slot there, and its tag pass frees the
+hazard entry. If the victim is M, the fill's hazard entry becomes the victim's write-back entry, and the
+tag pass writes the data from the slot and frees the slot.
 
-A request completes at once with DENIED in stage I for a reserved opcode, a disabled host, a host with an
-empty way mask, or a fenced host. It writes a response queue entry, releases its place, and touches no
-array.
+A request is denied at its first pass through stage I if its opcode is reserved, its host is disabled,
+its host's way mask is 0, or its place was fenced at acceptance. Its place is released in I (a request
+denied straight from the port registers never occupies its place), and it passes through T to C as a
+DENIED operation with no array access, writing its completion at C with ``rsp_opcode`` equal to bit 0 of
+its opcode.
 
 Tag errors and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
 An operation reads the rows of both tag macros, and only valid ways' syndromes count, because the tag
-macros hold random bits after power-up. A correctable error in a valid way cancels the operation's data
-access in T, so no data or check bit is written. The operation then makes a correction pass that rewrites
-the row with the corrected entry, and is replayed. An uncorrectable error in a valid way is logged, the
-way is set to I (the log records the loss if it was M), the correction pass rewrites the entry with a
-clean encoding, and the operation is replayed. A replay that meets a tag error again treats the erring
-ways as invalid and is not replayed a second time. Fills and walker accesses are handled the same way and
-are held at their source in place of a replay.
+macros hold random bits after power-up. The compare uses the raw tag bits, and the syndromes are
+computed in parallel. A correctable or uncorrectable error in a valid way cancels a request, fill or
+walker pass in T: no data or check bit is written and no resource is taken. Ways with an uncorrectable
+error are set to I there (the log records the loss if one was M), and PLRU is not updated. A tag pass in
+the next cycle rewrites the row of each group in error, every entry encoded again from its corrected
+bits. A request goes back to its place marked as a replay and may retry at once. A fill or walker access
+is held at its source with the same mark.
 
-A replayed request goes back to its place and keeps its age. A waiting place records what it waits for (a
-hazard entry, a set with a pending write, a free resource or an older place of the same line) and becomes
-eligible when that has cleared.
+A replay that still sees an error in a valid way sets that way to I, reports it as an uncorrectable tag
+error (lost if the way was M), and goes on as if the way were invalid. It is not replayed again. A tag
+read with correctable and uncorrectable ways reports the uncorrectable class with its lowest way. An
+armed tag injection goes only into an entry written by an allocation, never into a correction pass.
 
 Data errors
 ~~~~~~~~~~~
@@ -223,39 +261,70 @@ error event.
 Stage-I checks and request places
 ---------------------------------
 
-Every accepted request owns one place from its acceptance until it can no longer be sent back. That is
-until its last array write has been issued, its miss has been handed to a hazard entry, or its denied
-completion has been written. The place holds the request's opcode, line, host, tag, byte enables and data,
-its fence state at acceptance, and its age. Admission needs a free place and free room in the response
-queue, so a request that is sent back never needs a new place. Stage I goes, in fixed priority, to a
-second pass, a fill, a walker access, the oldest eligible place, then the request that was accepted at the
-last edge. A new request that does not win stage I waits in its place like a retry.
+Every accepted request owns one place from its acceptance until it can no longer be sent back. A place
+holds the request's opcode, line, host, switch tag, data, byte enables and their check bits, its fence
+state at acceptance, and its age against the other places. It is released at these points:
 
-These three rules decide whether an operation in stage I goes on to T:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-1. An operation in I, other than a second pass, is sent back if an older operation in T, D, E or C, or a
-   pending second pass, will write the tag row of the same set or the data of any way of that set after
-   the end of the current cycle. The match is on the set, not the line, because a victim choice can
-   evict or overwrite any way of the set. Fills and walker accesses are checked like requests, a fill
-   against everything but its own hazard entry, and they count among the older operations that others
-   are checked against. A request that is sent back waits in its place, and a fill or walker access is
-   held at its source.
-2. A request in I is sent back if an older place holds the same line, unless that older request is in T
-   in the same cycle and is not sent back there. It is also sent back if a hazard entry holds the line,
-   except that a read ignores read-miss entries. Requests to one line therefore pass stage I in the order
-   of their places' age, and a stream of hits to one line still runs at one per cycle.
-3. A miss that needs a hazard entry, a return slot or a write-back entry and finds none free in T is sent
-   back with no change to tags, state, PLRU or data. It keeps its place, or its return slot for a fill.
+   * - Request
+     - Place released
+   * - Read hit, full-line write hit
+     - End of its T pass
+   * - Partial-write hit
+     - End of the merge pass's T
+   * - Full-line write miss
+     - End of the tag pass's T
+   * - Read miss, partial-write miss
+     - End of its T pass, once the return slot and hazard entry carry it
+   * - Denied
+     - In stage I
 
-A full-line write hit in T does not hold back a younger operation of the same set, because its only write
-is issued at the end of T, before the younger operation reaches T. Whether an operation in T
-is sent back, and whether it will still write its set, is known late in T and feeds the decision in I of
-the same cycle (section Stage timing).
+Admission needs a free place and room in the response queue, counting the request offered and the one in
+the port registers, so a request that is sent back never needs a new place. ``req_ready`` is a register.
 
-Second passes never wait. A fill waits only on older operations' writes, which finish because second
-passes come first, and on a write-back entry, which frees as write-backs leave. A place waits on those and
-on hazard entries, which free as returns arrive and write-backs leave. An accepted request therefore
-completes once ``rsp_ready`` and the memory credits allow it.
+Stage I goes, in fixed priority, to a tag pass, a merge pass (lowest place first), a fill (lowest slot
+first), a walker access, the oldest eligible waiting place, then the request in the port registers. A tag
+pass always takes stage I in the cycle after its first pass's T. Only one operation is in T in a cycle, so
+two tag passes are never due together. A merge pass waits only behind a tag pass or another merge pass,
+and a waiting merge keeps its set closed. A new request that does not win stage I waits in its place like a
+retry. The host checks are made only at a request's first pass, so a request sent back is never denied
+later.
+
+These checks decide whether an operation goes on:
+
+1. Set block in I. A request, fill or walker access is sent back while a place holds a partial-write hit
+   of the same set between the end of its first T pass and the end of its merge pass, or while the operation in D took a
+   write-back in the same set, because the victim's line reaches its hazard entry only in D. Tag passes
+   and merge passes are not checked.
+2. Void in T. A request, fill or walker pass in T is voided when the operation one stage ahead, in D,
+   allocated a way, was cancelled for a tag error, started a merge or took a walker victim in the same
+   set, because that operation writes the set after this pass read its tag row. A voided pass makes no
+   array access and no change. A full-line write hit writes only in its own T pass and voids nothing, so
+   same-set write hits run at one per cycle.
+3. Same line in I. A request is sent back if an older occupied place holds the same line, unless both
+   are reads, or if a hazard entry holds the line, except that a read ignores read-miss entries. An older
+   request that finishes with the line in T in this cycle does not hold it back: a read hit, a full-line
+   write hit, a merge pass, or the tag pass of a full-line write miss. A miss, the first pass of a
+   partial-write hit and a request sent back from T still hold it.
+4. Set order in I. A request is sent back while an older place of the same set is waiting, or when the
+   request in T of its set is sent back in this cycle. Requests of one set therefore pass T in acceptance
+   order, and victim choices and PLRU are those of a one-at-a-time run. Fills and walker accesses are
+   not ordered.
+5. Resources in T. A miss that needs a hazard entry, a return slot or a write-back entry and finds none
+   free is sent back with no change. A fill or walker access is held at its source.
+
+A request sent back waits in its place for what it met: the older place's release (or, for rule 4, its
+pass through I), the hazard entry's release or change of kind, or any freed resource. After a set block,
+a void or a tag error it may retry at once.
+
+Tag passes never wait, and a merge pass waits only for the tag and merge passes ahead of it. A fill or
+walker access waits only on set blocks, which end as merges and write-backs finish, and on resources. A
+place waits on those and on hazard entries, which free as read responses are loaded, fills allocate and
+write-backs leave. An accepted request therefore completes once ``rsp_ready`` and the memory credits allow
+it.
 
 Memories
 --------
@@ -279,10 +348,10 @@ Memories
 
 Each macro has one read-write port and no write mask, and gives its read data in the cycle after the edge
 that sampled it. Its Liberty view is typical only, with 218 ps from clock to output and 50 ps of setup,
-and it is timed with a 10% derate. A tag row holds four ways, so writing one way rewrites the other three
-from the row that the same operation read. The kit's simulation models of ``fakeram_256x128`` and
-``fakeram_256x64`` OR a write into the old word, and that of ``fakeram7_64x256`` is empty, so the project
-has its own models of all three shapes for the testbench and sign-off.
+and it is timed with a 10% derate. A tag row holds four ways, so a tag pass rewrites the whole row, the
+other three entries from the row that its first pass read. The kit's simulation models of
+``fakeram_256x128`` and ``fakeram_256x64`` OR a write into the old word, and that of ``fakeram7_64x256``
+is empty, so the project has its own models of all three shapes for the testbench and sign-off.
 
 The rebank replaced the withdrawn ``fakeram7_256x256`` data macros by twice as many ``fakeram_256x128``
 with the same rows. The withdrawn shape appears in no LEF, Liberty file or netlist that the flow reads.
@@ -293,56 +362,67 @@ Errors
 ------
 
 The error classes and their precedence, the status bits and the first-error log are given in Kochab-PWC
-interface, section Errors. The table lists the classes most severe first and gives where each is seen,
-counted from the cycle in which the operation is in stage I. The log takes the most severe class seen in the earliest cycle with an error.
-Among the ways of one tag read, the lowest-numbered way of that class is logged. Each class seen in a
-cycle sets its status bit.
+interface, section Errors. The table lists the classes most severe first and gives the cycle from which
+each reaches the error status and log, counted from the cycle in which the operation is in stage I. The
+log takes the most severe class of the earliest such cycle. Each class seen in a cycle sets its status
+bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 30 18 52
 
    * - Class
-     - Seen in
+     - Reported from
      - Action in the slice
    * - Uncorrectable tag error
-     - T, +1
-     - Way set to I, entry rewritten clean, operation replayed once.
+     - D, +2
+     - Operation cancelled, way set to I, row rewritten by a tag pass, operation replayed once.
    * - Uncorrectable data error
      - C, +4
      - Response POISONED, write-back with ``mreq_poison``, word stored poisoned by a merge.
    * - Poisoned memory return
-     - the cycle after ``mrd_valid``
-     - Read-miss response POISONED, fill words not written whole by the request stored poisoned.
+     - the cycle after the edge that samples ``mrd_valid``
+     - Read-miss response POISONED, fill words not written whole by the request stored poisoned. Logged
+       with way 0.
    * - Correctable tag error
-     - T, +1
-     - Data access cancelled, row corrected, operation replayed once.
+     - D, +2
+     - Operation cancelled, row corrected by a tag pass, operation replayed once.
    * - Correctable data error
      - C, +4
      - Data corrected on the way out. The array is corrected on the line's next write.
    * - Denied access
-     - I, +0
+     - C, +4
      - DENIED completion, no array access.
+
+A tag error is logged with the line held by the way in error (its stored tag and the set). A data error on
+a victim or walker read is logged with the victim's line.
 
 Flush and clean
 ---------------
 
-A start written to FLUSH_CTRL reaches ``pwc_csr`` through the register hand-over and starts the walker
-unless a walk is busy. From the next cycle the host is fenced. A request of that host accepted from then
-on completes with DENIED in stage I. One accepted before is served normally, because its place records the
-fence state at acceptance. The walker then waits until no stage, place, hazard entry or return slot holds
-an operation of the host.
+A start written to FLUSH_CTRL while no walk is busy reaches ``pwc_flush_walker`` one cycle after the
+register write, and the host is fenced from the next cycle. Each request's place records whether its host
+was fenced at the edge that accepted it. A fenced request completes with DENIED at its first pass. One
+accepted before the fence is served normally.
 
-The walk visits sets 0 to 63 in order. Each walker access reads the set's tag rows in stage I and T like a
-request and is subject to rules 1 and 3. In T it handles all valid lines of the host in the set that are
-not M, and at most one M line, so a set takes one access plus one for each further M line of the host. In
-flush mode an E line is set to I, and an M line is read into a write-back entry and set to I. In clean
-mode an M line is read into a write-back entry and set to E, and E lines are kept. State lives in
-flip-flops, so these changes need no tag write. Each write-back takes a hazard entry, so later requests
-to the line wait until it has left. Other hosts are served throughout, and their hits to the host's lines
-leave the owner unchanged. The walk reports done, and the fence is lifted, when its last write-back has
-left on ``mreq``. A walk of a host that holds all 512 lines as M takes 512 accesses and sends 512
-write-backs, so it lasts at least 512 cycles and otherwise runs at the rate that the memory credits allow.
+The walker then waits until no operation of the host is counted busy: a place whose request has made its
+first pass through stage I, an operation in T to C or in a tag pass, a read-miss or fill hazard entry, or
+a busy return slot. A request still in the port registers or in a place that has not yet made its first
+pass, or in stage I, is not counted.
+
+The walk visits sets 0 to 63 in order. Each walker access reads the set's tag rows in stage I and T and is
+subject to the set block, the void, the tag-error handling and the resource check. In T it handles all
+valid lines of the host in the set that are not M, and the lowest-numbered M line, so a set takes one
+access plus one for each further M line of the host. In flush mode an E line is set to I, and an M line is
+read into a write-back entry and set to I. In clean mode an M line is read into a write-back entry and set
+to E, and E lines are kept. State lives in flip-flops, so these changes need no tag write. Each
+write-back takes a hazard entry marked as the walker's, so later requests to the line wait until it has
+left. Other hosts are served throughout, and their hits to the host's lines leave the owner unchanged.
+After set 63 the walk reports done, and the fence is lifted, at the edge after which none of its hazard
+entries remains, that is when its last write-back has left on ``mreq``. FLUSH_STATUS.done is set at the
+same edge that clears busy. A walk of a host that holds all 512 lines as M takes 512 accesses and sends
+512 write-backs, so it lasts at least 512 cycles and otherwise runs at the rate that the memory credits
+allow.
 
 Clocks and resets
 -----------------
@@ -367,15 +447,15 @@ period.
 Reset synchronisers
 ~~~~~~~~~~~~~~~~~~~
 
-Each reset pin feeds a ``pwc_reset_sync`` clocked by the reset's clock. Two stages with an asynchronous clear
-synchronise the release, and two plain stages follow them, so the distributed reset both asserts and
+Each reset pin feeds a ``pwc_reset_sync`` clocked by the reset's clock. Two stages with an asynchronous
+clear synchronise the release, and two plain stages follow them, so the distributed reset both asserts and
 releases on a timed clock edge. The distributed reset falls at the second or third clock edge after the
 pin falls, and rises at the fourth or fifth edge after the pin rises. The later edge applies when the pin
 changes inside a stage's setup window. Every other reset in the domain is synchronous and comes from that
 output, because ASAP7 has no scan flip-flop with an asynchronous reset. In ``scan_mode`` the synchroniser is
 bypassed. Flip-flops that hold control state (valid bits, pointers, counters, state, PLRU,
-registers) are reset directly. Data registers and macro contents are not reset, since a valid bit
-qualifies each of them.
+registers, the ``rsp`` and ``mreq`` control outputs) are reset directly. Data registers and macro contents
+are not reset, since a valid bit qualifies each of them.
 
 Each domain alone and together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,11 +465,11 @@ line becomes invalid, PLRU and registers return to their defaults, and all place
 return slots and credit counts are emptied, so modified data is lost and no earlier response or return is
 expected afterwards. ``req_ready``, ``rsp_valid``, ``mreq_valid`` and ``mrd_credit`` stay low while the
 distributed reset is low. The AXI4-Lite slave reads the core's distributed reset on ``aclk``, keeps its
-ready outputs low while it is low, and clears its hand-over toggles at the first ``aclk`` edge that sees
-it. The ``clk`` side copies the cleared toggles at the next ``clk`` edge, so no register write captured
-before the reset is applied after it. A transfer that the slave had already accepted still gets its B or
-R beat. After the release the slice gives one ``mrd_credit`` in each of the first ``RETURN_SLOTS``
-cycles.
+ready outputs low while it is low, and clears its hand-over toggles at each ``aclk`` edge that sees it. The
+``clk`` side copies the cleared toggles at the next ``clk`` edge, so no register write captured before
+the reset is applied after it. A transfer handed over at an ``aclk`` edge at which the slave sees the core
+reset gets SLVERR. A transfer that the slave had already accepted still gets its B or R beat. After the
+release the slice gives one ``mrd_credit`` in each of the first ``RETURN_SLOTS`` cycles.
 
 An AXI4-Lite reset alone (``aresetn``) returns the slave's flip-flops to idle in one ``aclk`` edge and
 drops a transfer in progress without a B or R beat. The hand-over toggles are not reset by it, so a write
@@ -431,6 +511,80 @@ finished, without counting on the delay of the release. The assertion takes at m
 The specified 8 cycles are the synchroniser's depth of four stages plus four cycles for the clear, one rule
 for both resets that covers each need with the margin shown. Both clocks must run during either reset.
 
+Size
+----
+
+The first full synthesis, that of flow run place-1 on the RTL at commit aa54056 with ``HAZARD_ENTRIES`` at
+8, gave 102,007 cells including the 12 macros. The outline was then drawn at 52% utilisation and 2:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cells at place-1
+     - Count
+     - Area (um2)
+   * - Macros
+     - 12
+     - 15,752.5
+   * - Flip-flops (and 4 synchroniser release stages with asynchronous clear)
+     - 21,636 (+4)
+     - 6,309
+   * - Clock gates
+     - 120
+     - 31.5
+   * - AND, OR, NAND, NOR and AND-OR cells (load and read selects)
+     - 54,788
+     -
+   * - Inverters and buffers
+     - 15,665
+     -
+   * - XOR and XNOR (SEC-DED)
+     - 9,777
+     -
+   * - Total, area as the floorplan counts it
+     - 102,007
+     - 30,427.9
+
+The count is about twice the planned 50,000 because of storage. The flip-flops come almost all from line
+storage: 8 request places, 4 return slots, 4 write-back entries and 8 response entries of 512 bits, the
+places and slots with their byte enables and check bits, the port registers of the four 512-bit buses,
+each lane's slice of these, and the state and PLRU flip-flops. The flip-flop count was foreseen (about
+22,400 in the plan's inventory), but each stored bit also needs its load select and a share of the
+one-hot read selects that pick a place, slot or entry, and the encoders and syndromes add their XOR trees.
+These come to about three cells per flip-flop rather than the one and a quarter that the plan assumed.
+The hazard table is small beside them, so ``HAZARD_ENTRIES`` at 8 is the nearest the count can come to
+50,000. Nothing was padded or cut, and the planned size is replaced by this one.
+
+.. list-table:: Flip-flop inventory, counted from the RTL
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Flip-flops
+   * - Request places, 8 x (512 data, 64 enables, 64 check bits, about 94 control)
+     - 5,870
+   * - Response queue, 8 x (512 data, 22 control)
+     - 4,272
+   * - Return slots, 4 x (512 data, 64 mask, 64 check bits, about 80 control)
+     - 2,880
+   * - Port registers of the switch and memory channels
+     - 2,270
+   * - Write-back entries, 4 x (512 data, 1 poison)
+     - 2,052
+   * - State (2 x 512) and PLRU (7 x 64)
+     - 1,472
+   * - Lane and syndrome registers of D and E, 4 x 288
+     - 1,152
+   * - Tag pass and stage registers T to C
+     - about 800
+   * - Hazard table, 8 x 55
+     - 440
+   * - Memory request queue, registers, AXI4-Lite, walker and response control
+     - about 450
+   * - Total
+     - about 21,660
+
 Timing
 ------
 
@@ -442,9 +596,9 @@ tree beyond the common point takes about 5 ps, which leaves 877 ps for a path. C
 by 5% and macros by 10%. The path figures below are estimates at the slow corner (SS, 0.63 V, 100 C) from
 the LVT Liberty: 77 ps from clock to output of a scan flip-flop, 25 ps of setup, about 31.5 ps for a logic
 level at a fanout of about four, 38 ps for an XOR2, and 0.68 ps/um for a buffered wire on M4 or M6. A macro
-gives 240 ps from clock to output and needs 55 ps of setup. The first placed run replaces these figures.
+gives 240 ps from clock to output and needs 55 ps of setup.
 
-.. list-table::
+.. list-table:: Estimates
    :header-rows: 1
    :widths: 8 52 14 13 13
 
@@ -454,14 +608,15 @@ gives 240 ps from clock to output and needs 55 ps of setup. The first placed run
      - Total (ps)
      - Margin (ps)
    * - I
-     - Place register, operation choice (2 levels), address fan-out to 28 comparators (2), 46-bit compare
-       (XOR and 3), OR of the matches (3), send-back and T-stage load (2), 50 um, setup.
+     - Place register, operation choice (2 levels), address fan-out to the hazard and place comparators
+       (2), 46-bit compare (XOR and 3), OR of the matches (3), send-back and T-stage load (2), 50 um,
+       setup.
      - 450
      - 552
      - 325
    * - T to I
-     - Tag macro, syndrome (5 XOR), valid-way error OR (3), send-back of the T operation (1), match with
-       the I operation (1), decision (2), 30 um, setup.
+     - Tag macro, compare and syndromes, outcome of the T operation (1), same-line and set-order match
+       with the I operation (1), decision (2), 30 um, setup.
      - 431
      - 696
      - 181
@@ -477,6 +632,12 @@ gives 240 ps from clock to output and needs 55 ps of setup. The first placed run
      - 408
      - 703
      - 174
+   * - T
+     - Place or slot register, one-hot read select (3), write source select (1), 135 um to the farthest
+       macro's write data, macro setup.
+     - 220
+     - 515
+     - 362
    * - D
      - Data macro, group mux and buffer (2), 15 um, setup.
      - 73
@@ -506,18 +667,40 @@ gives 240 ps from clock to output and needs 55 ps of setup. The first placed run
      - 486
 
 The victim choice reads state and PLRU from flip-flops in parallel with the tag macro and is ready after
-about 390 ps, before the compare, so it is not on the worst T path. The worst path is the cancel of the
-data access by a tag error, with 174 ps of margin.
+about 390 ps, before the compare, so it is not on the worst T path.
+
+Flow run place-1 (RTL at commit aa54056, after detailed placement, no clock tree) gave these at the slow
+corner in the ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``clk``
+     - -566.3 (TNS -2,639,030)
+     - -9.8
+   * - ``aclk``
+     - +205.2
+     - +6.7
+
+Every failing endpoint was the write data of a data or check macro. The write source select and the
+injected check-bit flips then followed the tag compare, so the path ran from the tag macro through the
+compare and the select to every macro's ``wd_in``. The select is now made from the kind of the operation
+in T and the flips from the INJECT register, as described under Pipeline (commit 396d1fb). No placed run
+has yet timed the RTL since then.
 
 Port timing
 ~~~~~~~~~~~
 
 A port budget is the period less the outside delay and the setup uncertainty, counted from the mean clock
 arrival at the port registers. A port register whose clock arrives up to 30 ps early loses that much of it.
-Each input goes straight into a flip-flop and each output comes straight from one, except
-``rsp_ready``, ``axil_bready`` and ``axil_rready``.
+Each input goes straight into a flip-flop and each output comes straight from one, except ``rsp_ready``,
+``mrd_valid``, ``axil_bready`` and ``axil_rready``.
 
-.. list-table::
+.. list-table:: Estimates
    :header-rows: 1
    :widths: 26 10 10 34 10 10
 
@@ -536,8 +719,8 @@ Each input goes straight into a flip-flop and each output comes straight from on
    * - ``rsp_ready``
      - 410
      - 472
-     - OR with ``rsp_valid`` (1), buffer tree to 536 registers (3), 75 um along the response pins, D-pin
-       mux, setup.
+     - OR with ``rsp_valid`` (1), buffer tree to 36 control registers and 4 clock gates (3), 75 um along
+       the response pins, D-pin mux or gate setup.
      - 243
      - 229
    * - ``req_ready``, ``rsp_*`` out
@@ -549,7 +732,8 @@ Each input goes straight into a flip-flop and each output comes straight from on
    * - ``mrd_*``, ``mreq_credit`` in
      - 455
      - 427
-     - Input buffer, 20 um, setup.
+     - Input buffer, 20 um, setup, or for ``mrd_valid`` the enables of 4 clock gates and the poison
+       register.
      - 70
      - 357
    * - ``mreq_*``, ``mrd_credit`` out
@@ -574,9 +758,12 @@ Each input goes straight into a flip-flop and each output comes straight from on
 ``rsp_ready`` loads the ``rsp_*`` output registers in the cycle in which it is sampled. Their enable is
 ``rsp_ready`` OR NOT ``rsp_valid``, so an empty register also loads, and ``rsp_valid`` never waits for
 ``rsp_ready``. The OR sits at the root of the buffer tree, and its second input is a local flip-flop. The
-enable reaches each register through a D-pin mux and not a clock gate, because a gate's enable must arrive
-before the gate's own clock, which is earlier than the registers' clock by the gated branch. The two
-AXI4-Lite ready inputs work the same way on their channels' registers.
+enable reaches the 36 control registers of ``pwc_rsp`` through D-pin muxes, and the 512 ``rsp_data``
+registers through the enable of one clock gate in each lane. A gate's enable must arrive before the gate's
+own clock, which is earlier than the registers' clock by the gated branch, so that path loses the
+insertion delay of the branch and is timed only once the clock tree is built. In the same way
+``mrd_valid`` enables the ``mrd_data`` registers through one clock gate in each lane. The two AXI4-Lite
+ready inputs work on their channels' registers through D-pin muxes.
 
 Hold is met at the slow and fast corners with 8 ps of uncertainty. An input with no minimum delay reaches
 its port register in less than that register's hold time plus 8 ps plus its skew, so hold repair adds
@@ -586,13 +773,14 @@ their clock. Scan and test ports are timed at 40% of their clock's period.
 Test
 ----
 
-Every flip-flop except those in the reset synchronisers is a scan flip-flop on one of 16 chains, stitched
-by location after placement. Chain 15 holds the ``aclk`` domain, about 100 flip-flops of ``pwc_axil``.
-Chains 0 to 14 share the ``clk`` domain, about 1,500 flip-flops each at the estimated count, and are
-balanced to within one flip-flop. No chain ends on a synchroniser stage. ``scan_mode`` bypasses the reset
-synchronisers and ``scan_enable`` selects shift and enables all clock gates. The ``func`` mode holds both
-at 0. The ``shift`` mode holds both at 1 and runs ``clk`` and ``aclk`` at 10 ns, so one load of the longest
-chain takes about 15 us.
+Every flip-flop except those in the reset synchronisers becomes a scan flip-flop on one of 16 chains in
+layout, stitched by location after placement. The RTL has no scan logic, and ``scan_out`` reads 0 in it.
+Chain 15 holds the ``aclk`` domain, about 100 flip-flops of ``pwc_axil``. Chains 0 to 14 share the
+``clk`` domain, about 1,440 flip-flops each at the place-1 count, and are balanced to within one
+flip-flop. No chain ends on a synchroniser stage. ``scan_mode`` bypasses the reset synchronisers and
+``scan_enable`` selects shift and enables all clock gates. The ``func`` mode holds both at 0. The
+``shift`` mode holds both at 1 and runs ``clk`` and ``aclk`` at 10 ns, so one load of the longest chain
+takes about 14.4 us.
 
 Floorplan
 ---------
@@ -600,70 +788,9 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline follows from the cell and macro area at a starting utilisation of 52% and an aspect of 2:1.
-The cell area is an estimate from the flip-flop inventory below, and the first synthesis sets it. ASAP7
-rows are 0.27 um high.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 46 20
-
-   * - Item
-     - Derivation
-     - Area (um2)
-   * - Data macros
-     - 8 x 16.72 x 84.0
-     - 11,235.8
-   * - Check macros
-     - 2 x 16.72 x 42.0
-     - 1,404.5
-   * - Tag macros
-     - 2 x 33.25 x 46.8
-     - 3,112.2
-   * - Flip-flops (estimate)
-     - About 22,400 at 0.3645 um2 (SDFHx1, 1.35 x 0.27 um)
-     - 8,200
-   * - Other cells (estimate)
-     - About 28,000, mostly muxes and XOR trees, at about 0.11 um2
-     - 3,000
-   * - Total
-     -
-     - 26,950
-   * - Core at 52%
-     - 26,950 / 0.52
-     - 51,830
-   * - Core at 2:1
-     - Height 160.92 um (596 rows), width 321.84 um
-     - 51,790
-
-.. list-table:: Flip-flop inventory
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Group
-     - Flip-flops
-   * - Request places, 8 x (512 data, 64 enables, 81 control)
-     - 5,256
-   * - Response queue, 8 x (512 data, 22 control)
-     - 4,272
-   * - Return slots, 4 x (512 data, 64 mask, 8 poison)
-     - 2,336
-   * - Port registers of the switch and memory channels
-     - 2,267
-   * - Write-back queue, 4 x (512 data, 1 poison)
-     - 2,052
-   * - Lane registers of D and E and the write register, 3 x 576
-     - 1,728
-   * - State (2 x 512) and PLRU (7 x 64)
-     - 1,472
-   * - Hazard table, 16 x 55
-     - 880
-   * - Tag row write register and tag stage registers
-     - 812
-   * - Memory request queue, registers, AXI4-Lite, walker and control
-     - 1,300
-   * - Total
-     - 22,375
+The outline follows from the cell and macro area of the synthesised netlist at a starting utilisation of
+52% and an aspect of 2:1. At place-1 the instances take 30,427.9 um2, and the core is 342.04 x 170.64 um
+(58,365.0 um2, 632 rows of 0.27 um) at 52.1%. The die adds a margin of about 2 um on each side.
 
 Macro row
 ~~~~~~~~~
@@ -694,75 +821,69 @@ macro unmirrored (R0). The backs of neighbouring columns stand 2.0 um apart with
      - MY, R0
      - 45.44
 
-The row is 4 x 45.44 + 78.50 + 4 x 2.0 = 268.26 um wide and is centred, which leaves 26.79 um at each end.
-The check macros stand directly under the tag macros with their pin edges on the same channel. The bottom
-of the row is at y = 39.96 um (148 rows). The data and check macros stand on it, and the tag macros start
-1.08 um above the check macros, so the row ends at y = 129.84 um. The data macros have their read data pins
-in their lower 37 um and their address and enables at the top, so the compare in the tag channel reaches
-the farthest data macro address within about 135 um.
+The row is 4 x 45.44 + 78.50 + 4 x 2.0 = 268.26 um wide and is centred, which leaves 36.89 um at each end
+of the place-1 core. The check macros stand directly under the tag macros with their pin edges on the same
+channel. The flow places the bottom of the row 25.0 um above the bottom of the core. The data and check
+macros stand on it, and the tag macros start 1.1 um above the check macros, so the row ends 114.9 um above
+the bottom of the core. The data macros have their read data pins in their lower 37 um and their address
+and enables at the top, so the compare in the tag channel reaches the farthest data macro address within
+about 135 um.
 
 Bands
 ~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 44 12 14
+   :widths: 14 18 68
 
    * - Band
-     - y (um)
+     - y in the core (um)
      - Holds
-     - Cells (um2)
-     - Density
    * - South
-     - 0 to 39.96
+     - 0 to 25.0
      - Port registers in pin order, and under each lane pair its quarter of the places' data, the return
-       slots, the write-back queue and the response queue.
-     - 7,000
-     - 54%
+       slots, the write-back entries and the response entries.
    * - Row
-     - 39.96 to 129.84
+     - 25.0 to 114.9
      - Group mux, lane registers and ECC in each lane channel, compare and syndromes in the tag channel,
        AXI4-Lite slave and registers in the west end.
-     - 1,500
-     - 15%
    * - North
-     - 129.84 to 160.92
+     - 114.9 to 170.64
      - Tag pipeline control, state and PLRU, hazard table, walker, memory interface, response control,
        ingress control.
-     - 2,700
-     - 27%
 
-The south band is sized by its queues. About 15,400 flip-flops with their muxes make about 7,000 um2 of
-cells there. A band of 25 um (8,050 um2) would be 87% full before the crossing buses of the next section
-are routed through it, so the band is 40 um high.
+About 15,400 flip-flops with their selects stand under the lane pairs. The plan sized the south band at
+40 um so that it would be well below full before the crossing buses of the next section are routed through
+it. The flow places the row at 25.0 um, so the south band is 8,550 um2, and whether that holds its share
+of the cells and the crossing buses is first seen at global routing.
 
 Pins
 ~~~~
 
 The south edge carries 2,268 pins, from west to east: the switch request (645), the switch response
 (536), the memory read return (520) and the memory request (567). Each channel's pins follow its port
-order in Kochab-PWC interface, each bus in ascending bit order. They are spread evenly in the neighbours'
-order, 0.142 um apart, on M5 and M7 in turn, so each layer has a pin every 0.284 um. With a pin on every
-second track of each layer the edge offers 321.84 / 0.096 + 321.84 / 0.128 = 5,866 places, of which the
-pins take 39%.
+order in Kochab-PWC interface, each bus in ascending bit order. They are spread evenly over the die edge
+less 4 um at each corner, 0.149 um apart at place-1, on M5 and M7 in turn, so each layer has a pin every
+0.298 um. With a pin on every second track of each layer the 338.1 um used offer 338.1 / 0.096 + 338.1 /
+0.128 = 6,163 places, of which the pins take 37%.
 
-The west edge carries 145 pins: AXI4-Lite (106) and ``irq``, the two clocks and resets, ``scan_enable``,
-``scan_mode`` and 32 scan pins, on M4 and M6. With a pin on every second track the 160.92 um edge offers
-2,933 places, of which the pins take 5%.
+The west edge carries 145 pins, from north to south: AXI4-Lite (106) and ``irq``, the two clocks, the two
+resets, ``scan_enable``, ``scan_mode`` and 32 scan pins, on M4 and M6. The 167.0 um used offer 3,045
+places, of which the pins take 5%.
 
 Track budget at the middle of the row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The data path is sliced by lane throughout. Lane k holds bits 128k+127:128k of the places' data, the
-return slots, the write-back queue and the response queue, and fills and read-miss data pass through the
-lanes. Only the four port buses therefore cross the middle of the row at x = 160.92 um, the centre of the
-tag channel.
+return slots, the write-back entries and the response entries, and fills and read-miss data pass through
+the lanes. Only the four port buses therefore cross the middle of the row, the centre of the tag channel,
+which is also the centre of the south edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Nets crossing x = 160.92 um
+   * - Nets crossing the middle of the row
      - Nets
    * - ``req_data[511:256]`` and ``req_be[63:32]`` from the west pins to lanes 2 and 3
      - 288
@@ -778,9 +899,9 @@ tag channel.
 
 These buses run east and west on M4 and M6 in the south band and on M6 over the middle column, since the
 macros block M1 to M4. The channel at the cut line is full of the tag macros' M4 pin escapes, so only M6
-counts there. The north band is left to control nets.
+counts there. The north band is left to control nets. The spans are those of the place-1 floorplan.
 
-.. list-table::
+.. list-table:: Estimates
    :header-rows: 1
    :widths: 44 14 14 14 14
 
@@ -789,27 +910,27 @@ counts there. The north band is left to control nets.
      - After straps
      - At 70%
      - Pitch (um)
-   * - M4, south band, 39.96 um
-     - 832
-     - 832
-     - 582
+   * - M4, south band, 25.0 um
+     - 520
+     - 520
+     - 364
      - 0.048
-   * - M6, south band and middle column, 129.84 um
-     - 2,028
-     - 1,668
-     - 1,168
+   * - M6, south band and middle column, 114.9 um
+     - 1,795
+     - 1,476
+     - 1,033
      - 0.064
    * - Total
-     - 2,860
-     - 2,500
-     - 1,750
+     - 2,315
+     - 1,996
+     - 1,397
      -
 
 The M6 power straps are a VDD and VSS pair 0.288 um wide every 4.32 um, which with their spacing block 12
 of every 67.5 tracks (18%). The global router is planned to fill at most 70% of what remains, which
-leaves room for local nets and detours. The 1,009 crossing nets take 58% of the 1,750 usable tracks, a
-margin of 741 tracks. The first placed run records the congestion map and the
-global-route overflow at the cut line.
+leaves room for local nets and detours. The 1,009 crossing nets take 72% of the 1,397 usable tracks, a
+margin of 388 tracks. No run has yet reached global routing, so the congestion map and the global-route
+overflow at the cut line are not yet measured.
 
 Power
 -----
@@ -820,19 +941,19 @@ straps that cross them. The M6 straps block at most 18% of the M6 tracks (sectio
 middle of the row).
 
 The macros draw 8 x 3.5 + 4 x 2.0 = 36 mW. A lane pair draws 7 mW over 45.44 x 84.0 um, 1.83 W/mm2, and
-the whole row 36 mW over 268.26 x 89.88 um, 1.49 W/mm2, before cell power. The cell power comes from the
-workload's activity at the first placed run. Static IR drop must stay within 2% of the supply on each
-rail, 14 mV at 0.70 V. The slice is flat, so the whole limit belongs to this level, and the drop above the bumps
+the whole row 36 mW over 268.26 x 89.9 um, 1.49 W/mm2, before cell power. The cell power comes from the
+activity of bench run test=workload. Static IR drop must stay within 2% of the supply on each rail, 14 mV
+at 0.70 V. The slice is flat, so the whole limit belongs to this level, and the drop above the bumps
 belongs to the package.
 
-The supply is taken from bumps on a 40 um pitch for each rail, each a pad about 16 um wide. VDD bumps
-stand at (10 + 40i, 10 + 40j) um and VSS bumps at (30 + 40i, 30 + 40j) um from the core origin, for i = 0
-to 7 and j = 0 to 3, which gives 32 bumps of each rail. Each is given to sign-off as source points along
-the M9 straps of its rail under the pad. A bump over a lane pair feeds a 40 x 40 um tile that draws 2.9 mW
-from the macros, 4.2 mA, so the path from the bump through the mesh and straps to the farthest load of its
-tile, about 28 um away, must stay below about 3.3 ohm before cell power. The M8 and M9 mesh is therefore
-sized from the drop map and not from the stock grid. The bump assumption is stated for integration in
-Kochab-PWC integration notes.
+The supply is taken from bumps on a 40 um pitch for each rail, each a pad about 16 um wide. The flow puts
+a column of bumps of each rail on every second M9 strap of that rail, 40 um apart along it, with the VSS
+bumps offset by half a pitch from the VDD bumps, and gives each bump to sign-off as source points every
+2 um along the 16 um of strap under its pad. A bump over a lane pair feeds a 40 x 40 um tile that draws
+2.9 mW from the macros, 4.2 mA, so the path from the bump through the mesh and straps to the farthest load
+of its tile, about 28 um away, must stay below about 3.3 ohm before cell power. The M8 and M9 mesh is
+therefore sized from the drop map and not from the stock grid. The bump assumption is stated for
+integration in Kochab-PWC integration notes. No run has yet reached IR analysis.
 
 Figures for verification
 ------------------------
@@ -862,8 +983,8 @@ Figures for verification
    * - ``mrd_credit`` after the core reset
      - one in each of the first ``RETURN_SLOTS`` cycles
      - bench run test=reset
-   * - Error seen, cycles after the operation's stage I
-     - denied 0, tag 1, data 4
+   * - Error reported, cycles after the operation's stage I
+     - tag 2, data 4, denied 4
      - bench run test=errors
    * - Scan chains
      - 16, chain 15 on ``aclk``
@@ -871,9 +992,15 @@ Figures for verification
    * - Outline at the first synthesis
      - 52% utilisation, 2:1
      - floorplan check in CI
+   * - Cells at the first full synthesis
+     - 102,007 including 12 macros
+     - flow run place-1
+   * - Placed setup timing, slow corner
+     - WNS no worse than -45 ps
+     - placed flow run (place-1: -566.3 ps, before commit 396d1fb)
    * - Middle-of-row crossing
-     - 1,009 nets, 1,750 usable tracks
-     - placed run, congestion and overflow
+     - 1,009 nets, 1,397 usable tracks
+     - global route, congestion and overflow (not yet run)
    * - Static IR drop
      - 2% per rail, 14 mV
-     - routed run, sign-off IR and drop map
+     - routed run, sign-off IR and drop map (not yet run)
