@@ -17,7 +17,9 @@ module pwc_data_lane #(
   input          t_wsrc,
   input  [2:0]   t_place,
   input  [1:0]   t_slot,
-  input          t_slot_copy,
+  input          d_slot_copy,
+  input  [1:0]   d_copy_slot,
+  input  [2:0]   d_copy_place,
   output [15:0]  check_wdata,
   input  [15:0]  check_rdata_0,
   input  [15:0]  check_rdata_1,
@@ -165,19 +167,25 @@ module pwc_data_lane #(
   endgenerate
 
   reg [127:0] t_place_data;
-  reg [15:0] t_place_be;
   reg [15:0] t_place_check;
   reg [15:0] c_place_be;
+  reg [127:0] d_place_data;
+  reg [15:0] d_place_be;
+  reg [15:0] d_place_check;
   integer place_index;
 
   always @* begin
     t_place_data = 128'd0;
-    t_place_be = 16'd0;
     t_place_check = 16'd0;
     c_place_be = 16'd0;
+    d_place_data = 128'd0;
+    d_place_be = 16'd0;
+    d_place_check = 16'd0;
     for (place_index = 0; place_index < 8; place_index = place_index + 1) begin
+      d_place_data = d_place_data | (place_data[place_index] & {128{d_copy_place == place_index[2:0]}});
+      d_place_be = d_place_be | (place_be[place_index] & {16{d_copy_place == place_index[2:0]}});
+      d_place_check = d_place_check | (place_check[place_index] & {16{d_copy_place == place_index[2:0]}});
       t_place_data = t_place_data | (place_data[place_index] & {128{t_place == place_index[2:0]}});
-      t_place_be = t_place_be | (place_be[place_index] & {16{t_place == place_index[2:0]}});
       t_place_check = t_place_check | (place_check[place_index] & {16{t_place == place_index[2:0]}});
       c_place_be = c_place_be | (place_be[place_index] & {16{c_dest_index == place_index[3:0]}});
     end
@@ -192,7 +200,7 @@ module pwc_data_lane #(
 
   generate
     for (s = 0; s < 4; s = s + 1) begin : slot
-      wire copy = t_slot_copy & (t_slot == s);
+      wire copy = d_slot_copy & (d_copy_slot == s);
       wire fill = slot_fill & (slot_fill_index == s);
       wire clear = slot_clear & (slot_clear_index == s);
       wire gated_clk;
@@ -216,9 +224,9 @@ module pwc_data_lane #(
       // overwrites every byte outside the mask, and only a slot that took a
       // copy of request bytes is ever written to the array
       always @(posedge gated_clk) begin
-        data <= (t_place_data & take_request) | (mrd_q & take_memory) | (data & keep);
-        mask <= copy ? t_place_be : mask & ~{16{clear}};
-        check <= copy ? t_place_check : check ^ fill_check ^ poison_check;
+        data <= (d_place_data & take_request) | (mrd_q & take_memory) | (data & keep);
+        mask <= copy ? d_place_be : mask & ~{16{clear}};
+        check <= copy ? d_place_check : check ^ fill_check ^ poison_check;
       end
 
       assign slot_data[s] = data;

@@ -66,17 +66,31 @@ module pwc_data_path #(
   reg [3:0] e_dest_index;
   reg [3:0] c_dest_index;
 
+  // the copy of a partial miss's bytes into its return slot is made in D from registered controls,
+  // so the slot flops and their clock gates do not wait for the tag compare; the place keeps its
+  // data through D, since a freed place is loaded again two edges later at the earliest
+  reg       d_slot_copy;
+  reg [1:0] d_copy_slot;
+  reg [2:0] d_copy_place;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       d_read <= 1'b0;
       e_read <= 1'b0;
       c_read <= 1'b0;
+      d_slot_copy <= 1'b0;
     end
     else begin
       d_read <= t_read;
       e_read <= d_read;
       c_read <= e_read;
+      d_slot_copy <= t_slot_copy;
     end
+  end
+
+  always @(posedge clk) begin
+    d_copy_slot <= t_slot;
+    d_copy_place <= t_place;
   end
 
   always @(posedge clk) begin
@@ -130,7 +144,9 @@ module pwc_data_path #(
         .t_wsrc           (t_wsrc),
         .t_place          (t_place),
         .t_slot           (t_slot),
-        .t_slot_copy      (t_slot_copy),
+        .d_slot_copy      (d_slot_copy),
+        .d_copy_slot      (d_copy_slot),
+        .d_copy_place     (d_copy_place),
         .check_wdata      (check_wdata[16 * k +: 16]),
         .check_rdata_0    (check_rdata_0[16 * k +: 16]),
         .check_rdata_1    (check_rdata_1[16 * k +: 16]),
