@@ -36,7 +36,7 @@ and the way within the group j = w[1:0]. Lane k (0 to 3) holds line bits 128k+12
    * - State of way w
      - flip-flops
      - index {set, w}
-     - 2 bits (I, E, M)
+     - 2 bits: I 00, E 01, M 10
    * - PLRU of the set
      - flip-flops
      - index set
@@ -50,6 +50,10 @@ For example, byte address 0x12_3456_7A40 has line address 0x48D1_59E9, set 41 (0
 In way 6 (g = 1, j = 2) its tag entry is at bits 191:128 of row 41 of ``T[1]``. Its data is in row 166
 (0xA6) of ``D[1][0]`` to ``D[1][3]`` and its check bits in row 166 of ``C[1]``. Byte 37 of that line lies
 in ``D[1][2]`` at bits 47:40, in word 4, whose check bits are bits 39:32 of ``C[1]``.
+
+A PLRU bit of 1 points to the upper half below its node: bit 0 to ways 4 to 7, bit 1 to ways 2 and 3,
+bit 2 to ways 6 and 7, and bits 3 to 6 to the odd way of the pairs 0-1, 2-3, 4-5 and 6-7. State and PLRU
+reset to 0.
 
 Tag entry
 ---------
@@ -70,16 +74,24 @@ Tag entry
    * - 63:50
      - Spare, written 0 and not checked.
 
-A row of ``T[g]`` holds four entries, 64 bits each, so every tag write rewrites the whole row. Syndromes
-count only for ways whose state is valid. An injected tag error flips check bit 0 (one bit) or check
-bits 0 and 1 (two bits) of the entry being allocated.
+A row of ``T[g]`` holds four entries, 64 bits each, so every tag write rewrites the whole row, each
+entry encoded again from the corrected bits that the operation read. The tag compare uses the raw bits
+39:0. The syndrome is the check computed from bits 42:0 XOR the stored check. Odd parity of the syndrome
+means one flipped bit, at Hamming position syndrome bits 5:0 (position 0 is check bit 6), correctable up
+to position 49. Any other nonzero syndrome is uncorrectable. Syndromes count only for ways whose state is
+valid.
+
+An injected tag error flips check bit 0 (INJECT value 1, entry bit 43, correctable) or check bits 0 and 1
+(value 2, entry bits 44:43, uncorrectable) of the entry written by an allocation, never of an entry
+rewritten by a correction.
 
 Check bits and poison
 ---------------------
 
 Each 64-bit word has 8 check bits of an extended Hamming SEC-DED (72,64) code. Bits 6:0 are the Hamming
-checks and bit 7 makes the parity of all 72 bits even. The syndrome is the check computed from the read
-data XOR the stored check.
+checks and bit 7 makes the parity of all 72 bits even. Syndrome bits 6:0 are bits 6:0 of the check
+computed from the read data XOR the stored check, and syndrome bit 7 is the parity of all 8 bits of that
+XOR, which is the parity of the 72 bits as read.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +118,13 @@ always decodes to the reserved syndrome 8'h03. That is an even-parity syndrome t
 gives, and it is reported as POISONED without the uncorrectable status. A true double error that gives
 8'h03 is reported as poison too. A poisoned word that takes one more flipped bit decodes as a correctable
 error and loses its poison, and so does a poisoned word that a one-bit data injection is written into
-(syndrome 8'h87). A two-bit injection into a poisoned word gives 8'h0F, an uncorrectable word. An injected data error flips check bit 2 (one bit, syndrome 8'h84) or check bits 2 and 3 (two bits,
-syndrome 8'h0C) of word 0 of the line being written.
+(syndrome 8'h87). A two-bit injection into a poisoned word gives 8'h0F, an uncorrectable word.
+
+An injected data error flips check bit 2 (INJECT value 1, syndrome 8'h84) or check bits 2 and 3 (value 2,
+syndrome 8'h0C) of word 0 of the next line written to the data array: a full-line write, a merge, a fill,
+or the data written by the tag pass of a full-line write miss. These are bits 2 and 3 of the check macro
+row. The flips are applied to the check write data whatever the tag compare gives, and the field clears
+only when a write takes place.
 
 The withdrawn shape
 -------------------
