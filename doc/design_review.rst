@@ -2,19 +2,22 @@ Kochab-PWC design review
 ========================
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its
-budgets. Each row below is a fault that was shown with a failing case, the fix made in the plan, and the
-test or run that covers it. Rows 1 to 10 are the findings of that review. Rows S1 to S4 come from a second
-reading of the plan and the requirements. All four held against the plan and are fixed as shown.
-Sections named in the table are those of Kochab-PWC plan.
+budgets. Each row below is a fault that was shown with a failing case, the fix as built in the RTL (or the
+reason there is none), and the test or run that covers it. Rows 1 to 10 are the findings of that review.
+Rows S1 to S4 come from a second reading of the plan and the requirements, and all four held against the
+plan as it then stood. Rows M1 to M3 were found by the pipeline model run against the plan's rules, and
+rows M4 and M5 by the model run against the rules as built. Sections named in the table are those of
+Kochab-PWC plan. Bench runs are named as ``bench run test=NAME``, and ``make model`` runs the Murphi
+models of Kochab-PWC protocol and pipeline models.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 34 20
+   :widths: 5 30 8 37 20
 
    * - No.
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - 1
      - A partial-write hit to line X accepted at edge 0 reads X at edge 2 and writes the merged line at
@@ -22,56 +25,63 @@ Sections named in the table are those of Kochab-PWC plan.
        holds no hazard entry and writes no tag row, so the read returns the old line or the merge undoes
        the younger write. A replay after a tag correction has the same window.
      - High
-     - Stage I sends an operation back while an older one in T to C, or a pending second pass, will
-       still write the tag row or any data of the same set (rule 1 of section Stage-I checks and request
-       places). The match is on the set, wider than the line match first proposed, so it also covers S2.
-     - bench run test=spacing
+     - From the end of its first T pass to the end of its merge pass, the partial-write hit closes its set
+       in stage I to requests, fills and walker accesses. An operation that was already in I when the
+       merge started is voided in T, because the operation in D started a merge. A tag correction voids
+       the pass behind it the same way, and its tag pass holds stage I in the next cycle.
+     - bench run test=spacing (one line at spacings 0 to 6, and behind a correctable tag error)
    * - 2
      - Full-line write misses to X and Y of one set, accepted a cycle apart, both read state and PLRU
        before either updates them and choose the same way. The tag row has no write mask, so Y's row
        write from its stale read erases X after X has completed OK.
      - High
-     - State and PLRU are flip-flops read and written in T. Stage I holds back same-set operations while
-       an older one will still write the set's tag row, and a row write rewrites the other three ways
-       from the same operation's read.
-     - bench run test=spacing, and the pipeline model of ``make model``
+     - State and PLRU are flip-flops read and written in T. A pass in T is voided when the operation in D
+       allocated in its set, and the tag pass that writes the row takes stage I in the next cycle, so the
+       voided request reads the new row when it retries. Requests of one set pass T in acceptance order,
+       so victim choices are those of a one-at-a-time run.
+     - bench run test=spacing (two misses into one full set), and the pipeline model of ``make model``
    * - 3
      - A partial write that waits in stage I on the hazard entry of a fill to its line holds stage I,
        which the fill needs in order to retire. The slice stops for all hosts, and even without the
        deadlock the other hosts' hits wait a memory round trip.
      - High
      - A request that must wait leaves stage I and waits in its place. Stage I goes in fixed priority to
-       second passes, fills, walker accesses, eligible places and new requests. Same-line requests keep
-       their order, and reads do not wait on read-miss entries. The places replace the plan's retry
-       queue (see Departures from the plan).
-     - bench run test=miss, and the message and pipeline models of ``make model`` (deadlock)
+       tag passes, merge passes, fills, walker accesses, the oldest eligible place and the new request.
+       Reads do not wait on read-miss entries. The 8 request places replace the plan's retry queue.
+     - bench run test=miss (other hosts' hits while misses wait on memory), and the models of ``make
+       model`` (deadlock)
    * - 4
      - Host A's partial-write miss waits on memory while a flush of A starts and the walk passes the
        line's set. The fill then allocates the line as M for A after the walk, and if A's way mask is
        cleared the fill can never allocate and its entry never frees.
      - High
-     - The flush fences the host, waits until no stage, place, hazard entry or return slot holds an
-       operation of it, then walks, and reports done only when its last write-back has left on
-       ``mreq``.
-     - bench run test=flush
+     - The fence is recorded in each place at acceptance. The walker waits until no place that has made
+       its first pass, no operation from T to C, no read-miss or fill hazard entry and no return slot
+       belongs to the host, then walks, and reports done when its last write-back has left on ``mreq``. A
+       fill allocates under the way mask recorded at its miss. Still open: a request accepted just
+       before the fence that is in stage I, or waits in a place before its first pass, while the walker
+       checks is not counted, so the walk can pass its set before the request allocates there.
+     - bench run test=flush. No run covers the open case yet.
    * - 5
      - After power-up all lines are I but the tag macros hold random bits. A random (50,43) entry is
        uncorrectable with probability 77/128, so nearly every set reports a top-class tag error on its
        first request and replays without end. An injected double error in a valid tag loops the same way
        and stalls the walker.
      - High
-     - Only valid ways' syndromes count. An uncorrectable error in a valid way is logged, the way set to
-       I with any loss of M data logged, the entry rewritten clean, and the operation replayed once. A
-       replay that meets a tag error again treats those ways as invalid and is not replayed again.
-     - bench run test=errors, and bench run test=reset (first access to every set from a random start
-       state)
+     - Only valid ways' syndromes count. An error in a valid way cancels the pass, sets uncorrectable ways
+       to I with any loss of M data logged, and a tag pass rewrites the row. The replay that follows sets
+       any way still in error to I, reports it as uncorrectable, and is not replayed again.
+     - bench run test=errors (correctable and uncorrectable tag errors on requests and walks). No run
+       covers random power-up contents, because the bench's macro models start at zero, nor a replay
+       that meets its error again, which injection cannot make.
    * - 6
      - With one free hazard entry, requests admitted at three consecutive edges all count it, since a
        miss is known only in T. If all three miss, the later ones reach T with no entry and no defined
        action.
      - Medium
      - A miss that needs a hazard entry, return slot or write-back entry and finds none in T is sent back
-       with no change of state and keeps its place (rule 3).
+       with no change and waits in its place for a freed resource. A fill or walker access is held at
+       its source.
      - bench run test=miss (table held full by withheld credits and returns, then released)
    * - 7
      - A poisoned memory return stored as M decodes on its next read as an uncorrectable data error,
@@ -81,16 +91,18 @@ Sections named in the table are those of Kochab-PWC plan.
      - Poison is stored as the computed check bits XOR 8'b0000_0011, which always gives the reserved
        syndrome 8'h03, reported as POISONED without the uncorrectable status (Kochab-PWC memory map,
        section Check bits and poison).
-     - bench run test=errors
+     - bench run test=errors (poisoned fills read, merged, evicted and walked)
    * - 8
      - With the south pins in the stated order, about 2,060 bus nets cross the middle of the row (request
        data to the return slots and lanes 2 and 3, read-miss data to the response pins, fills to lanes
        0 and 1, write-backs from lanes 0 and 1), against about 1,540 usable M4 and M6 tracks.
      - High
-     - The data path is sliced by lane throughout, each lane holding its quarter of the return slots,
-       write-back queue and response data, and fills and read-miss data pass through the lanes. 1,009
-       nets cross, against 1,750 usable tracks (section Track budget at the middle of the row).
-     - Placed run, its global-route overflow and congestion map at the cut line
+     - The data path is sliced by lane throughout, each lane holding its quarter of the places, return
+       slots, write-back entries and response entries, and fills and read-miss data pass through the
+       lanes. 1,009 nets cross, against an estimated 1,397 usable tracks with the south band of 25.0 um
+       placed by the flow (section Track budget at the middle of the row).
+     - Not yet measured: no run has reached global routing. The global-route overflow and congestion map
+       at the cut line will cover it.
    * - 9
      - The lane pairs draw about 1.8 W/mm2 from the macros alone. Scaled from a grid fed at one point
        per rail every 50 um on M9 that drops 2.7% at 1.6 W/mm2, the lanes would drop about 3% before cell
@@ -98,39 +110,42 @@ Sections named in the table are those of Kochab-PWC plan.
      - Medium
      - The supply is taken from bumps on a 40 um pitch for each rail, each a pad about 16 um wide given
        to sign-off as source points along the M9 straps under it. The integration notes state the
-       assumption, and the M8 and M9 mesh is sized from the drop map.
-     - Routed run, its sign-off power and IR report (``ir_drop_pct``) at the activity of bench run
-       test=workload, and the committed drop map
+       assumption, and the M8 and M9 mesh is to be sized from the drop map.
+     - Not yet measured: no run has reached IR analysis. The routed run's sign-off IR report
+       (``ir_drop_pct``) at the activity of bench run test=workload, and its drop map, will cover it.
    * - 10
      - With ``rsp_ready`` going into a flip-flop, the response register's load at edge 6 uses the ready
        sampled at edge 5. Holding the beat sends it twice, and advancing on stale ready loses it when
        the switch drops ready. The only safe registered scheme sends in alternate cycles, half of 70.4
        GB/s. ``axil_bready`` and ``axil_rready`` fail the same way.
      - High
-     - The three ready inputs act in the cycle they are sampled, driving their channel's output register
-       enables. All other inputs still go straight into a flip-flop. The enable is one OR with the
-       register's own valid (see Departures from the plan).
-     - bench run test=random and bench run test=hit, and the routed run's timing of ``rsp_ready`` to
-       the enables
+     - The three ready inputs act in the cycle they are sampled. The load enable is the ready OR NOT the
+       register's own valid. It reaches the response control registers through D-pin muxes and the
+       ``rsp_data`` registers through one clock gate per lane, and the AXI4-Lite B and R registers
+       through D-pin muxes.
+     - bench run test=random (random ``rsp_ready`` and AXI4-Lite ready patterns) and bench run test=hit
+       (70.4 GB/s). The timing of ``rsp_ready`` to the clock gates' enables needs a clock tree and is
+       not yet measured.
    * - S1
      - Only requests are checked in stage I. A full-line write miss Y takes way 0 of set 5 and is in T,
        and a fill for Z to way 1 wins stage I in the same cycle and reads the same row of ``T[0]``. Y's
        tag is written, then the fill rewrites the row from its earlier read and puts the old tag back in
        way 0, now M with Y's data under another line's address.
      - High
-     - Held for the plan. Fills and walker accesses are checked in stage I like requests, a fill against everything but its
-       own hazard entry, and are held at their source on a match. Fills count among the older
-       operations that requests are checked against (rule 1).
-     - bench run test=spacing and bench run test=miss
+     - Held for the plan. Fills and walker accesses are voided in T like requests when the operation in
+       D allocated in their set, and are held at their source. The fill then reads the row after Y's tag
+       pass has written it. They are also subject to the set block in stage I.
+     - bench run test=spacing (a fill meets a same-set allocation, offsets -4 to 6)
    * - S2
      - Host 0 allocates only in way 0, which holds V as M. A partial write to V is in stage I in cycle 0
        and a full-line write to Y of the same set in cycle 1. The merge writes no tag row and Y is
        another line, so Y passes, misses, evicts V before the merged data is written, and the late merge
        then overwrites Y in way 0. Both writes are lost.
      - High
-     - Held for the plan. A pending merge or replay writes data of its set, so under the set-granular
-       rule 1 each later operation of that set waits until the merge's second pass has written.
-     - bench run test=spacing
+     - Held for the plan. The pending merge closes its set in stage I until its merge pass has written,
+       so Y waits in its place. An operation already in I when the merge started is voided in T.
+     - bench run test=spacing (a hit on V, then a miss of the same host that must evict V, spacings 0
+       to 6)
    * - S3
      - All hazard entries are busy. Partial write W1 to X goes to the retry queue and W2 to the same byte
        joins behind it. W1 leaves the queue when an entry frees, but a miss already in T takes it, so W1
@@ -139,9 +154,11 @@ Sections named in the table are those of Kochab-PWC plan.
        free entries.
      - High
      - Held for the plan. Every accepted request owns a place from acceptance until it can no longer be
-       sent back. A request sent back keeps its place and its age, so same-line requests pass stage I in place-age order, and
-       admission needs a free place, so a send-back never needs a new one.
-     - bench run test=miss and bench run test=spacing
+       sent back, and keeps it and its age when sent back. An older place of the same line holds a
+       younger request back, and so does an older waiting place of the same set. Admission needs a free
+       place, so a send-back never needs a new one.
+     - bench run test=spacing (a retried partial write behind a full hazard table) and bench run
+       test=miss
    * - S4
      - The synchroniser's output falls asynchronously into the synchronous reset logic of the ``aclk``
        flip-flops. If ``aresetn`` falls just before an ``aclk`` edge while a way-mask write is crossing to
@@ -149,11 +166,57 @@ Sections named in the table are those of Kochab-PWC plan.
        register is written, though this reset must keep the configuration. Simulation and static timing
        both pass.
      - Medium
-     - Held for the plan. Each synchroniser is followed by two plain flip-flops of its clock, whose output is distributed,
-       so each reset both asserts and releases on a timed clock edge. The minimum reset length is set
-       to 8 cycles of the reset's own clock (section Minimum reset length).
-     - bench run test=reset (each cycle of an ``aclk`` to ``clk`` register transfer), and sign-off timing
-       of the reset nets in both modes
+     - Held for the plan. Each synchroniser is followed by two plain flip-flops of its clock, whose output
+       is distributed, so each reset both asserts and releases on a timed clock edge. The hand-over
+       toggles are cleared only by the core reset. The minimum reset length is 8 cycles of the reset's
+       own clock.
+     - bench run test=reset (register reset in each cycle of a write's crossing), which shows the
+       outcome but not metastability, and static timing of the distributed resets as paths of their
+       clocks in the placed runs
+   * - M1
+     - A walker access in T takes a write-back of line X in set s. A read of X is in stage I in the same
+       cycle, is not held by the plan's rules, misses in T, and its memory read is queued ahead of the
+       walker's write-back, so it returns the old data.
+     - High
+     - A pass in T is voided when the walker access in D took a victim in its set, and stage I closes
+       the set while an operation with a write-back is in D. From the next cycle the walker's hazard
+       entry holds the line until the write-back has left on ``mreq``.
+     - ``make model`` (pipeline model). bench run test=flush walks beside other hosts' traffic but has
+       no directed case at this timing.
+   * - M2
+     - Under the plan's same-cycle exception to the same-line rule, a younger request passes an older one
+       that misses in T in the same cycle. A full-line write behind a read miss completes before the
+       read, and two partial-write misses of one line each take a fill.
+     - High
+     - The exception applies only to an older request that finishes with the line in T in that cycle: a
+       read hit, a full-line write hit, a merge pass, or the tag pass of a full-line write miss. A miss
+       holds the younger request until its hazard entry is visible.
+     - bench run test=spacing (one line present and absent, spacings 0 to 6), and ``make model``
+   * - M3
+     - The plan gave second passes top priority and said they never wait, but a partial-write hit's merge
+       and another set's write miss can have their second passes due in the same cycle, and one is lost.
+     - High
+     - A tag pass always takes stage I in the cycle after its first pass, and only one operation is in T
+       in a cycle. A merge pass waits in its place behind tag passes and other merges, and keeps its set
+       closed while it waits.
+     - ``make model`` (pipeline model with 2 sets). No bench run has a directed case, and bench run
+       test=workload and test=random meet it only by chance.
+   * - M4
+     - A read miss freed its hazard entry when its data reached the return slot. A younger full-line write
+       of the line then passed stage I, and its completion could leave ahead of the read's response.
+     - High
+     - The read-miss hazard entry is freed when its response is loaded into the ``rsp`` registers
+       (commit b569a81).
+     - bench run test=random with +seed=2 and +seed=3, which reordered before the fix, and ``make model``
+   * - M5
+     - A full-line write of X completes and its completion waits in the response queue while
+       ``rsp_ready`` is low. X is then evicted or flushed, and a younger read of X misses and its data
+       reaches a return slot. ``pwc_rsp`` takes a waiting slot and the queue in turn, so the read's data
+       can leave before the older write's completion.
+     - High
+     - None yet. The fix checked in the pipeline model gives a slot response its place in the queue's
+       order when its data arrives.
+     - No run covers it yet.
 
 The review also noted that the kit's simulation models of ``fakeram_256x128`` and ``fakeram_256x64`` OR
 each write into the old word, and that ``fakeram7_64x256`` comes with an empty model. The project uses its
@@ -164,34 +227,43 @@ Departures from the plan
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 28 30 34
+   :widths: 10 28 30 32
 
    * - Row
      - The plan
-     - The fix
+     - As built
      - Reason
    * - 3, S3
      - A retry queue of 4 entries that a waiting request joins.
-     - ``RETRY_ENTRIES`` raised to 8 request places, each held from acceptance until the request can no
-       longer be sent back.
+     - 8 request places, each held from acceptance until the request can no longer be sent back.
      - A request sent back from T must find its place still there and keep its age, and a place that
        holds the data lets a waiting request keep its order without a second copy.
-   * - 1, S1, S2
-     - Stage I matches the set for tag-row writes and the line for data writes, of requests and walker
-       accesses only.
-     - The match is on the set for both kinds of write, for all operations, fills included.
-     - A victim choice can evict or overwrite any way of the set, so a line match misses S2.
+   * - 1, 2, S1, S2, M1
+     - Stage I sends back any operation while an older one in T to C, or a pending second pass, will
+       write the tag row or data of its set.
+     - Stage I closes a set only for a pending merge and for a write-back in D. A pass in T is voided
+       when the operation in D writes its set, and requests of one set pass T in acceptance order.
+     - The T outcome no longer feeds the stage-I decision of the same cycle, and same-set write hits run
+       at one per cycle.
+   * - M2
+     - Same-line requests may pass an older request that is in T and not sent back.
+     - Only an older request that finishes with the line in T lets a younger one pass.
+     - A miss hands over to its hazard entry too late for the younger request's compare.
+   * - M3
+     - Second passes come first and never wait.
+     - Tag passes have a fixed slot. Merge passes wait in their places.
+     - Two second passes can be due in one cycle.
    * - 5
      - An uncorrectable tag error is replayed once.
-     - A replay that meets a tag error again treats the erring ways as invalid.
-     - An error that the rewrite does not clear would otherwise replay without end.
+     - A replay that meets a tag error again sets the way to I and reports it as uncorrectable.
+     - An error that the rewrite does not clear would otherwise replay without end, or reuse an M way
+       with no write-back.
    * - 10
      - The ready inputs drive their output register enables through buffers alone.
      - The enable is the ready OR NOT the register's own valid, one gate at the root of the buffer
-       tree.
+       tree, and reaches the ``rsp_data`` registers through clock gates.
      - An empty register must load whatever the ready, or ``rsp_valid`` would wait for ``rsp_ready``,
-       which the interface forbids and which stalls a switch that waits for valid. The OR's second
-       input is a local flip-flop, so it costs one gate delay of the 472 ps budget.
+       which the interface forbids and which stalls a switch that waits for valid.
    * - S4
      - Each reset asserts asynchronously and is released through its synchroniser.
      - The reset synchroniser has two more plain flip-flops, and the minimum reset length is 8 cycles of
