@@ -1459,6 +1459,50 @@ module kochab_pwc_tb;
         wait_response(seq, 500);
         quiesce();
       end
+      // hits keep their latency while the last request place waits on a fill
+      begin
+        line_t victim;
+        line_t filling;
+        line_t present[8];
+        int    reads[$];
+        victim = new_line(43);
+        seq = send_write(victim, 0, random_data());
+        for (int i = 0; i < 8; i++) begin
+          present[i] = new_line(10 + i);
+          seq = send_write(present[i], 2, random_data());
+        end
+        wait_response(seq);
+        quiesce();
+        drain_credits();
+        seq = send_write(new_line(43), 0, random_data());
+        wait_response(seq);
+        filling = new_line(44);
+        hold_line = filling;
+        hold_line_valid = 1;
+        seq = send_partial(filling, 1, 64'hff, random_data());
+        wait_response(seq);
+        for (int h = 1; h < 8; h++)
+          reads.push_back(send_read(victim, h));
+        seq = send_write(filling, 7, random_data());
+        wait_accepted(seq);
+        repeat (20) @(posedge clk);
+        credit_mode = 0;
+        foreach (reads[i])
+          wait_response(reads[i], 1000);
+        repeat (20) @(posedge clk);
+        for (int i = 0; i < 16; i++) begin
+          int hit;
+          hit = send_read(present[i % 8], 3);
+          wait_response(hit, 200);
+          if (responded_seq.exists(hit) && response_cycle_by_seq[hit] - accept_cycle_by_seq[hit] > 6)
+            fail($sformatf("read hit took %0d cycles, not 6, while another request waits on a fill",
+                           response_cycle_by_seq[hit] - accept_cycle_by_seq[hit]));
+          repeat (rnd_range(1, 3)) @(posedge clk);
+        end
+        hold_line_valid = 0;
+        wait_response(seq, 1000);
+        quiesce();
+      end
       reg_write(REG_WAY_MASK + 0, 32'hff);
 
       // misses of every kind with random return order and random credits
