@@ -76,8 +76,9 @@ Power
 
 The block's static IR-drop analysis takes the supply from bumps on a 40 um pitch for each rail, each a
 pad about 16 um wide, given to sign-off as source points along the M9 straps beneath it. A chip that
-feeds the block otherwise must redo that analysis. The specification's 2% limit per rail is shared
-between the block and the chip's grid above it, since their drops add. The macro power assumed is
+feeds the block otherwise must redo that analysis. The bumps feed the block's M9 straps directly, so the
+specification's 2% limit per rail is the block's alone. A chip that puts a grid of its own between
+the bumps and the block must share the 2% between the two, since their drops add. The macro power assumed is
 3.5 mW for each 256x128 data macro and 2 mW for each other macro.
 
 Test

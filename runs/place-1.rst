@@ -1,15 +1,17 @@
 Run place-1: first full-size placement
 ======================================
 
-The first synthesis of the whole RTL (commit aa54056, ``HAZARD_ENTRIES`` = 16) was taken through the
-floorplan, the power grid, scan insertion and detailed placement with ``make place place-timing``
-(variant ``base``, 8 threads, 52 minutes).
+The first synthesis of the whole RTL, at commit e643b18 with ``HAZARD_ENTRIES`` = 16, gave 89,731
+cells against the planned 50,000, so ``HAZARD_ENTRIES`` was set to 8, the size nearest the plan
+(commit b222cfc), and the planned size was corrected in Kochab-PWC plan. The RTL then at commit aa54056
+was taken through synthesis, the floorplan, the power grid, scan insertion and detailed placement with
+``make place place-timing`` (variant ``base``, 8 threads, 52 minutes).
 
-Synthesis gave 102,007 cells with the twelve macros, of which 21,636 are flip-flops and 120 clock gates,
-against the planned 50,000. The storage that the plan asks for sets the count: eight request places,
-four return slots, four write-back entries and eight response entries of 512 data bits, each with
-its check bits, in every lane, and the state flip-flops of all 512 lines. ``HAZARD_ENTRIES`` was then
-set to 8, the size nearest the plan, and the planned size corrected in Kochab-PWC plan.
+Synthesis gave 102,007 cells with the twelve macros, of which 21,636 are flip-flops and 120 clock gates.
+The storage that the plan asks for sets the count: eight request places, four return slots, four
+write-back entries and eight response entries of 512 data bits, each with its check bits, in every
+lane, and the state flip-flops of all 512 lines. The rise from 89,731 came with the debugging commits
+between e643b18 and aa54056, not from the table.
 
 Placed timing at the slow corner missed by far. From ``place_timing_func.log``::
 
