@@ -1949,16 +1949,18 @@ module kochab_pwc_tb;
       read_line(x, 6);
       error_case_done();
 
-      // uncorrectable tag error on a modified line in every way
+      // tag errors on a modified line in every way, the correctable ones then walked
       for (int way = 1; way < 8; way++) begin
-        for (int i = 0; i < way; i++) begin
-          seq = send_write(new_line(24 + way), 1, random_data());
-          wait_response(seq);
+        for (int ce = 0; ce < 2; ce++) begin
+          for (int i = 0; i < way; i++) begin
+            seq = send_write(new_line(16 * ce + 24 + way), 1, random_data());
+            wait_response(seq);
+          end
+          x = new_line(16 * ce + 24 + way);
+          inject_line(x, 1, ce ? 32'h1 : 32'h2);
+          read_line(x, 2);
+          error_case_done();
         end
-        x = new_line(24 + way);
-        inject_line(x, 1, 32'h2);
-        read_line(x, 2);
-        error_case_done();
       end
       flush_all();
       error_case_done();
