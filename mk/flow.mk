@@ -54,3 +54,9 @@ test-check-floorplan:
 
 flow-clean:
 	rm -rf $(flow_work)/*/asap7/kochab_pwc/$(FLOW_VARIANT)
+
+# picture of the placed database for the readme
+layout-image: place
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(flow_results)/3_place.odb IMAGE_PNG=$(abspath build/images/place.png) \
+	  openroad -gui -no_init -exit flow/scripts/layout_image.tcl < /dev/null
