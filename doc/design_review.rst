@@ -217,6 +217,14 @@ models of Kochab-PWC protocol and pipeline models.
      - None yet. The fix checked in the pipeline model gives a slot response its place in the queue's
        order when its data arrives.
      - No run covers it yet.
+   * - M6
+     - A request passes its first stage-I check, and its host's way mask is then written to 0 before the
+       request allocates. The tag pipeline allocates over all eight ways, which is neither the old nor
+       the new setting that the interface allows.
+     - Medium
+     - None yet. The request should allocate under the mask taken with it at its first pass, as a fill
+       already does.
+     - No run covers it yet.
 
 The review also noted that the kit's simulation models of ``fakeram_256x128`` and ``fakeram_256x64`` OR
 each write into the old word, and that ``fakeram7_64x256`` comes with an empty model. The project uses its
