@@ -1,15 +1,19 @@
 Kochab-PWC protocol and pipeline models
 =======================================
 
-Two Murphi models check the slice's protocol before the RTL of ``pwc_ingress``, ``pwc_hazard_table``,
-``pwc_tag_pipe``, ``pwc_mem_if`` and ``pwc_flush_walker`` is trusted. The message model
-(``model/pwc_messages.m``) holds the hosts, the slice, memory with its credits, and flush and clean as
-agents that exchange messages, one atomic step at a time. The pipeline model (``model/pwc_pipeline.m``)
-holds the slice cycle by cycle, with stages I, T, D, E and C and every table that the stage-I checks read.
-Both are checked exhaustively by Rumur at the smallest size at which requests collide. ``make model``
-(``mk/model.mk``) installs Rumur from its Debian package if it is missing, generates each verifier,
-compiles it with ``cc -O2 -mcx16 ... -lpthread``, runs it with 4 threads and fails if the verifier
-reports an error or runs for more than five minutes. It is not part of CI.
+Two Murphi models check the slice's protocol and the rules of its pipeline as the RTL of ``pwc_ingress``,
+``pwc_tag_pipe``, ``pwc_hazard_table``, ``pwc_mem_if``, ``pwc_rsp`` and ``pwc_flush_walker`` implements
+them. The message model (``model/pwc_messages.m``) holds the hosts, the slice, memory with its credits,
+and flush and clean as agents that exchange messages, one atomic step at a time. The pipeline model
+(``model/pwc_pipeline.m``) holds the slice cycle by cycle, with stages I, T, D, E and C, the request
+places, the hazard table, return slots, write-back entries, the memory request queue and the response
+path. Both are checked exhaustively by Rumur at the smallest size at which requests collide.
+
+``make model`` (``mk/model.mk``) installs Rumur from its Debian package if it is missing, generates each
+verifier, compiles it with ``cc -O2 -mcx16 ... -lpthread``, runs it with 4 threads and fails if the
+verifier reports an error or runs for more than five minutes. The verifiers are generated with unpacked
+states and a first hash table of 2^25 slots, which shortens the pipeline run by about a third. The
+target is not part of CI.
 
 Properties
 ----------
@@ -26,13 +30,18 @@ Both models check the same properties.
      - A line is cached in at most one way. Every allocation is in a way of the requesting host's mask,
        and the line's owner is the host that allocated it. Hits by other hosts leave the owner unchanged.
    * - Data
-     - Each request is given an arrival number at acceptance. A reference copy of every line is updated
-       by each write at acceptance, and a read must return the reference value taken at its own
-       acceptance. When the slice is quiet, every cached line equals the reference, and every line that is
-       not cached equals memory.
+     - Each request is numbered at acceptance. A read must return the line as every admitted write
+       accepted before it left it. When the slice is quiet, every cached line has that value for all
+       admitted writes, and every line that is not cached has it in memory. Each write's data is chosen
+       at acceptance to differ in every byte it writes from the line as the older writes leave it, so
+       that a lost or reordered write always changes what is read.
    * - Order
-     - When a request completes, no older request to the same line may still be outstanding, unless both
-       are reads. DENIED completions take no part in the order.
+     - When a response leaves on ``rsp``, no older request of the same line may still be unanswered,
+       unless both are reads. DENIED responses take no part in the order. The check is made at the port,
+       after the response path, not where the response is written.
+   * - Host check
+     - A request is answered DENIED exactly when its host was fenced in the cycle it was accepted, and an
+       admitted request is never answered DENIED.
    * - Deadlock
      - Every state that is not quiet has a move that changes it (Rumur's stuttering check). Quiet states
        alternate between two values of one bit so that they are not reported.
@@ -41,24 +50,41 @@ Both models check the same properties.
        has left on ``mreq``. For a clean, no line owned by h is M unless another host wrote it after the
        walk visited it.
    * - Unexpected messages
-     - A read return for an entry that holds no read, or one that is not waiting on memory, a memory read
-       with an id in use, an ``mreq`` or ``mrd`` credit beyond the number given, a response without a
-       reserved response entry or beyond the queue, a second response for one request, a fill of a line
-       that is already cached, and a second pass with no room to wait are errors.
+     - A read return for an entry that holds no read or for a slot that is not waiting on memory, a memory
+       read with an id in use, an ``mreq`` or ``mrd`` credit beyond the number given, a response queue
+       overflow, a second response for one request, a fill of a line that is already cached, a write-back
+       from an entry of another kind and a retry candidate that is not an eligible place are errors.
 
 Message model
 -------------
 
-The slice serves one request place in one step. A place is served only when no older place holds the
-same line and no hazard entry holds it (a read ignores read-miss entries). Hits complete in that step.
-A miss that finds no hazard entry, return slot or write-back entry stays in its place. Misses go to
-memory through an in-order request queue and one ``mreq`` credit per request. Memory executes its requests
-in order, returns reads in any order, and sends a return only while it holds an ``mrd`` credit. The slice
-gives one ``mrd`` credit per return slot and returns it when the slot is freed. A fill allocates like a
-full-line write and turns its hazard entry into the victim's write-back. The walker fences the host,
-waits until no place or hazard entry holds an operation of that host, visits every way, and reports done
+A request is accepted into a free place with a response reserved, and its fence state is taken at
+acceptance. Its host check is made at its first pass through stage I, which in this model is either the
+step that serves it or a step in which it is sent back because an older place or a hazard entry holds
+its line. A request fenced at acceptance is answered DENIED there, and one that has passed is served
+whatever happens to the fence later.
+
+A place is served only when no older place holds the same line and no hazard entry holds it (a read
+ignores read-miss entries). Every request but a read miss completes in that step. A miss that finds no
+hazard entry, return slot or write-back entry stays in its place. Misses go to memory through an in-order
+request queue and one ``mreq`` credit per request. Memory executes its requests in order, returns reads
+in any order, and sends a return only while it holds an ``mrd`` credit. The slice gives one ``mrd`` credit
+per return slot and returns it when the slot is freed. A read return writes the slot, which then holds
+the read's response until the switch takes it. A fill allocates like a full-line write and turns its
+hazard entry into the victim's write-back. The walker fences the host, waits until no place, hazard entry
+or return slot holds an operation of that host that will be served, visits every way, and reports done
 when its last write-back has left on ``mreq``. Victims are chosen freely among the legal ways, which
 covers every pseudo-LRU order.
+
+Three constants select between the RTL as built and the fixes of the findings below. With
+``SLOT_ORDER = false`` a read's response may leave its slot before or after any queued response, which
+covers the alternation of ``pwc_rsp``. With ``SLOT_ORDER = true`` a read's response takes its place in the
+queue's order when its data reaches the slot (Finding 2). ``READ_ENTRY_HELD = true`` holds a read-miss
+hazard entry until the read's response has been taken, as built, and ``false`` frees it when the data
+reaches the slot, as in an earlier RTL (Finding 1). ``DRAIN_ALL = false`` drains only places that have
+passed their host check, as built, and ``true`` also drains the requests that have not passed it,
+unless they were fenced at acceptance (Finding 3). The committed models
+use ``SLOT_ORDER = true``, ``READ_ENTRY_HELD = true`` and ``DRAIN_ALL = true``.
 
 .. list-table::
    :header-rows: 1
@@ -77,34 +103,107 @@ covers every pseudo-LRU order.
    * - Requests per run, flush or clean commands per run
      - 3, 1
    * - Data
-     - 2 bytes of 1 bit. A full-line write writes the value 1 or 2, a partial write writes byte 0.
+     - 2 bytes of 1 bit. A full-line write writes both bytes, a partial write byte 0.
 
 Pipeline model
 --------------
 
-One rule is one clock edge. Its parameters are what the switch, memory and the control registers do in
-that cycle: a request or none, whether memory takes the head of ``mreq``, which read it returns, whether
-a response leaves, and whether a flush or clean of a host starts. The cycle is evaluated in this order,
-so that every stage reads the state at the start of the cycle:
+One rule is one clock edge. Its parameters are what the switch, memory and the flush control do in that
+cycle: a request or none (accepted only while ``req_ready`` is high), whether memory executes the head of
+``mreq``, which read it returns, whether the switch takes the response in the ``rsp`` register, and
+whether a flush or clean of a host starts. Every stage reads the state at the start of the cycle, and
+every register, table and flop is written at the edge, as in the RTL.
 
-#. Stage I picks, in fixed priority, the oldest pending second pass, a fill whose data has arrived, a
-   walker access, the oldest waiting place whose wait has ended, then the request in A. It applies rules
-   1 and 2 to the state at the start of the cycle. A request that does not win or is sent back waits in
-   its place. A fill or walker access that is sent back stays at its source.
-#. Memory takes a request and returns a read. The ``mreq`` credit comes back one cycle later.
-#. The memory request queue sends its head when a credit is held.
-#. Stage C writes responses, merges, and write-back data.
-#. Stage T compares the tag row read at the end of I, reads and writes state and PLRU, reads or writes the
-   data array, takes hazard entries, return slots and write-back entries, and applies rule 3.
-#. The tag row write issued in I, and the frees issued in I, land at the edge.
-#. The stages advance. A new request is captured in A if ``req_ready`` was high. ``req_ready`` for the
-   next edge is high when a place is free and a response entry can be reserved.
+Stage I gives the cycle, in fixed priority, to the tag pass, the merge pass of the lowest-numbered place
+that has one waiting, the fill candidate, the walker, the retry candidate, then the request in the port
+registers. The retry candidate is a register loaded with the oldest eligible place of the previous
+cycle, and the fill candidate likewise. A request in the port registers that does not win stage I waits
+in its place. A fill or walker access that is blocked in I leaves stage I unused for that cycle.
 
-The passes are those of Kochab-PWC plan, section Request flows. A full-line write miss takes its second
-pass in cycle 2 (tag row write in I from the first pass's row, data in T if the victim was M). A partial
-write hit merges at C and takes its second pass in cycle 5. A fill allocates like a full-line write miss
-from its return slot. The walker issues one access at a time, each for one way, and the next only after
-the previous one has left T. A fenced host's requests complete DENIED at acceptance.
+The rules are those of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Rule
+     - As modelled
+   * - Host check
+     - The fence state is taken at the acceptance edge and acted on at the request's first pass through
+       I. A request fenced at acceptance goes to T as a denial and its place is freed.
+   * - Rule 1 at I
+     - A request, fill or walker access is blocked if an occupied place has a pending merge in its set, or
+       if the operation in D took a write-back (write miss, fill or walker victim) in its set, because
+       the victim line reaches its hazard entry only at the end of D.
+   * - Rule 1 at T
+     - A request, fill or walker access in T is voided if the operation in D allocated, started a merge or
+       took a walker victim in the same set. A voided pass changes nothing. A request goes back to its
+       place and may retry at once, a fill is held, and the walker repeats the set.
+   * - Rule 2
+     - A request is blocked if an older occupied place holds its line, unless both are reads or the
+       older one finishes with the line in T in this cycle (a read or full-line write hit, a merge pass,
+       or a tag pass that frees its place). It is also blocked if a hazard entry holds its line (reads
+       ignore read-miss entries). A place is occupied until the end of its T, or of its last pass.
+   * - Set order
+     - A request is blocked if an older occupied place of its set waits to pass I, or is sent back from
+       T in this cycle, so that requests of one set pass T in acceptance order.
+   * - Rule 3
+     - A miss that finds no hazard entry, return slot or write-back entry in T is sent back with no change.
+   * - Waiting
+     - A request blocked in I waits for the place or hazard entry that blocked it, or, under the set
+       order, until that older place passes I or is freed. One sent back in T for a resource waits until
+       a slot, write-back entry or hazard entry is freed. A request blocked only by the operation in D,
+       or voided in T, is eligible again at once. A place becomes the retry candidate one cycle after
+       it is eligible.
+   * - Tag pass
+     - Takes I in the cycle after its first pass's T, writes the tag row read by the first pass with the
+       new way, and writes the data in its T if the victim was M.
+   * - Merge pass
+     - Enters I while its first pass is in C, from its place, and waits only behind a tag pass. It writes
+       the merged data in T without reading tags.
+   * - Responses
+     - Written at C into the response queue, which the ``rsp`` register takes directly when empty. A read
+       miss's data waits in its return slot and leaves as ``SLOT_ORDER`` selects. The slot is freed the
+       cycle after its response is loaded.
+
+The passes and the point at which each operation frees its place follow the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Operation
+     - Passes
+     - Place freed
+   * - Read hit, full-line write hit
+     - One pass. A write hit writes in T.
+     - End of T
+   * - Partial-write hit
+     - Reads in T, merges into the place at C, merge pass writes in its T.
+     - End of the merge pass's T
+   * - Full-line write miss
+     - Victim M: data read in T into a write-back entry, tag pass writes tag and data. Victim clean: data
+       written in T, tag pass writes the tag.
+     - End of the tag pass's T
+   * - Read miss
+     - Hazard entry and return slot in T. Response from the slot.
+     - End of T
+   * - Partial-write miss
+     - Hazard entry and return slot in T, completion at C. The fill allocates like a full-line write
+       from the slot and turns its entry into the victim's write-back if the victim is M.
+     - End of T
+   * - Walker access
+     - One set per access. Owned E lines made I (flush), the first owned M line written back and made I
+       or E. The set is repeated while it holds another owned M line.
+     - None
+
+``SLOT_ORDER``, ``READ_ENTRY_HELD`` and ``DRAIN_ALL`` have the meaning they have in the message model,
+with the same committed values. The drain as built counts occupied places that have passed their host
+check, the operations in T to C, the tag pass in I, hazard entries other than write-backs and busy
+return slots. With ``DRAIN_ALL = true`` it counts the request in the port registers and every
+occupied place that was not fenced at acceptance in place of the admitted places. Pseudo-LRU is one bit
+per set. Tags, owners and data of invalid ways are cleared at every edge, because nothing reads them, so
+that states which differ only there are one state.
 
 .. list-table::
    :header-rows: 1
@@ -115,34 +214,25 @@ the previous one has left T. A fenced host's requests complete DENIED at accepta
    * - Hosts
      - 2 (host 0 may allocate in way 0, host 1 in ways 0 and 1)
    * - Sets, ways, lines
-     - 1 set, 2 ways, 2 lines. A run with 2 sets is made for second passes (Finding 3).
+     - 1 set, 2 ways, 2 lines. A run with 2 sets, one line in each, is also made.
    * - Places, hazard entries, return slots, write-back entries
-     - 2, 2, 1, 1. A run with 2 return slots is made for Finding 2.
-   * - Response entries, ``mreq`` credits, pending second passes
-     - 2, 1, 2
-   * - PLRU
-     - 1 bit per set, pointing away from the last way used
+     - 2, 2, 1, 1
+   * - Response entries, ``mreq`` credits
+     - 2 in the committed model, 3 for the runs of the response path
    * - Requests per run, flush or clean commands per run
      - 3, 1
    * - Data
      - as in the message model
 
-Two constants select rule variants. ``WALKER_HOLDS_SET`` makes a walker access in T count under rule 1
-(Finding 1). ``SAME_LINE_PASS`` sets the exception to rule 2: 0 gives rule 2 with no exception and
-judges the request in T for rule 1 by its opcode, 1 gives the exception as the plan first stated it, and
-2 limits the exception to an older request that hits. Both variants above 0 judge the T stage for rule 1
-from its outcome in the cycle (a partial-write hit or a write miss that is not sent back will still
-write its set, a full-line write hit will not). The committed model uses ``WALKER_HOLDS_SET = true`` and
-``SAME_LINE_PASS = 2``.
-
 Results
 -------
 
-The runs below were made with Rumur 2025.02.02 on 4 threads, with the sizes given above.
+The runs below were made with Rumur 2025.02.02 on 4 threads, with the sizes given above. The first two
+are the runs of ``make model``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 12 22
+   :widths: 40 14 14 10 22
 
    * - Run
      - States
@@ -150,48 +240,63 @@ The runs below were made with Rumur 2025.02.02 on 4 threads, with the sizes give
      - Time
      - Result
    * - ``pwc_messages``
-     - 9,196,522
-     - 33,691,894
-     - 115 s
+     - 8,144,254
+     - 29,908,454
+     - 36 s
      - no error
    * - ``pwc_pipeline``
-     - 2,301,192
-     - 12,042,248
-     - 154 s
+     - 5,475,937
+     - 11,926,126
+     - 137 s
      - no error
-   * - ``pwc_pipeline``, ``WALKER_HOLDS_SET = false``
-     - 241,679
-     - 2,051,634
-     - 15 s
-     - data error (Finding 1)
-   * - ``pwc_pipeline``, ``SAME_LINE_PASS = 1``
-     - 13,932
-     - 99,541
-     - 1 s
+   * - ``pwc_pipeline``, 3 response entries
+     - 11,581,542
+     - 31,693,689
+     - 358 s
+     - no error
+   * - ``pwc_pipeline``, 2 sets, one line in each
+     - 7,569,919
+     - 16,147,988
+     - 230 s
+     - no error
+   * - ``pwc_pipeline`` as built (``SLOT_ORDER``, ``DRAIN_ALL`` false), 3 response entries
+     - 355,281
+     - 533,238
+     - 7 s
+     - flush completeness (Finding 3)
+   * - ``pwc_pipeline``, ``DRAIN_ALL = false``
+     - 80,305
+     - 114,875
+     - 2 s
+     - flush completeness (Finding 3)
+   * - ``pwc_pipeline``, ``SLOT_ORDER = false``, 3 response entries
+     - 1,147,025
+     - 2,374,348
+     - 27 s
      - order error (Finding 2)
-   * - ``pwc_pipeline``, ``SAME_LINE_PASS = 1``, 2 return slots, 2 requests, order check off
-     - 18,585
-     - 33,212
+   * - ``pwc_pipeline``, ``SLOT_ORDER`` and ``READ_ENTRY_HELD`` false, 3 response entries
+     - 1,071,260
+     - 2,187,550
+     - 24 s
+     - order error (Finding 2 comes first)
+   * - As above, order check limited to a write answered ahead of an older read
+     - 148,993
+     - 216,229
+     - 2 s
+     - order error (Finding 1)
+   * - ``pwc_messages``, ``SLOT_ORDER = false``
+     - 1,623,077
+     - 5,053,504
+     - 7 s
+     - order error (Finding 2)
+   * - ``pwc_messages``, ``DRAIN_ALL = false``
+     - 61,200
+     - 132,536
      - 1 s
-     - fill of a cached line (Finding 2)
-   * - ``pwc_pipeline``, ``SAME_LINE_PASS = 2``, 2 return slots, 2 requests
-     - 211,442
-     - 548,432
-     - 12 s
-     - no error
-   * - ``pwc_pipeline``, 2 sets, error when two second passes are due
-     - 25,950
-     - 192,165
-     - 1 s
-     - two due in one cycle (Finding 3)
-   * - ``pwc_pipeline``, 2 sets
-     - 3,361,542
-     - 16,273,636
-     - 202 s
-     - no error
+     - flush completeness (Finding 3)
 
-To show that the checks see the faults of the plan's reviews, each of these changes to the committed
-pipeline model was run once and fails as listed.
+To show that the checks see a fault in each rule, each of these changes to the committed pipeline model
+was run once.
 
 .. list-table::
    :header-rows: 1
@@ -199,80 +304,121 @@ pipeline model was run once and fails as listed.
 
    * - Change
      - First error
-   * - Fills skip the rule 1 check in I (a fill can restore an old tag)
-     - quiet-state data check, 58,718 states
-   * - A pending merge conflicts only with its own line, not its set (eviction while a merge is pending)
-     - quiet-state data check, 15,856 states
-   * - Rule 2 ignores older places (a retried request loses its order)
-     - fill of a line that is already cached, 9,385 states
+   * - No void in T
+     - data error, 14,593 states
+   * - No block at I for a pending merge in the set
+     - quiet-state data check, 473,559 states
+   * - Rule 2 ignores older places
+     - order error, 14,104 states
+   * - Rule 2 ignores hazard entries
+     - order error, 200,966 states
    * - The walker does not wait for the host to drain
-     - flush completeness, 230,349 states
+     - flush completeness, 85,318 states
+   * - No block at I behind a write-back in D
+     - none, 5,565,024 states
+   * - No set order
+     - none, 5,826,174 states
 
-In the message model, removing the hazard-entry match gives an order error (7,357 states), removing the
-older-place match an order error (196 states), and removing the drain a flush completeness error
-(90,710 states).
+The block behind a write-back in D finds no error in the model. Without it, a read of a walker's victim
+line that is in I while the walker is in D misses in T one cycle later, and its memory read is queued at
+C behind the walker's write-back, which memory executes first. The block keeps the rule of Kochab-PWC
+interface, section Memory traffic, that a line has one memory operation in flight, which the model does
+not check and cannot break with one ``mreq`` credit. The set order keeps victim choices and pseudo-LRU
+as they would be if the requests of a set ran one at a time. The model checks where data goes, not
+which way a sequential slice would have chosen, so it finds no error without it.
+
+In the message model, removing the hazard-entry match gives an order error (1,859 states), removing the
+older-place match an order error (177 states), and removing the drain a flush completeness error
+(58,097 states).
 
 Findings
 --------
 
-Finding 1: a walker access and a request in the same cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Finding 1: a read miss frees its hazard entry before its response leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A walker access writes neither a tag row nor data, so rule 1 as first written did not count it, and the
-write-back hazard entry that it takes in T cannot be seen by the hazard compare in I in the same cycle.
+An earlier ``pwc_mem_if`` freed a read-miss hazard entry in the cycle the read's data was written into
+its return slot, and the response then waited in the slot (``READ_ENTRY_HELD = false``). ``pwc_rsp``
+alternates between a waiting slot and the response queue. Once the entry is freed, rule 2 lets a younger write of the line through, and its
+completion can leave ahead of the read's data. Cycles count from the edge that accepts R0.
 
-#. Line 1 is M in way 0, owned by host 0, with value 1. Memory holds 0.
-#. A flush of host 0 starts. Nothing of host 0 is in flight, so the walk starts at once.
-#. The walker access for way 0 is in T and takes a write-back entry for line 1, reads the line and sets
-   it to I. A read of line 1 from host 1 is in I in the same cycle and passes.
-#. The read misses in T in the next cycle and queues its memory read, one cycle before the walker's data
-   reaches C and its write-back is queued.
-#. The read leaves on ``mreq`` first and returns 0.
+#. Host 0 reads X (edge 0) and host 1 reads X (edge 1). R0 misses in T in cycle 2 and takes the only
+   return slot. R1 passes I behind a read, finds no slot in T in cycle 3 and waits.
+#. R0's data is returned at edge 9 and written into the slot in cycle 10, which frees its entry. It is
+   loaded into the ``rsp`` register at edge 11, and the switch holds ``rsp_ready`` low from then on.
+#. R1 retries, misses once the slot is free, and its data is written into the slot in cycle 20, which
+   frees its entry.
+#. Host 0 writes X whole (accepted at edge 20). No place or entry holds X, so the write passes I in cycle
+   21, misses with a clean victim, takes its tag pass and reaches C in cycle 27.
+#. The switch takes R0's response at edge 27. The ``rsp`` register last loaded from a slot, so it now
+   loads the write's completion, which leaves at edge 28, before R1's data.
 
-A partial write in place of the read would merge into the stale line, and host 0's data would be lost.
-Rule 1 now counts a walker access in T as a write of its set. From the next cycle its hazard entry holds
-same-line requests back by rule 2 until the write-back has left. The other operations that take hazard
-entries in T are already covered, because write misses and fills in T close their set under rule 1, and
-read and partial-write misses keep their place until the end of T.
+The RTL now holds the read-miss entry until the response has been loaded, which removes this case but
+not Finding 2.
 
-Finding 2: a request passing an older miss of its line
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Finding 2: read data from a slot passes an older write's completion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule 2 of Kochab-PWC plan lets a request in I pass an older place of its line whose request is in T in the
-same cycle and is not sent back there. When that older request misses, its hazard entry is taken at the
-end of the cycle, so the younger request is no longer held by anything.
+A younger read of a line that misses after an older write of the line was evicted can return from memory
+while the write's completion still waits in the response queue. The alternation in ``pwc_rsp`` then
+lets the read's data leave first.
 
-* Order. A read of line 0 misses in T and takes a read-miss entry. A full-line write of line 0 from the
-  other host is in I in that cycle and passes. It misses in T with a clean victim, writes its tag row in
-  its second pass and completes at C three cycles later, while the read still waits on memory.
-* Data, with two return slots. A partial write P1 to line 0 misses in T and takes a fill entry. P2, a
-  partial write to line 0, is in I in that cycle and passes, misses in T and takes a second fill entry
-  for the same line. Both fills read memory without the other's bytes, and the second finds the line
-  already cached.
+#. Host 1 writes byte 0 of Y (edge 0), which misses and completes at C in cycle 5. Host 0 writes X whole
+   (edge 1), which misses, allocates way 0 and completes at C in cycle 8.
+#. The completion of Y is loaded into the ``rsp`` register from the queue in cycle 5, and the switch holds
+   ``rsp_ready`` low until edge 25. The completion of X waits in the queue from cycle 8.
+#. A flush of host 0 starts at edge 4. The walker writes X back and makes it invalid in cycle 11.
+#. Host 1 reads X (edge 12). It misses, memory executes the write-back and then the read, and the data is
+   written into the slot in cycle 24.
+#. The switch takes Y's completion at edge 25. The ``rsp`` register last loaded from the queue, so it now
+   loads the read's data from the slot, which leaves before the completion of the older write of X.
 
-The exception is sound when the older request hits, because hits complete in pipeline order. The model
-with the exception limited to hits (``SAME_LINE_PASS = 2``) finds no error at either size, and a stream of
-hits to one line still runs at one per cycle.
+An eviction by another host's write miss in place of the flush gives the same case. The fix checked by
+both models gives a read's response its place in the response order when its data reaches the slot. In
+``pwc_rsp`` each slot can record the queue's write pointer at that moment, a waiting slot is taken only
+when the queue's read pointer has reached its mark, and the queue head is not taken while a waiting slot
+is marked at it. This needs no second write port into the queue, and the queue never holds more than
+``RSP_ENTRIES``, because every response already holds its reservation. With it, Finding 1 is fixed as
+well without changing when read-miss entries are freed, because a read's data is in the order before a
+younger write of its line can pass I. The pipeline model with this fix finds no error with 2 or 3
+response entries.
 
-Finding 3: two second passes due in one cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Finding 3: the drain misses a request accepted at the flush-start edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partial-write hit's second pass is due 5 cycles after its first pass entered I, a full-line write
-miss's 2 cycles after. A write miss that enters I 3 cycles after a partial-write hit of another set is due
-in the same cycle, and rule 1 does not separate them because the sets differ. In the two-set run a
-partial write hit to line 0 (set 0) enters I in cycle n, a full-line write miss to line 1 (set 1) enters
-I in cycle n+3, and both second passes are due in cycle n+5. With a single second-pass register one of them is
-lost. The models hold pending second passes in a queue and take them oldest first. A waiting second pass
-keeps its set closed under rule 1, so the row that it writes is still the one its first pass read.
+A request accepted at the edge at which a flush starts is not fenced, because the fence was low in its
+acceptance cycle, so it will be served. The walker's drain counts only places that have passed their
+host check and the operations in T to C, so it does not see this request while it is in the port
+registers or waiting in a place for its first pass. X and Y are lines of one set.
 
-Earlier counterexamples of the message model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+#. Host 0 writes X whole (edge 0). It misses in T in cycle 2 and allocates, and its tag pass takes I in
+   cycle 3.
+#. Host 1 writes Y whole, accepted at edge 1, the edge at which a flush of host 1 starts.
+#. In cycle 2 the write of Y passes I, and the walker, waiting for host 1 to drain, sees nothing of host
+   1 and starts the walk at edge 2.
+#. In cycle 3 the write of Y is voided in T, because the write of X in D allocated in the set, and goes
+   back to its place.
+#. The walker visits the set in cycle 5 and finds nothing of host 1. The write of Y passes I in cycle 5
+   and allocates Y as M for host 1 in cycle 6.
+#. The walk reports done with Y valid and M, never written back.
 
-The first run of the message model treated a return without an ``mrd`` credit as an error. The trace
-was a read miss whose slot was freed and whose credit was still on its way back to memory when a partial
-write miss took the slot and its read was executed. Memory then holds a return that it may not send yet.
-This is correct flow control, and memory now waits for the credit. The slice never has more reads in
-flight than return slots, which the credit check still covers.
+The fix checked by both models counts, for the drain, the request in the port registers unless it was
+fenced, and every occupied place whose fence flag is clear, whether it has passed I or not. A place
+that was fenced at acceptance will be denied and need not be waited for.
+
+Findings against the plan's rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the pipeline model, written against Kochab-PWC plan, section Stage-I checks and
+request places, found three faults there: a request in I passing a walker access in T of its set and
+reading memory ahead of the walk's write-back, a request passing an older miss of its line under the
+same-cycle exception to rule 2, and two second passes due in one cycle. The RTL as built has none of
+these rules. A walker victim voids the pass behind it in T and blocks its set in I for the next cycle,
+after which its hazard entry holds the line. The same-cycle exception to rule 2 is limited to an older
+request that finishes with the line in T, the form that the first model found sound. The tag pass
+always takes I in the cycle after its first pass, and a merge pass waits in its place behind it, so no second pass is
+lost. The current model covers each of these cases, and the void and merge block are among the changes
+above that it detects.
 
 Decisions
 ---------
@@ -280,37 +426,39 @@ Decisions
 These points were settled while writing the models. They agree with Kochab-PWC interface, section
 Ordering, unless stated.
 
-* Reads of one line with no write between them may complete in any order, so the order check skips
+* Reads of one line with no write between them may be answered in any order, so the order check skips
   pairs of reads.
-* The fence is taken at acceptance. A request accepted before the flush starts is served, and the walk
-  waits for it.
+* The fence state of a request is taken in the cycle it is accepted, as built and as Kochab-PWC
+  interface, section Flush and clean, states. A request accepted at the edge at which the flush starts
+  is not fenced and is served before the walk, and a request fenced at acceptance is DENIED even if the
+  walk has ended by its first pass through stage I.
 * Memory executes ``mreq`` requests in the order sent and may hold a read return until a credit for it
   arrives.
-* A request that loses stage I to another operation waits in its place with its age, like a retry.
-* A walker access covers one way, and the walker issues its next access only after the previous one has
-  left T.
-* A read-hit place is released at C in the model, later than the plan releases it. This holds back a
-  younger same-line request no longer than the exception to rule 2 allows.
+* A write-back of a line of the flushed host made by another host's eviction before the walk reached its
+  set need not have left on ``mreq`` when the flush reports done. The interface promises only the walk's
+  own write-backs.
 
 Left out
 --------
 
-Neither model holds tag or data errors, correction passes, replays, poison, way-mask or host-enable
-changes, reserved opcodes, resets, AXI4-Lite or the clock crossing. The pipeline model does not hold the
-``mrd`` input registers (a return is written into its slot in the cycle it arrives), the response queue's
-order (responses are checked when they are written), or the response sent from a return slot (its slot
-is freed when the response is written). Pseudo-LRU is one bit for two ways, not the 7-bit tree. Each run
-has at most three requests and one flush or clean, so a walk beside more than one request of each other
-host, and three requests to one line behind a walk, are not covered. The deadlock check is a stuttering
-check, so a loop through several states that never completes a request is not reported, and Rumur's
-liveness check was too slow at these sizes.
+Neither model holds tag or data errors, tag correction passes, replays, poison, way-mask or host-enable
+changes, reserved opcodes, resets, AXI4-Lite or the clock crossing. The pipeline model returns an
+``mrd`` credit to memory in the cycle a slot is freed, one cycle before the RTL, and lets memory execute
+a request and give back its ``mreq`` credit at the same edge. Pseudo-LRU is one bit for two ways, not the
+7-bit tree. The rule of one memory operation per line in flight is not checked, nor is the victim
+choice compared with that of a slice running the requests one at a time. With 2 lines in one set
+the model does not hold a line of one set beside a line of another, except in the 2-set run. Each run has
+at most three requests and one flush or clean. The deadlock check is a stuttering check, so a loop
+through several states that never completes a request is not reported, and Rumur's liveness check was too
+slow at these sizes.
 
 Directed test cases
 -------------------
 
-Each counterexample above is one case for the testbench. Cycles count from the edge at which the first
-request is accepted. Every case also checks that each response is returned once, in acceptance order per
-line, and that memory holds the reference value of every line after a final flush.
+Each counterexample and each rule above is one case for the testbench. Cycles count from the edge at
+which the first request is accepted. Every case also checks that each response is returned once, in
+acceptance order per line, and that memory holds the reference value of every line after a final
+flush.
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +467,38 @@ line, and that memory holds the reference value of every line after a final flus
    * - Case
      - Stimulus at the ports
      - Expected outcome
+   * - rsp_slot_order
+     - Host 0 reads Y (not cached), with ``rsp_ready`` low from before Y's return so that Y's data sits in
+       the ``rsp`` register, loaded from its slot. Host 0 reads X (not cached), and host 1 writes X whole
+       in the next cycle. Memory returns X 10 cycles after its ``mreq``. Raise ``rsp_ready`` 10 cycles
+       after X's return.
+     - X's read response, with the old data, leaves before the write's completion. A later read of X
+       returns the written data.
+   * - rsp_queue_order
+     - WAY_MASK_0 = 0x01, ``rsp_ready`` low from the start. Host 1 writes D (another set) whole, so its
+       completion sits in the ``rsp`` register. Host 0 writes X whole, then Z of X's set whole, which
+       evicts X. Host 1 reads X, which misses. Raise ``rsp_ready`` 20 cycles after X's return.
+     - The write of X completes before the read of X, which returns the written data.
+   * - flush_start_race
+     - Host 0 writes X (set 0, miss) at cycle 0 and host 1 writes Y (set 0, miss) at cycle 1, with a
+       FLUSH_CTRL start for host 1 timed so that the walker leaves idle at the edge that accepts Y. Sweep
+       the register write over 8 cycles around that edge, one run each.
+     - In every run the write of Y is either DENIED, or after FLUSH_STATUS.done no line of host 1 is
+       valid and memory holds Y's data.
+   * - accept_fence
+     - Keep stage I busy with fills while host 0's request is accepted, and start a flush of host 0 one
+       cycle before, at and after the acceptance edge, in separate runs.
+     - The request is DENIED exactly when the fence was up in its acceptance cycle, and a DENIED request
+       has no effect.
+   * - same_set_void
+     - Full-line write misses of two lines of one set in consecutive cycles, then a read hit of a third
+       line of the set right behind each, with ``rsp_ready`` high.
+     - Both lines are allocated in different ways with their data. The reads return their data. Full-line
+       write hits to one set still run at one per cycle.
    * - walk_read_race
-     - Host 0 writes line X whole (hit or allocate). Start a flush of host 0 by FLUSH_CTRL. Send a host 1
-       read of X at each cycle from 0 to 6 after the walker reaches X's set, in separate runs, with
-       ``mreq_credit`` held back for 10 cycles.
+     - Host 0 writes line X whole. Start a flush of host 0. Send a host 1 read of X at each cycle from 0
+       to 6 after the walker reaches X's set, in separate runs, with ``mreq_credit`` held back for 10
+       cycles.
      - The read returns host 0's data. The write-back of X appears on ``mreq`` before any read of X.
        FLUSH_STATUS.done is set only after that write-back.
    * - walk_partial_race
@@ -337,14 +513,14 @@ line, and that memory holds the reference value of every line after a final flus
      - Two partial writes to different bytes of X (not cached) in consecutive cycles, from either host.
      - One memory read of X is sent before the second request is served. A later read returns both bytes.
        X occupies one way.
-   * - second_pass_pair
+   * - tag_merge_pair
      - Line A of set 0 is M for host 0. A partial write to A at cycle 0, then a full-line write miss to a
-       line B of set 1 at cycle 3, so that both second passes are due together. Repeat with the miss
-       victim M and clean.
+       line B of set 1 at cycle 3, so that B's tag pass and A's merge pass are due in the same cycle.
+       Repeat with the miss victim M and clean.
      - A holds the merged line, B its data and tag, and the other ways of both rows are unchanged.
    * - fill_old_tag
      - Set 5: a full-line write miss Y takes way 0 while a partial-write miss Z of the same set has its
-       fill return arrive, so that the fill reaches stage I in Y's first or second pass.
+       fill return arrive, so that the fill reaches stage I in Y's first pass or tag pass.
      - Y and Z are both readable with their data. No write-back carries Y's data under another address.
    * - evict_merge
      - Host 0's mask holds way 0 only, where line V is M. A partial write to V at cycle 0 and a full-line

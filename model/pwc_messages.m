@@ -11,10 +11,19 @@ const
   REQUESTS: 3;
   FLUSHES: 1;
 
-  -- false gives the rtl as built, which frees a read miss's hazard entry
-  -- when its data reaches the return slot; true holds it until the read's
-  -- response has left on rsp
+  -- responses from return slots: false lets a slot's read data leave
+  -- before or after any queued response, which covers the rtl as built;
+  -- true gives it its place in the queue's order when the data arrives
+  SLOT_ORDER: true;
+
+  -- true holds a read miss's hazard entry until the read's response has
+  -- left on rsp, as built; false frees it when the data reaches the slot
   READ_ENTRY_HELD: true;
+
+  -- false gives the walker's drain as built, which waits only for admitted
+  -- places; true also waits for places that have not passed their host
+  -- check, unless they were fenced at acceptance
+  DRAIN_ALL: true;
 
 type
   host_t: 0..HOSTS-1;
@@ -40,6 +49,7 @@ type
 
   place_r: record
     busy: boolean;
+    fenced: boolean;
     admitted: boolean;
     id: id_t;
     host: host_t;
@@ -91,6 +101,8 @@ type
   end;
 
   rsp_r: record
+    from_slot: boolean;
+    slot: slot_t;
     id: id_t;
     status: status_t;
     data: data_t;
@@ -228,6 +240,7 @@ end;
 procedure clear_place(p: place_t);
 begin
   place[p].busy := false;
+  undefine place[p].fenced;
   undefine place[p].admitted;
   undefine place[p].id;
   undefine place[p].host;
@@ -261,6 +274,24 @@ begin
   issue_count := issue_count + 1;
 end;
 
+-- a write's data is chosen at acceptance to differ in every written byte
+-- from the line as the older writes that are not refused leave it, so that
+-- a lost or reordered write changes what is read
+function expected_if_admitted(l: line_t; before: count_t): data_t;
+var v: data_t;
+begin
+  v := 0;
+  for i: id_t do
+    if i < before & (history[i].check = ADMITTED | history[i].check = UNCHECKED)
+       & !isundefined(history[i].op) then
+      if history[i].op != READ & history[i].line = l then
+        v := merge(v, history[i].data, history[i].be);
+      end;
+    end;
+  end;
+  return v;
+end;
+
 -- the value of line l after every admitted write accepted before the
 -- request numbered before
 function expected(l: line_t; before: count_t): data_t;
@@ -280,6 +311,8 @@ end;
 procedure complete(id: id_t; status: status_t; data: data_t);
 begin
   assert rsp_count < RSP_ENTRIES "response queue overflow";
+  rsp_chan[rsp_count].from_slot := false;
+  undefine rsp_chan[rsp_count].slot;
   rsp_chan[rsp_count].id := id;
   rsp_chan[rsp_count].status := status;
   if history[id].op = READ & status = OK then
@@ -335,10 +368,12 @@ begin
   way[w].visited := false;
 end;
 
--- places count once they have passed their host check
 function host_busy(h: host_t): boolean;
 begin
-  if exists p: place_t do place[p].busy & place[p].admitted & place[p].host = h endexists then
+  if exists p: place_t do
+       place[p].busy & place[p].host = h
+       & (DRAIN_ALL ? !place[p].fenced : place[p].admitted)
+     endexists then
     return true;
   end;
   if exists s: slot_t do slot[s].busy & slot[s].host = h endexists then return true; end;
@@ -416,11 +451,29 @@ end;
 
 -- hosts
 
+procedure take_slot(s: slot_t);
+var r: rsp_r;
+begin
+  undefine r;
+  r.from_slot := false;
+  r.id := slot[s].id;
+  r.status := OK;
+  r.data := slot[s].data;
+  port_check(r);
+  if READ_ENTRY_HELD then clear_entry(slot[s].entry); end;
+  clear_slot(s);
+end;
+
 rule "switch takes a response from the queue"
   rsp_count > 0
 ==>
 begin
-  port_check(rsp_chan[0]);
+  if rsp_chan[0].from_slot then
+    if !slot[rsp_chan[0].slot].response then error "order entry for a slot with no data"; end;
+    take_slot(rsp_chan[0].slot);
+  else
+    port_check(rsp_chan[0]);
+  end;
   for i: 0..RSP_ENTRIES-1 do
     if i + 1 < rsp_count then
       rsp_chan[i] := rsp_chan[i + 1];
@@ -434,32 +487,30 @@ end;
 -- any queued response
 ruleset s: slot_t do
   rule "switch takes read data from a slot"
-    slot[s].response
+    slot[s].response & !SLOT_ORDER
   ==>
-  var r: rsp_r;
   begin
-    r.id := slot[s].id;
-    r.status := OK;
-    r.data := slot[s].data;
-    port_check(r);
-    if READ_ENTRY_HELD then clear_entry(slot[s].entry); end;
-    clear_slot(s);
+    take_slot(s);
   end;
 end;
 
--- a request is accepted with a free place and a reserved response; the
--- host check is made at its first pass through stage I, so a request
--- accepted before a flush starts may still be DENIED
-ruleset h: host_t; op: op_t; l: line_t; be: be_t; d: data_t do
+-- a request is accepted with a free place and a reserved response; its
+-- fence state is taken at acceptance and acted on at its first pass
+-- through stage I
+ruleset h: host_t; op: op_t; l: line_t do
   rule "host sends a request"
     accepted < REQUESTS & rsp_room()
     & exists p: place_t do !place[p].busy endexists
-    & (op = READ -> be = 3 & d = 0)
-    & (op = WRITE -> be = 3 & (d = 1 | d = 2))
-    & (op = PARTIAL -> be = 1 & d < 2)
   ==>
-  var id: id_t;
+  var id: id_t; be: be_t; d: data_t;
   begin
+    be := 3;
+    d := 0;
+    if op = WRITE then d := 3 - expected_if_admitted(l, accepted); end;
+    if op = PARTIAL then
+      be := 1;
+      d := 1 - expected_if_admitted(l, accepted) % 2;
+    end;
     id := accepted;
     accepted := accepted + 1;
     owed := owed + 1;
@@ -473,6 +524,7 @@ ruleset h: host_t; op: op_t; l: line_t; be: be_t; d: data_t do
     for p: place_t do
       if !place[p].busy then
         place[p].busy := true;
+        place[p].fenced := fence[h];
         place[p].admitted := false;
         place[p].id := id;
         place[p].host := h;
@@ -486,19 +538,37 @@ ruleset h: host_t; op: op_t; l: line_t; be: be_t; d: data_t do
   end;
 end;
 
+-- the host check at a request's first pass: a request fenced at acceptance
+-- is DENIED; one that passes is admitted here only when it is sent back,
+-- otherwise by the step that serves it
+function line_held(p: place_t): boolean;
+begin
+  return exists q: place_t do
+           place[q].busy & place[q].id < place[p].id
+           & place[q].request.line = place[p].request.line
+         endexists
+       | exists e: entry_t do
+           entry[e].kind != FREE & entry[e].line = place[p].request.line
+           & !(entry[e].kind = READ_MISS & place[p].request.op = READ)
+         endexists;
+end;
+
 ruleset p: place_t do
-  rule "request passes stage I the first time"
-    place[p].busy & !place[p].admitted
+  rule "request is denied at its first pass"
+    place[p].busy & !place[p].admitted & place[p].fenced
   ==>
   begin
-    if fence[place[p].host] then
-      history[place[p].id].check := REFUSED;
-      complete(place[p].id, DENIED, 0);
-      clear_place(p);
-    else
-      history[place[p].id].check := ADMITTED;
-      place[p].admitted := true;
-    end;
+    history[place[p].id].check := REFUSED;
+    complete(place[p].id, DENIED, 0);
+    clear_place(p);
+  end;
+
+  rule "request is sent back at its first pass"
+    place[p].busy & !place[p].admitted & !place[p].fenced & line_held(p)
+  ==>
+  begin
+    history[place[p].id].check := ADMITTED;
+    place[p].admitted := true;
   end;
 end;
 
@@ -506,19 +576,16 @@ end;
 -- same-line and hazard-entry rules are left to hold the order
 ruleset p: place_t; v: way_t do
   rule "slice serves a place"
-    place[p].busy & place[p].admitted
-    & !exists q: place_t do
-        place[q].busy & place[q].id < place[p].id
-        & place[q].request.line = place[p].request.line
-      endexists
-    & !exists e: entry_t do
-        entry[e].kind != FREE & entry[e].line = place[p].request.line
-        & !(entry[e].kind = READ_MISS & place[p].request.op = READ)
-      endexists
+    place[p].busy & (place[p].admitted | !place[p].fenced)
+    & !line_held(p)
     & victim_ok(place[p].host, v)
   ==>
   var r: request_t; h: host_t; id: id_t; w: 0..WAYS; e: 0..ENTRIES; s: 0..SLOTS;
   begin
+    if !place[p].admitted then
+      history[place[p].id].check := ADMITTED;
+      place[p].admitted := true;
+    end;
     r := place[p].request;
     h := place[p].host;
     id := place[p].id;
@@ -727,6 +794,13 @@ ruleset e: entry_t do
     if entry[e].kind = READ_MISS then
       slot[s].response := true;
       slot[s].id := entry[e].id;
+      if SLOT_ORDER then
+        assert rsp_count < RSP_ENTRIES "response queue overflow";
+        undefine rsp_chan[rsp_count];
+        rsp_chan[rsp_count].from_slot := true;
+        rsp_chan[rsp_count].slot := s;
+        rsp_count := rsp_count + 1;
+      end;
       if !READ_ENTRY_HELD then clear_entry(e); end;
     else
       entry[e].phase := FILLED;

@@ -7,7 +7,7 @@ const
   ENTRIES: 2;
   SLOTS: 1;
   WB_ENTRIES: 1;
-  RSP_ENTRIES: 3;
+  RSP_ENTRIES: 2;
   MREQ_CREDITS: 1;
   REQUESTS: 3;
   FLUSHES: 1;
@@ -17,9 +17,14 @@ const
   -- true gives a slot its place in the queue's order when its data arrives
   SLOT_ORDER: true;
 
-  -- false frees a read miss's hazard entry when its data reaches the slot,
-  -- as built; true holds it until the slot's response has been taken
-  READ_ENTRY_HELD: false;
+  -- true holds a read miss's hazard entry until its slot's response has
+  -- been taken, as built; false frees it when the data reaches the slot
+  READ_ENTRY_HELD: true;
+
+  -- false gives the walker's drain as built, which waits only for admitted
+  -- places; true also waits for the request in the port registers and for
+  -- places that have not passed I, unless they were fenced at acceptance
+  DRAIN_ALL: true;
 
 type
   host_t: 0..HOSTS-1;
@@ -46,9 +51,10 @@ type
   -- a place is occupied while WAITING or FLIGHT; ARRIVING is the request
   -- in the port registers, which is not yet occupied
   place_kind_t: enum { FREE, ARRIVING, WAITING, FLIGHT };
-  wait_t: enum { NO_WAIT, ON_ENTRY, ON_PLACE, ON_RESOURCE };
+  wait_t: enum { NO_WAIT, ON_ENTRY, ON_PLACE, ON_SET, ON_RESOURCE };
   place_r: record
     kind: place_kind_t;
+    fenced: boolean;
     admitted: boolean;
     wait: wait_t;
     wait_entry: entry_t;
@@ -333,13 +339,72 @@ begin
   return pipe_block(s) | merge_place(s) < PLACES;
 end;
 
--- rule 2: an older occupied place of the line, unless both are reads
-function line_place(p: place_t): 0..PLACES;
+-- stage T outcome of a request, on the state at the start of the cycle
+function t_request_go(): boolean;
+var s: set_t; w: 0..WAYS; v: way_t; vm: boolean;
+begin
+  s := stage_t.set;
+  if stage_d.set_write & stage_d.set = s then return false; end;
+  w := hit_way(stage_t.line);
+  if w < WAYS then return true; end;
+  if stage_t.op = WRITE then
+    v := victim(stage_t.host, s);
+    vm := line_state[s][v] = MOD;
+    return !vm | (free_entry() < ENTRIES & write_backs() < WB_ENTRIES);
+  end;
+  return free_entry() < ENTRIES & exists i: slot_t do slot[i].state = OPEN endexists;
+end;
+
+-- the place whose op in T finishes with its line in this cycle: a read or
+-- full-line write hit, a merge pass, or a tag pass that frees its place
+function t_line_done(): 0..PLACES;
+begin
+  switch stage_t.kind
+  case REQUEST:
+    if stage_t.op != PARTIAL & hit_way(stage_t.line) < WAYS & t_request_go() then
+      return stage_t.place;
+    end;
+  case MERGE:
+    return stage_t.place;
+  case TAG:
+    if stage_t.pass.release_place then return stage_t.pass.place; end;
+  else
+  end;
+  return PLACES;
+end;
+
+-- the place whose request is sent back from T in this cycle
+function t_sendback(): 0..PLACES;
+begin
+  if stage_t.kind = REQUEST then
+    if !t_request_go() then return stage_t.place; end;
+  end;
+  return PLACES;
+end;
+
+-- rule 2: an older occupied place of the line, unless both are reads or
+-- the older one finishes with the line in T in this cycle
+function line_place(p: place_t; done: 0..PLACES): 0..PLACES;
+begin
+  for q: place_t do
+    if occupied(q) & q != done then
+      if place[q].id < place[p].id & place[q].line = place[p].line
+         & !(place[p].op = READ & place[q].op = READ) then
+        return q;
+      end;
+    end;
+  end;
+  return PLACES;
+end;
+
+-- requests of one set pass T in acceptance order: an older place of the set
+-- that waits, or is sent back from T in this cycle, holds a younger one
+function order_place(p: place_t; back: 0..PLACES): 0..PLACES;
 begin
   for q: place_t do
     if occupied(q) then
-      if place[q].id < place[p].id & place[q].line = place[p].line
-         & !(place[p].op = READ & place[q].op = READ) then
+      if place[q].id < place[p].id & set_of(place[q].line) = set_of(place[p].line)
+         & (place[q].kind = WAITING | q = back) then
         return q;
       end;
     end;
@@ -414,6 +479,7 @@ end;
 procedure clear_place(p: place_t);
 begin
   place[p].kind := FREE;
+  undefine place[p].fenced;
   undefine place[p].admitted;
   undefine place[p].wait;
   undefine place[p].wait_entry;
@@ -435,7 +501,7 @@ begin
   undefine place[p].wait_entry;
   undefine place[p].wait_place;
   if w = ON_ENTRY then place[p].wait_entry := e; end;
-  if w = ON_PLACE then place[p].wait_place := q; end;
+  if w = ON_PLACE | w = ON_SET then place[p].wait_place := q; end;
 end;
 
 procedure clear_entry(e: entry_t);
@@ -523,7 +589,8 @@ end;
 function host_busy(h: host_t): boolean;
 begin
   if exists p: place_t do
-       occupied(p) & place[p].admitted & place[p].host = h
+       place[p].kind != FREE & place[p].host = h
+       & (DRAIN_ALL ? !place[p].fenced : occupied(p) & place[p].admitted)
      endexists then
     return true;
   end;
@@ -682,6 +749,11 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
     back_place: 0..PLACES;
     lp: 0..PLACES;
     gp: 0..PLACES;
+    op_place: 0..PLACES;
+    done_place: 0..PLACES;
+    back_place_t: 0..PLACES;
+    fence_on: boolean;
+    fence_host: host_t;
     ce: 0..ENTRIES;
     fill_go: boolean;
     walk_go: boolean;
@@ -763,6 +835,11 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
 
     -- values at the start of the cycle
     start_slot := slot;
+    fence_on := walk != IDLE;
+    undefine fence_host;
+    if fence_on then fence_host := walk_host; end;
+    done_place := t_line_done();
+    back_place_t := t_sendback();
     free_e := free_entry();
     free_s := SLOTS;
     for i: slot_t do
@@ -820,13 +897,14 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
     if sel = SEL_RETRY | sel = SEL_NEW then
       h := place[rp].host;
       rid := place[rp].id;
-      denied := !(sel = SEL_RETRY & place[rp].admitted) & walk != IDLE;
-      if denied then denied := walk_host = h; end;
+      denied := !(sel = SEL_RETRY & place[rp].admitted) & place[rp].fenced;
       if !denied then
-        lp := line_place(rp);
+        lp := line_place(rp, done_place);
         gp := merge_place(set_of(place[rp].line));
         ce := compare(rp);
-        blocked := lp < PLACES | gp < PLACES | ce < ENTRIES | pipe_block(set_of(place[rp].line));
+        op_place := order_place(rp, back_place_t);
+        blocked := lp < PLACES | gp < PLACES | ce < ENTRIES | op_place < PLACES
+                   | pipe_block(set_of(place[rp].line));
         if lp < PLACES then
           back_wait := ON_PLACE;
           back_place := lp;
@@ -836,6 +914,9 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
         elsif ce < ENTRIES then
           back_wait := ON_ENTRY;
           back_entry := ce;
+        elsif op_place < PLACES then
+          back_wait := ON_SET;
+          back_place := op_place;
         end;
       end;
     end;
@@ -1420,6 +1501,11 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
         switch place[i].wait
         case ON_PLACE:
           if released[place[i].wait_place] then set_wait(i, NO_WAIT, ENTRIES, PLACES); end;
+        case ON_SET:
+          if released[place[i].wait_place]
+             | ((sel = SEL_RETRY | sel = SEL_NEW) & !denied & !blocked & rp = place[i].wait_place) then
+            set_wait(i, NO_WAIT, ENTRIES, PLACES);
+          end;
         case ON_ENTRY:
           if entry_event[place[i].wait_entry] then set_wait(i, NO_WAIT, ENTRIES, PLACES); end;
         case ON_RESOURCE:
@@ -1460,7 +1546,7 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
         place[rp].admitted := true;
         if blocked then
           place[rp].kind := WAITING;
-          if back_wait = ON_PLACE then
+          if back_wait = ON_PLACE | back_wait = ON_SET then
             if released[back_place] then back_wait := NO_WAIT; end;
           elsif back_wait = ON_ENTRY then
             if entry_event[back_entry] then back_wait := NO_WAIT; end;
@@ -1540,6 +1626,8 @@ ruleset request: 0..12; take: boolean; returned: 0..ENTRIES; taken: boolean; flu
       a_valid := true;
       a_place := p;
       place[p].kind := ARRIVING;
+      place[p].fenced := false;
+      if fence_on then place[p].fenced := fence_host = (request - 1) / 6; end;
       place[p].admitted := false;
       place[p].merge_pending := false;
       place[p].merge_waiting := false;
