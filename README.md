@@ -6,24 +6,24 @@ the CXL switch and a pair of DRAM channels. Tags and data are protected by SEC-D
 is carried as poison, and a flush walker writes back a departing host's lines while the other hosts
 run on. The block is implemented flat on ASAP7 as `kochab_pwc`, with twelve SRAM macros, for 1.1 GHz.
 
-![Placed layout, run place-2](doc/images/place-2.png)
+![Placed layout, run place-3](doc/images/place-3.png)
 
 The design is not signed off. The flow ends at detailed placement, and placed setup timing misses the
-clock by far (run place-2). What remains is listed in `signoff/pending` and in the run records.
+clock by far (run place-3). What remains is listed in `signoff/pending` and in the run records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909.09 ps | setup WNS -856.3 ps after placement, not met | place-2 |
-| Hold at SS and FF | 8 ps uncertainty | -7.7 / -8.9 ps with ideal clocks, before any tree | place-2 |
+| Core clock at SS, 0.63 V, 100 C | 909.09 ps | setup WNS -364.3 ps after placement (FF: +50.6 ps), not met | place-3 |
+| Hold at SS and FF | 8 ps uncertainty | -8.8 / -9.3 ps with ideal clocks, before any tree | place-3 |
 | Read-hit latency, pin to pin | at most 8 cycles | 6 cycles | bench run test=latency, RTL at 7535771 |
 | Read and full-line write hits | 70.4 GB/s | 70.4 GB/s | bench run test=hit, RTL at 7535771 |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.508 | bench run test=evict, RTL at 7535771 |
-| Standard cells | about 50,000 | 104,910 at synthesis, 123,079 instances placed | place-2 |
-| Outline and starting utilisation | about 2:1, 52% | 342.0 x 170.6 um core, 52.1% | place-1, place-2 |
-| SLVT share | at most 25% of cells | 5.4% placed | place-2 |
-| Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-2 |
+| Standard cells | about 50,000 | 110,697 at synthesis, 127,878 instances placed | place-3 |
+| Outline and starting utilisation | about 2:1, 52% | 342.0 x 170.6 um core, 52.1% | place-1 |
+| SLVT share | at most 25% of cells | 5.4% placed | place-3 |
+| Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-3 |
 | Signal layers | M1 to M7, M8 and M9 power | set in the flow; no routing yet | none |
 | Static IR drop | 2% per rail | not measured: no routed grid | none |
 | Testbench on the routed netlist | latency and throughput | not run: no routed netlist | none |
@@ -71,6 +71,6 @@ uses 8 threads.
 - The Murphi models (`make model`) check the message protocol and the pipeline at small sizes; what they
   leave out is in Kochab-PWC models.
 - Placed timing at the slow corner is the main miss. The analysis and the next steps are in
-  `runs/place-2.rst`.
+  `runs/place-2.rst` and `runs/place-3.rst`.
 - Not yet run: clock tree, routing, extraction, power, IR drop, DRC, LVS, gate-level simulation,
   equivalence, the scan shift simulation and the whole sign-off. RTL freeze has not been declared.
