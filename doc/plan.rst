@@ -689,8 +689,10 @@ corner in the ``func`` mode:
 Every failing endpoint was the write data of a data or check macro. The write source select and the
 injected check-bit flips then followed the tag compare, so the path ran from the tag macro through the
 compare and the select to every macro's ``wd_in``. The select is now made from the kind of the operation
-in T and the flips from the INJECT register, as described under Pipeline (commit 396d1fb). No placed run
-has yet timed the RTL since then.
+in T and the flips from the INJECT register, as described under Pipeline (commit 396d1fb). Run place-2
+then gave -856.3 ps on the response-data select, and after two more fixes run place-3 (commit 7535771)
+gave -364.3 ps at the slow corner and +50.6 ps at the fast one, still led by the response-data select,
+with the stage-T decision paths behind it. The run records give the paths.
 
 Port timing
 ~~~~~~~~~~~
