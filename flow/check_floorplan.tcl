@@ -204,6 +204,7 @@ if {![check_order $west {{axil_* irq} {clk aclk} {rst_n aresetn} {scan_*}} west]
 # routing layers: nothing but supply on M8 and M9
 set high_signal 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] in {M8 M9}} { incr high_signal }

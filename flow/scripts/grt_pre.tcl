@@ -7,3 +7,9 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # nets went to M2 and M3 as well, whose resistance is twice M5's, and 5,609 hold misses showed up at global
 # route that the tree's repair had not seen. Clock nets keep to M4 to M7, whose resistance is M5's or less
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# supply pins on the M9 straps, once per session
+if {![info exists ::supply_pins_added]} {
+  source [file join [file dirname [info script]] supply_pins.tcl]
+  set ::supply_pins_added 1
+}

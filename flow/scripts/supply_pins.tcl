@@ -1,0 +1,54 @@
+# block pins of the supplies on their M9 straps, so that the abstract, the GDS labels and the netlist
+# with supplies carry VDD and VSS; pins lie on the straps' own shapes and add no metal
+set block [ord::get_db_block]
+set pin_layer [[$block getTech] findLayer M9]
+
+foreach {name use} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $use} {
+    error "supply_pins: no special $use net $name"
+  }
+
+  # straps
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $pin_layer || [$box getWireShapeType] ne "STRIPE"} continue
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set straps [lsort -unique $straps]
+  if {![llength $straps]} { error "supply_pins: $name has no strap on M9" }
+
+  # a terminal that already has exactly these pins is left alone
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    if {[$bterm getNet] ne $net} { error "supply_pins: terminal $name is not on net $name" }
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set wanted {}
+    foreach strap $straps { lappend wanted [list M9 {*}$strap] }
+    if {[lsort $pins] eq [lsort $wanted] && [$bterm getSigType] eq $use && [$bterm getIoType] eq "INOUT"
+        && [$bterm isSpecial]} {
+      puts "supply_pins: $name unchanged, [llength $straps] pins on M9"
+      continue
+    }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  } else {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+
+  $bterm setSigType $use
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  foreach strap $straps {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $pin_layer {*}$strap
+    $bpin setPlacementStatus FIRM
+  }
+  puts "supply_pins: $name has [llength $straps] pins on M9"
+}
