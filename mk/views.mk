@@ -14,7 +14,7 @@ views_env = VIEWS_SOURCE=$(abspath $(VIEWS_ODB)) VIEWS_OUT=$(views_dir)
 views_run = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) \
   FLOW_VARIANT=views NUM_CORES=$(VIEWS_CORES) TMPDIR=/tmp run
 
-.PHONY: views views-check test-views-check
+.PHONY: views views-gds views-check test-views-check
 
 # the models are written from the functional SDC without its input drivers, which write_timing_model
 # would count into every arc; each corner has a session of its own, since with both loaded the fast
@@ -42,6 +42,19 @@ views: kit
 
 	sh flow/check_kit.sh $(VIEWS_DIR)/kochab_pwc.lef $(VIEWS_DIR)/kochab_pwc.v $(VIEWS_DIR)/kochab_pwc.pg.v $(VIEWS_DIR)/kochab_pwc_ss.lib $(VIEWS_DIR)/kochab_pwc_ff.lib
 	ls -l $(VIEWS_DIR)
+
+# the gds streamed again, as the flow streams it, from a database edited after its own gds was written
+# (route-4's, given supply pins); it is written to VIEWS_GDS, the gds that views takes
+views_stream := $(flow_work)/results/asap7/kochab_pwc/views
+
+views-gds: kit
+	@test -f $(VIEWS_ODB) || { echo "views-gds: no database $(VIEWS_ODB)" >&2; exit 1; }
+	rm -f $(views_stream)/6_final.def $(views_stream)/6_1_merged.gds $(views_stream)/6_final.gds
+	mkdir -p $(views_stream)
+	$(views_env) $(views_run) RUN_SCRIPT=$(abspath flow/scripts/views_stream.tcl) RUN_LOG_NAME_STEM=views_stream
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) FLOW_VARIANT=views \
+	  TMPDIR=/tmp do-gds
+	cp $(views_stream)/6_final.gds $(VIEWS_GDS)
 
 views-check:
 	bash tests/views_check.sh $(VIEWS_DIR) build/views_check
