@@ -18,7 +18,8 @@ views_run = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
 
 # the models are written from the functional SDC without its input drivers, which write_timing_model
 # would count into every arc; each corner has a session of its own, since with both loaded the fast
-# model took the slow clock-to-output
+# model took the slow clock-to-output, and gives a late model and an early one (_early.lib) that a top
+# reads as its min library
 views: kit
 	@test -f $(VIEWS_ODB) || { echo "views: no final database $(VIEWS_ODB), which make eco writes" >&2; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: no final GDS $(VIEWS_GDS)" >&2; exit 1; }
@@ -40,7 +41,7 @@ views: kit
 	    $(views_run) RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
 
-	sh flow/check_kit.sh $(VIEWS_DIR)/kochab_pwc.lef $(VIEWS_DIR)/kochab_pwc.v $(VIEWS_DIR)/kochab_pwc.pg.v $(VIEWS_DIR)/kochab_pwc_ss.lib $(VIEWS_DIR)/kochab_pwc_ff.lib
+	sh flow/check_kit.sh $(VIEWS_DIR)/kochab_pwc.lef $(VIEWS_DIR)/kochab_pwc.v $(VIEWS_DIR)/kochab_pwc.pg.v $(VIEWS_DIR)/*.lib
 	ls -l $(VIEWS_DIR)
 
 # the gds streamed again, as the flow streams it, from a database edited after its own gds was written

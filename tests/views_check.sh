@@ -12,7 +12,8 @@ status=0
 rm -rf "$work"
 mkdir -p "$work"
 for file in kochab_pwc.gds kochab_pwc.lef kochab_pwc.v kochab_pwc.pg.v kochab_pwc_func.sdc kochab_pwc_shift.sdc \
-  kochab_pwc_ss.lib kochab_pwc_ff.lib kochab_pwc_ss.spef kochab_pwc_ff.spef kochab_pwc_ss.ports kochab_pwc_ff.ports; do
+  kochab_pwc_ss.lib kochab_pwc_ff.lib kochab_pwc_ss_early.lib kochab_pwc_ff_early.lib \
+  kochab_pwc_ss.spef kochab_pwc_ff.spef kochab_pwc_ss.ports kochab_pwc_ff.ports; do
   [ -s "$views/$file" ] || { echo "FAIL no $views/$file"; status=1; }
 done
 [ $status -eq 0 ] || exit 1
@@ -39,8 +40,9 @@ awk '$1 ~ /^(input|output|inout)$/ { range = $2 == "[0:0]" ? "" : $2 " "; ports 
 grep '^set_clock_uncertainty' flow/constraints/kochab_pwc_func.sdc > "$work/uncertainty.sdc"
 for corner in ss ff; do
   echo "model $corner"
-  VIEWS_LIB=$views/kochab_pwc_$corner.lib VIEWS_WRAPPER=$work/wrapper.v VIEWS_PORT_FIGURES=$views/kochab_pwc_$corner.ports \
-    VIEWS_UNCERTAINTY=$work/uncertainty.sdc sta -no_init -exit tests/views_lib.tcl > "$work/lib_$corner.log" 2>&1 || status=1
+  VIEWS_LIB=$views/kochab_pwc_$corner.lib VIEWS_LIB_EARLY=$views/kochab_pwc_${corner}_early.lib \
+    VIEWS_WRAPPER=$work/wrapper.v VIEWS_PORT_FIGURES=$views/kochab_pwc_$corner.ports VIEWS_UNCERTAINTY=$work/uncertainty.sdc \
+    sta -no_init -exit tests/views_lib.tcl > "$work/lib_$corner.log" 2>&1 || status=1
   grep -E '^(ok  |FAIL|views_lib|Error)' "$work/lib_$corner.log"
 done
 

@@ -1,4 +1,4 @@
-# a hand-off timing model read back in OpenSTA, its arcs at some ports against the block's own timing
+# the hand-off timing models, late and early, read back in OpenSTA against the block's own timing at some ports
 set failures 0
 proc fail {message} {
   global failures
@@ -6,7 +6,9 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
-read_liberty $::env(VIEWS_LIB)
+# the late model for setup and the early one for hold, as a top reads them
+read_liberty -max $::env(VIEWS_LIB)
+read_liberty -min $::env(VIEWS_LIB_EARLY)
 read_verilog $::env(VIEWS_WRAPPER)
 link_design views_top
 
