@@ -199,11 +199,14 @@ views is committed.
      - abstract with the signal pins on their layers at the edges, ``VDD`` and ``VSS``, and every used
        layer blocked over the block
    * - ``kochab_pwc_ss.lib``, ``kochab_pwc_ff.lib``
-     - timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 25 C)
+     - timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 25 C), with the late
+       clock-to-output arrival
+   * - ``kochab_pwc_ss_early.lib``, ``kochab_pwc_ff_early.lib``
+     - the same models with the early clock-to-output arrival, to be read as the min library
    * - ``kochab_pwc.v``
      - netlist without fill, decap and tap cells, for simulation and timing
    * - ``kochab_pwc.pg.v``
-     - netlist with every cell and its supply connections, for LVS
+     - netlist with every cell, its supply connections and the ports ``VDD`` and ``VSS``, for LVS
    * - ``kochab_pwc_ss.spef``, ``kochab_pwc_ff.spef``
      - parasitics extracted from the final layout
    * - ``kochab_pwc_func.sdc``, ``kochab_pwc_shift.sdc``
@@ -213,7 +216,11 @@ views is committed.
 Each model is written in an OpenROAD session that has only its own corner loaded, since with both
 loaded the fast model takes the slow clock-to-output. The models come from the functional constraints
 without ``set_driving_cell``, so an input arc starts at the pin and the chip times its own driver.
-Each model lists its clock tree's delay on the clock pin (``min_clock_tree_path`` and
+The models' delays carry the SDC's derates (0.95 and 1.05, the macros 0.90 and 1.10), so a chip that
+derates its cells sets a derate of 1.0 on the block's cell. A chip that times hold at the block's
+outputs reads each early model with ``read_liberty -min`` and the late one with ``-max``, since the
+late model alone gives the late arrival for hold too. ``VDD`` and ``VSS`` are ``pg_pin`` groups in
+every model. Each model lists its clock tree's delay on the clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and its arcs already contain it. The chip must time it with propagated
 clocks, since with ideal clocks OpenSTA takes that delay off every arc once more. ASAP7's extraction
 rules hold one RC model, so both SPEF files carry the same extraction and the corners differ in their
@@ -223,17 +230,11 @@ The read-back requires the LEF to match the GDS's extent and pin labels, the net
 top's ports, and each model's arcs at some ports of every interface to lie within 2 ps or 2% of the
 block's own timing with the same constraints.
 
-The views have been written only once, in run views-1, from route-4's older database (RTL of e50e6b6,
-first routing pass, no ECO stage), and their read-back failed:
-
-- The database has no supply terminals, so the GDS carries no ``VDD`` or ``VSS`` label and
-  ``kochab_pwc.pg.v`` has the supplies as wires, not ports. The chip's LVS needs both.
-- ``write_timing_model`` ignores the SDC's derates, so the input arcs give 23 to 36 ps more setup and
-  hold margin at SS than the block has (14 to 24 ps at FF).
-- Each output has one clock-to-output table, the late one, so the early arrival is 63 to 84 ps late at
-  SS (35 to 50 ps at FF) and hold at the receiving registers looks better than it is.
-
-Until the views are written otherwise, the chip must allow for both model errors.
+The views have been written only from route-4's older database (RTL of e50e6b6, first routing pass,
+no ECO stage). The read-back of run views-1 failed on the missing supply pins, the derates and the early
+arrival. Run views-2 gave that database supply pins on its M9 straps and wrote the models as above, and
+its read-back passed at both corners. Its late clock-to-output arrivals lie up to 5.4 ps below the
+block's, within the read-back's limit, so the chip should allow that much on the block's outputs.
 
 Known misses
 ------------
@@ -273,6 +274,6 @@ Known misses
    * - The RTL check passes on the synthesised netlist of 1c9e080. No routed netlist of it has been
        checked.
      - synth-1
-   * - Hand-off views: no supply pins, models without derates or an early clock-to-output, and no
-       ECO-stage database to write them from.
-     - views-1
+   * - Hand-off views written only from route-4's older database, since no ECO-stage database exists.
+       Late clock-to-output arrivals in the models up to 5.4 ps below the block's.
+     - views-1, views-2
