@@ -120,6 +120,11 @@ still passes, each damaged copy failing on its own line. The views took 30 minut
 the machine shared. Each corner's session reads its parasitics twice and passes its delays through SDF,
 and the worst slacks that it reports match sign-off's route-4 figures as in views-1.
 
+Since the derates are now in the models, a top must not derate them again. The SS read-back with a
+global derate of 0.95 and 1.05 added gave ``req_ready`` a late arrival of 787.1 ps and an early one of
+615.2 ps, and with a derate of 1.0 on the block's cell (``kochab_pwc_ss/kochab_pwc``) as well both
+went back to 749.6 and 647.6 ps. The input arcs are checks, which such a derate leaves alone.
+
 What is left
 ------------
 
