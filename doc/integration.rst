@@ -139,7 +139,9 @@ The block's static drop is judged with the supply taken from bumps, one set for 
 pitch, each a pad about 16 um wide. The two rails are staggered by 10 um across the M9 straps and 20 um
 along them. Each pad is given to sign-off as source points every 2 um along each M9 strap of its rail
 beneath it. On the fixed outline that is 36 pads a rail, 864 points on ``VDD`` and 972 on ``VSS`` (run
-place-12). The points are generated from the floorplan database (``make bump-sources``) into sign-off's
+place-12). The block's supply pins are the pieces of the M9 straps under these pads (96 on ``VDD`` and
+108 on ``VSS``, each 2 x 16 um), so a chip that lands its bumps there connects to the pins, and sign-off,
+which feeds a net over its block pins, sees the same feed as the source points. The points are generated from the floorplan database (``make bump-sources``) into sign-off's
 power configuration. A chip that feeds the block otherwise must redo the analysis. The macro power
 assumed is 3.5 mW for each ``fakeram_256x128`` and 2.0 mW for each other macro.
 
@@ -232,7 +234,8 @@ block's own timing with the same constraints.
 
 The views have been written only from route-4's older database (RTL of e50e6b6, first routing pass,
 no ECO stage). The read-back of run views-1 failed on the missing supply pins, the derates and the early
-arrival. Run views-2 gave that database supply pins on its M9 straps and wrote the models as above, and
+arrival. Run views-2 gave that database supply pins along its whole M9 straps (since 7b04cff they lie only under
+the pads) and wrote the models as above, and
 its read-back passed at both corners. Its late clock-to-output arrivals lie up to 5.4 ps below the
 block's, within the read-back's limit, so the chip should allow that much on the block's outputs.
 
