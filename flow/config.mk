@@ -71,7 +71,10 @@ export SKIP_REPORT_METRICS = 1
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export SKIP_INCREMENTAL_REPAIR = 0
+# repair at global route started at -512.8 ps over 1,670 endpoints in route-7 and had reached -348.4 ps after
+# 130 of them in 15 minutes, so it would have taken hours; an estimate from the same routes in a session of its
+# own read -4.3 ps, and the cause of the difference is open. Repair is left to the eco stage on extracted wires
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_scripts)/final_pre.tcl
