@@ -3,8 +3,9 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/kochab_pwc.toml
 PLACED := build/flow/results/asap7/kochab_pwc/base/3_place.odb
+GLOBAL_PLACED := build/flow/results/asap7/kochab_pwc/base/3_3_place_gp.odb
 
-.PHONY: all ci ci-function ci-flow ci-scan check-lock bench mutants x-after-reset early signoff model clean
+.PHONY: all ci ci-function ci-flow ci-placed ci-scan check-lock bench mutants x-after-reset early signoff model clean
 
 all: place
 
@@ -22,8 +23,9 @@ mutants:
 x-after-reset:
 	sh tests/x_after_reset.sh
 
-early: place
-	signoff run $(CONFIG) --early $(PLACED)
+# the chains are stitched at the end of global placement, so its database is the first that early judges in full
+early: global-place
+	signoff run $(CONFIG) --early $(GLOBAL_PLACED)
 
 # the whole sign-off from a clean checkout: the flow to GDS with the eco stage, then the views, sign-off
 # and the project's own checks, each run whatever failed before it; only sign-off's PASS signs off
@@ -50,11 +52,18 @@ signoff: finish eco
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# chains are stitched after global placement, so the placed database is the first that can shift
-ci-scan: place
-	$(MAKE) scan-shift test-scan-shift SCAN_SHIFT_ODB=$(abspath $(PLACED))
+# chains are stitched after global placement, so its database is the first that can shift
+ci-scan: global-place
+	$(MAKE) scan-shift test-scan-shift SCAN_SHIFT_ODB=$(abspath $(GLOBAL_PLACED))
 
-ci-flow: place check-floorplan check-kit test-check-kit test-check-floorplan ci-scan early
+# from global placement on, three branches run side by side: resizing and detailed placement for the
+# floorplan check, whose keep-outs hold only on legal rows, the scan shift with its broken copy, and early;
+# the kit check comes last, so that it also reads the netlists the scan shift wrote
+ci-flow: global-place
+	$(MAKE) -j 5 -O --no-print-directory ci-placed
+	$(MAKE) check-kit test-check-kit
+
+ci-placed: check-floorplan test-check-floorplan ci-scan early
 
 # the flow and the function checks share nothing, so they run side by side
 ci: check-lock

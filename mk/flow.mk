@@ -12,7 +12,7 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan place cts grt route finish eco eco-scan-out route-image place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan flow-clean
+.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route finish eco eco-scan-out route-image place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan flow-clean
 
 kit: build/kit/asap7/kit.stamp
 
@@ -48,7 +48,10 @@ synth: kit
 floorplan: synth
 	$(flow_make) floorplan
 
-place: floorplan
+global-place: floorplan
+	$(flow_make) 3_3_place_gp
+
+place: global-place
 	$(flow_make) place
 
 cts: place
@@ -83,7 +86,7 @@ bump-sources: floorplan
 check-floorplan: place
 	FLOW_RESULTS=$(flow_results) openroad -no_init -exit flow/check_floorplan.tcl
 
-test-check-floorplan:
+test-check-floorplan: place
 	! FLOW_RESULTS=$(flow_results) FLOW_CHECK_DAMAGE=tests/cases/floorplan_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl
 
 flow-clean:
