@@ -68,8 +68,8 @@ ci-placed: check-floorplan test-check-floorplan ci-scan early
 # the flow and the function checks share nothing, so they run side by side
 ci: check-lock
 	mkdir -p build
-	$(MAKE) ci-flow > build/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) ci-function x-after-reset; function=$$?; \
+	( $(MAKE) ci-flow; flow=$$?; echo "ci-flow: $$SECONDS s"; exit $$flow ) > build/ci-flow.log 2>&1 & flow=$$!; \
+	$(MAKE) ci-function x-after-reset; function=$$?; echo "ci-function: $$SECONDS s"; \
 	wait $$flow; flow=$$?; cat build/ci-flow.log; \
 	echo "ci: function $$function, flow $$flow"; test $$function -eq 0 -a $$flow -eq 0
 
