@@ -49,8 +49,9 @@ signoff: finish eco
 	echo "signoff: passed"
 
 # what every landing runs; coverage from RTL freeze on
+# ten jobs, not one a core, because the flow's synthesis and floorplan run beside it
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 10 --out build/signoff/ci
 
 # chains are stitched after global placement, so its database is the first that can shift
 ci-scan: global-place
