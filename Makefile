@@ -23,9 +23,8 @@ mutants:
 x-after-reset:
 	sh tests/x_after_reset.sh
 
-# the chains are stitched at the end of global placement, so its database is the first that early judges in full
-early: global-place
-	signoff run $(CONFIG) --early $(GLOBAL_PLACED)
+early: place
+	signoff run $(CONFIG) --early $(PLACED)
 
 # the whole sign-off from a clean checkout: the flow to GDS with the eco stage, then the views, sign-off
 # and the project's own checks, each run whatever failed before it; only sign-off's PASS signs off
@@ -57,9 +56,9 @@ ci-function:
 ci-scan: global-place
 	$(MAKE) scan-shift test-scan-shift SCAN_SHIFT_ODB=$(abspath $(GLOBAL_PLACED))
 
-# from global placement on, three branches run side by side: resizing and detailed placement for the
-# floorplan check, whose keep-outs hold only on legal rows, the scan shift with its broken copy, and early;
-# the kit check comes last, so that it also reads the netlists the scan shift wrote
+# the scan shift and its broken copy run beside resizing and detailed placement; the floorplan check and
+# early wait for legal rows, because global placement leaves cells off them, in the keep-outs, where early
+# judges no tap distance; the kit check comes last, so that it also reads the netlists the scan shift wrote
 ci-flow: global-place
 	$(MAKE) -j 5 -O --no-print-directory ci-placed
 	$(MAKE) check-kit test-check-kit
