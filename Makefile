@@ -3,8 +3,9 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/kochab_pwc.toml
 PLACED := build/flow/results/asap7/kochab_pwc/base/3_place.odb
+GLOBAL_PLACED := build/flow/results/asap7/kochab_pwc/base/3_3_place_gp.odb
 
-.PHONY: all ci ci-function ci-flow ci-scan check-lock bench mutants x-after-reset early signoff model clean
+.PHONY: all ci ci-function ci-flow ci-placed ci-scan check-lock bench mutants x-after-reset early signoff model clean
 
 all: place
 
@@ -47,20 +48,28 @@ signoff: finish eco
 	echo "signoff: passed"
 
 # what every landing runs; coverage from RTL freeze on
+# ten jobs, not one a core, because the flow's synthesis and floorplan run beside it
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 10 --out build/signoff/ci
 
-# chains are stitched after global placement, so the placed database is the first that can shift
-ci-scan: place
-	$(MAKE) scan-shift test-scan-shift SCAN_SHIFT_ODB=$(abspath $(PLACED))
+# chains are stitched after global placement, so its database is the first that can shift
+ci-scan: global-place
+	$(MAKE) scan-shift test-scan-shift SCAN_SHIFT_ODB=$(abspath $(GLOBAL_PLACED))
 
-ci-flow: place check-floorplan check-kit test-check-kit test-check-floorplan ci-scan early
+# the scan shift and its broken copy run beside resizing and detailed placement; the floorplan check and
+# early wait for legal rows, because global placement leaves cells off them, in the keep-outs, where early
+# judges no tap distance; the kit check comes last, so that it also reads the netlists the scan shift wrote
+ci-flow: global-place
+	$(MAKE) -j 5 -O --no-print-directory ci-placed
+	$(MAKE) check-kit test-check-kit
+
+ci-placed: check-floorplan test-check-floorplan ci-scan early
 
 # the flow and the function checks share nothing, so they run side by side
 ci: check-lock
 	mkdir -p build
-	$(MAKE) ci-flow > build/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) ci-function x-after-reset; function=$$?; \
+	( $(MAKE) ci-flow; flow=$$?; echo "ci-flow: $$SECONDS s"; exit $$flow ) > build/ci-flow.log 2>&1 & flow=$$!; \
+	$(MAKE) ci-function x-after-reset; function=$$?; echo "ci-function: $$SECONDS s"; \
 	wait $$flow; flow=$$?; cat build/ci-flow.log; \
 	echo "ci: function $$function, flow $$flow"; test $$function -eq 0 -a $$flow -eq 0
 
