@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the placed netlist with its failing input, and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), and `signoff run --early` on the placed database |
 | `make bench` | the testbench's twelve runs under sign-off |
 | `make place place-timing` | synthesis, floorplan, power grid, scan and placement, then placed timing in both modes |
 | `make cts grt route finish` | clock tree, global and detailed routing, fill, the final report and GDS |
