@@ -25,12 +25,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: their M4 supply pins meet M5 straps across them
+# macros: their M4 supply pins meet M5 straps across them. The core grid stops 1 um from a macro, inside the
+# rows' 2 um halo: at 2 um pdngen ended the core M5 straps short of the top rail of the last row below each
+# macro, which then reached the grid only at the channels and dropped 450 mV in the estimate of route-7's
+# placement (103 mV worst with the straps through, run place-13)
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
 }
-define_pdn_grid -macro -cells [lsort -unique $macro_masters] -name macros -halo {2 2 2 2} -voltage_domains CORE
+define_pdn_grid -macro -cells [lsort -unique $macro_masters] -name macros -halo {1 1 1 1} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
