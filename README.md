@@ -14,17 +14,18 @@ run on that layout is recorded in `runs/signoff.csv`. Its verdict is FAIL: the f
 leaves 70,170 violations, which sign-off sees as shorts, DRC markers and long slow nets, and the
 routed netlist's scan outputs show the chains' last flops, which the testbench rejects in functional
 operation and which kept the power and IR checks from running. What fails, and why, is listed in
-`signoff/pending` and `runs/route-4.rst`. The flow has since been reworked for closure (runs place-12 and
-route-6), and no layout of it has been detail-routed yet: its global routing did not converge. CI runs
-the flow to detailed placement.
+`signoff/pending` and `runs/route-4.rst`. The flow has since been reworked for closure (runs place-12 to
+route-7). Run route-7 took it through global routing with no overflow and through the first pass of
+detailed routing, which left 76,435 violations after 111 minutes; no layout of it has been routed to
+convergence, so there is no new sign-off run. CI runs the flow to detailed placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed: setup -531.6 ps at SS, -202.3 ps at FF, on lane 1's macro write data, through one buffer stage of 800 ps; placed: -12.5 ps at e50e6b6, -61.4 ps with the lanes' uncorrectable flag registered | route-4, place-7, place-10 |
-| Hold at SS and FF | 8 ps uncertainty | routed: -304 ps at SS, 1,524 endpoints, on scan inputs; no repair on the routed database yet. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,020 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-4, route-6, place-12 |
-| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of place-12, placement estimate at SS: 97.4% of registers within 45 ps of the mean, the 64 byte-enable port registers 107 to 110 ps late, clock gates about 155 ps ahead of their registers | route-4, place-12 |
+| Hold at SS and FF | 8 ps uncertainty | routed: -304 ps at SS, 1,524 endpoints, on scan inputs; no repair on the routed database yet. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,143 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-4, route-7, place-12 |
+| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-4, route-7 |
 | Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL and on the routed netlist | bench run test=latency; route-4 gatesim |
 | Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL and on the routed netlist | bench run test=hit; route-4 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
@@ -32,10 +33,10 @@ the flow to detailed placement.
 | Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 56.0% (with a site of padding each side of every cell, since dropped; 56.0% without it in route-6's probe) | place-12, route-6 |
 | SLVT share | at most 25% of cells | 5.1% placed | place-12 |
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
-| Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 201078a restitched after the tree by clock leaf, 1,253 to 1,721 flops a chain | route-4, route-6, `make scan-shift` |
-| Global routing | no overflow | no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the padded placement of route-6 still had 178 overflowing gcells after 20 rounds, at the top of the tag macro channel, and was stopped | route-4, place-10, route-6 |
-| Detailed routing | no violation | first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked) | route-4 |
-| Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W): VDD mean 8.6 mV (1.2%), worst 115 mV in the band south of the macros; VSS mean 6.2 mV, worst 67 mV | place-12 (`make ir-estimate`) |
+| Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
+| Global routing | no overflow | no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-4, place-10, route-6, route-7 |
+| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts; later passes not finished | route-4, route-7 |
+| Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
 | Testbench on the netlist | every run passes | synthesised: all eleven runs pass; routed: each run fails only at the closing scan_out check | route-4 gatesim |
 
 The measured figures come from the runs recorded in `runs/`. The bench figures are RTL simulation
@@ -104,20 +105,34 @@ uses 8 threads.
   uncorrectable flag (a8cd173). The flow now fixes the die at the freeze outline, builds the M8 and M9
   mesh of 2 um straps every 6 um, repairs setup and hold over every endpoint
   after the tree, and restitches the chains by clock leaf after the tree (runs place-12 and route-6).
-  Route-6's global routing, with a site of padding around every cell, did not converge, and a probe
-  without the padding halved the overflow but stayed ten times place-11's; the padding is dropped, and
-  the rest of the cause is open (`runs/route-6.rst`).
-- The hand-off views have been written only from route-4's older database (run views-1), since no
-  database has passed the ECO stage yet. Their read-back fails because the database has no supply
-  pins, so the GDS has no supply labels, and because the timing models ignore the derates and give
-  outputs a single clock-to-output table.
-- Known misses that need a change: `rsp_ready` into the response clock gates (-61.0 ps after the tree
-  of place-12, -86.0 ps with the chains restitched, run route-6), the byte-enable port registers
-  107 to 110 ps after the tree's mean (place-12), the clock gates clocked about 155 ps ahead of their
-  registers, the tree nets that reach registers, which route-4 routed on M2 and M3, and the drop in
-  the band south of the macros, which the estimate puts over 2% (place-12). The RTL check passes on
-  the synthesised netlist of 1c9e080 (run synth-1); no routed netlist of it has been checked. Global
-  routing of the frozen RTL's placement stopped with GRT-0229 in run route-5; the cause is not found.
+  Route-6's global routing did not converge because that restitch crossed each leaf several times and
+  tripled the scan nets' wire. From 50eae57 each chain takes its leaves along a short path, and route-7's
+  global routing converged in 11 rounds like place-11's (`runs/route-7.rst`). Its first detailed
+  routing pass left 76,435 violations in 111 minutes at a 47.4 GB peak, so detailed routing does not yet
+  fit a session; what concentrates the markers is not found.
+- Global routing's own repair was stopped in route-7: it read -512.8 ps over 1,670 endpoints, against
+  -4.3 ps from the same routes in a separate session, and would have taken hours. The repair is left to
+  the eco stage (38946fd), and the difference is open. Route-5's stop at global routing's set-up
+  (GRT-0229) has not recurred since; its cause was not found.
+- The power grid's core straps now reach the top rail of the last row below each macro (93e62ef), which
+  had reached the grid only at the channels; the estimate's worst drop fell from 450 mV to 103 mV
+  (run place-13). M5 straps every 5.4 um instead of 2.16 um doubled the drop and are not taken. The band
+  south of the macros is still over 2% in the estimate.
+- The hand-off views have been written only from route-4's older database (runs views-1 and views-2),
+  since no database has passed the ECO stage yet. With supply pins added, models that carry the derates
+  and a second, early model for each corner, their read-back passes (views-2). The block's supply pins
+  are the M9 strap pieces under the plan's bump pads (7b04cff), so sign-off's drop, which feeds a net
+  over its block pins, sees the same feed as the source points; no routed database of this flow has
+  them yet except through the final report's script.
+- CI starts the scan shift at global placement and runs it beside resizing and detailed placement; a
+  clean clone took 37 minutes on a loaded machine (run ci-1), still over the 20 minutes aimed at, since
+  synthesis, floorplan and global placement alone take about 19 minutes.
+- Known misses that need a change: `rsp_ready` into the response clock gates (-40.0 ps after route-7's
+  tree), the byte-enable port registers 96 to 101 ps after the tree's mean, which hang from a repair
+  buffer 88 um north of them (route-7), the clock gates clocked about 150 ps ahead of their registers,
+  the tree nets that reach registers, which route-4 routed on M2 and M3, and the drop in the band south
+  of the macros (place-13). The RTL check passes on the synthesised netlist of 1c9e080 (run synth-1);
+  no routed netlist of it has been checked.
 
 ## RTL freeze
 
