@@ -1,8 +1,9 @@
 # the plan's bumps over the block: each rail's 16 um pads on a 40 um pitch, the rails staggered by 10 um
 # across and 20 um along the straps
-set bump_pitch 40.0
-set pad_width 16.0
-set bump_offsets {VSS {5.0 12.2} VDD {15.0 32.2}}
+# the flow sources its hooks inside a procedure, so these are set in the global namespace
+set ::bump_pitch 40.0
+set ::pad_width 16.0
+set ::bump_offsets {VSS {5.0 12.2} VDD {15.0 32.2}}
 
 # centres of a rail's pads in um
 proc bump_pads {net_name} {

@@ -15,8 +15,8 @@ foreach net {VSS VDD} {
     foreach strap $straps {
       lassign $strap x bottom top
       set x [expr {$x / double($dbu)}]
-      if {abs($x - $x_centre) > $pad_width / 2} continue
-      for {set y [expr {$y_centre - $pad_width / 2}]} {$y <= $y_centre + $pad_width / 2 + 1e-6} {set y [expr {$y + $point_step}]} {
+      if {abs($x - $x_centre) > $::pad_width / 2} continue
+      for {set y [expr {$y_centre - $::pad_width / 2}]} {$y <= $y_centre + $::pad_width / 2 + 1e-6} {set y [expr {$y + $point_step}]} {
         if {$y * $dbu < $bottom || $y * $dbu > $top} continue
         lappend points [format {["M9", %.3f, %.3f]} $x $y]
       }

@@ -17,11 +17,11 @@ foreach {name use} {VDD POWER VSS GROUND} {
   set straps {}
   foreach pad [bump_pads $name] {
     lassign $pad x_centre y_centre
-    set low [expr {round(($y_centre - $pad_width / 2) * $dbu)}]
-    set high [expr {round(($y_centre + $pad_width / 2) * $dbu)}]
+    set low [expr {round(($y_centre - $::pad_width / 2) * $dbu)}]
+    set high [expr {round(($y_centre + $::pad_width / 2) * $dbu)}]
     foreach strap [m9_straps $name] {
       lassign $strap x bottom top left right
-      if {abs($x / double($dbu) - $x_centre) > $pad_width / 2} continue
+      if {abs($x / double($dbu) - $x_centre) > $::pad_width / 2} continue
       if {$top <= $low || $bottom >= $high} continue
       lappend straps [list $left [expr {max($bottom, $low)}] $right [expr {min($top, $high)}]]
     }
