@@ -160,3 +160,58 @@ The markers are spread over M2 to M5, led by end-of-line keep-outs and shorts on
 spacing at the grid's via stacks (V3 and V4, 2,632 in all) is a small share. The wire after the first
 pass is 1.55 m, 49% of it on M3 and M4. The router keeps no marker file before its fifth pass, so where
 these markers lie was not drawn.
+
+The second pass ran slower than the first: 10% of it in 18 minutes 48 seconds, with the count not yet
+updated. It was stopped there, at 04:03, since it could not end in this session, and the machine went
+to the probe below.
+
+Probe: more of M2 and M3 left to the detailed router
+----------------------------------------------------
+
+Route-7's tree database was routed again (variant ``adj``) with the global-route adjustment raised from
+0.25 to 0.4 on M2 and 0.35 on M3, the rest of the flow unchanged. Global routing converged after 12
+rounds (422 overflowing gcells after 5, 167 after 10) with 1.87 m of wire, and moved demand off the two
+lowest layers:
+
+.. list-table:: Global routing's demand
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - route-7 (0.25 on M2 and M3)
+     - 565,013
+     - 794,018
+     - 486,384
+     - 429,913
+     - 296,855
+     - 106,880
+   * - probe (0.4 on M2, 0.35 on M3)
+     - 462,889
+     - 712,778
+     - 547,015
+     - 514,574
+     - 342,740
+     - 157,065
+
+The router counts its markers only after whole batches of its first pass, so the two runs were compared
+at the same point of that pass:
+
+.. list-table:: First detailed routing pass, 12 threads
+   :header-rows: 1
+
+   * - Point of the pass
+     - route-7
+     - probe
+   * - 30%
+     - 19,732 violations, 17 min 14 s
+     - 16,901 violations, 12 min 47 s
+
+The probe leaves 14% fewer markers at that point, which does not change the picture: the first pass
+would still end with tens of thousands. The machine was less loaded during the probe, so the times are
+not a fair comparison. The probe was stopped before the end of the session; its setting is not
+committed.
