@@ -62,3 +62,13 @@ buffers. Its drop comes from the rails and M5 straps under dense cells, not from
 north band, fed by the same bumps, stays under 2% over most of its area. A denser grid in that band alone,
 or fewer buffers there, are the candidates; neither has been tried. Sign-off's IR check, which uses
 the workload's power instead of this estimate, has not run on either grid.
+
+Tree and global routing
+-----------------------
+
+Place-13 went on through the tree and global routing of e199f97 on 3 threads, so that detailed
+routing can start from a database with the corrected grid and the supply pins. The tree's repair ended
+at -69.3 ps of setup (``rsp_ready`` into ``lane[3].slice.rsp_part[3]``'s clock gate) and met hold with
+13,263 buffers; 104 port registers moved to other leaves. Global routing added the supply pins (96 on
+``VDD`` and 108 on ``VSS``) and converged after 13 rounds (308 overflowing gcells after 5, 117 after
+10) with 1.85 m of wire. Its database has not been detail-routed.
