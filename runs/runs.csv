@@ -21,7 +21,7 @@ views-1,9b79884,route-4 copy (RTL e50e6b6),hand-off views and their read-back,-5
 place-12,8d02667,base (worktree),tree (global route stopped),-61.0,-31.2,-140.1 (after the tree),not converged (stopped in round 23),not run,119870,,runs/place-12.rst
 route-6,201078a,leaf (worktree),global route (stopped),-86.0,-28.7,+10.0 (after the tree),178 gcells after 20 rounds (stopped),not run,,,runs/route-6.rst
 route-7,50eae57,base (worktree; placement of route-6's probe),detailed route (first pass),-40.0,-30.4,+10.0 (after the tree),0 after 11 rounds,76435 router violations after the first pass,,,runs/route-7.rst
-place-13,38946fd with the grid of 93e62ef,base (worktree),placement and drop estimate,,,,,not run,119730,,runs/place-13.rst
+place-13,38946fd with the grid of 93e62ef (tree and global route of e199f97),base (worktree),global route,-69.3,,+10.0 (after the tree),0 after 13 rounds,not run,119730,,runs/place-13.rst
 place-14,38946fd with the grid of 93e62ef and M5 every 5.4 um,base (worktree),placement and drop estimate,,,,,not run,,,runs/place-13.rst
 views-2,52523e2,route-4 copy (RTL e50e6b6),hand-off views and their read-back (passed),,,,,,,,runs/views-2.rst
 ci-1,e2636bc,clean clone,CI (37 min 5 s on a loaded machine),,,,,,,,runs/ci-1.rst
