@@ -210,8 +210,11 @@ at the same point of that pass:
    * - 30%
      - 19,732 violations, 17 min 14 s
      - 16,901 violations, 12 min 47 s
+   * - 60%
+     - 35,660 violations, 50 min 25 s
+     - 29,328 violations, 42 min 23 s
 
-The probe leaves 14% fewer markers at that point, which does not change the picture: the first pass
-would still end with tens of thousands. The machine was less loaded during the probe, so the times are
-not a fair comparison. The probe was stopped before the end of the session; its setting is not
+The probe leaves 14% fewer markers at 30% and 18% fewer at 60%, which does not change the picture:
+the first pass would still end with tens of thousands. The machine was less loaded during the probe, so the times are
+not a fair comparison. The probe was stopped at 60% of its first pass, at 05:28; its setting is not
 committed.
