@@ -76,5 +76,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # own read -4.3 ps, and the cause of the difference is open. Repair is left to the eco stage on extracted wires
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# detailed routing: the router's stock schedule, with a database kept after each pass; a first pass took
+# 2 h 11 min on 12 threads with a 45 GB peak (run route-8). Antennas are repaired by drt_post.tcl, pass by
+# pass, since the router's own call on a routed database spends three passes before it fixes anything
+export PRE_DETAIL_ROUTE_TCL = $(flow_scripts)/drt_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(flow_scripts)/drt_post.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ROUTE_ANTENNA_ROUNDS = 3
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_scripts)/final_pre.tcl

@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 FLOW_CORES := 8
+# detailed routing scales to 12 threads; its memory (45 GB at its peak in run route-8) hardly depends on them
+ROUTE_CORES := 12
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 
 # DFFHQx4 has no scan twin; the platform sets this list, so only make's command line can extend it
@@ -12,7 +14,7 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route finish eco eco-scan-out route-image place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan flow-clean
+.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco eco-scan-out route-image place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan flow-clean
 
 kit: build/kit/asap7/kit.stamp
 
@@ -61,7 +63,19 @@ grt: cts
 	$(flow_make) grt
 
 route: grt
-	$(flow_make) route
+	$(flow_make) route NUM_CORES=$(ROUTE_CORES)
+
+# detailed routing resumed pass by pass (route_resume.tcl) from a database that the route stage kept after
+# one of its passes, when a session ended first; no pass starts after ROUTE_RESUME_BUDGET minutes (0: no
+# budget), and the result is written beside the stage's own database, as 5_2_route_resumed.odb
+ROUTE_RESUME_ODB ?= $(flow_results)/drt_passes/drt_iter0.odb
+ROUTE_RESUME_BUDGET ?= 0
+
+route-resume:
+	@test -f $(ROUTE_RESUME_ODB) || { echo "route-resume: no database $(ROUTE_RESUME_ODB)" >&2; exit 1; }
+	ROUTE_RESUME_ODB=$(abspath $(ROUTE_RESUME_ODB)) ROUTE_RESUME_OUT=$(flow_results)/5_2_route_resumed \
+	  ROUTE_RESUME_BUDGET=$(ROUTE_RESUME_BUDGET) $(flow_make) run NUM_CORES=$(ROUTE_CORES) \
+	  RUN_SCRIPT=$(abspath flow/scripts/route_resume.tcl) RUN_LOG_NAME_STEM=5_2_route_resume
 
 finish: route
 	$(flow_make) finish

@@ -61,7 +61,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 910 "eco: $touched nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# pass by pass: the router's own call on a routed database spends three whole passes before it fixes
+# anything (run route-8); the first pass here routes the nets that lost their wires
+source [file join [file dirname [info script]] drt_steps.tcl]
+drt_steps $::env(REPORTS_DIR)/6_eco_drc.rpt 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,0 +1,12 @@
+# antennas after detailed routing. Each round repairs them and routes again pass by pass (drt_steps.tcl):
+# the router's own call on a routed database would first spend three whole passes that fix nothing
+# (run route-8). The flow's own repair loop is skipped for that reason (SKIP_ANTENNA_REPAIR_POST_DRT).
+source [file join [file dirname [info script]] drt_steps.tcl]
+set_debug_level DRT snapshot 0
+set round 0
+while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  repair_antennas
+  set left [drt_steps [file join $::env(REPORTS_DIR) 5_route_drc_antenna$round.rpt] 0]
+  utl::info FLW 923 "drt_post: antenna round $round left $left markers"
+  incr round
+}

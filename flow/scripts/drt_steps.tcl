@@ -1,0 +1,83 @@
+# detailed routing pass by pass, for a database that already has wires (a pass saved by the flow, or an eco
+# or antenna edit of a routed block).
+#
+# Run on such a database, the router's own schedule begins with three passes that route only nets without
+# wires, yet set up every worker of the die: on this block each costs about as much as the first routing
+# pass (run route-8). drt_steps runs one such pass, which routes the nets that lost their wires and finds
+# the markers, and then the schedule's marker-driven passes (from its fourth on), until no marker is left,
+# the schedule ends, or a time budget is spent. The wires are then written back to the database.
+#
+# The schedule is the router's stock one (FlexDR strategy, passes 3 to 64), in its own units: route shape
+# cost 8 and marker cost 32. Each entry is: size offset maze_end_iteration drc_cost marker_cost
+# fixed_shape_cost marker_decay ripup_mode follow_guide, where ripup_mode is 0 for markers, 1 for all
+# nets, 2 for nets near markers and 3 for nets without wires.
+
+proc drt_schedule {} {
+  set s 8
+  set m 32
+  set rows {
+    {7  0  8  1 1  2 0.950 0} {7 -1  8  1 1  2 0.950 0} {7 -2  8  1 1  2 0.950 0} {7 -3  8  1 1  2 0.950 0}
+    {7 -4  8  1 1  2 0.950 0} {7 -5  8  1 1  2 0.950 0} {7 -6  8  1 1  2 0.950 0}
+    {7  0  8  2 1  3 0.950 0} {7 -1  8  2 1  3 0.950 0} {7 -2  8  2 1  3 0.950 0} {7 -3  8  2 1  3 0.950 0}
+    {7 -4  8  2 1  3 0.950 0} {7 -5  8  2 1  4 0.950 0} {7 -6  8  2 1  4 0.950 0}
+    {7 -3  8  1 1  4 0.950 1}
+    {7  0  8  4 1  4 0.950 0} {7 -1  8  4 1  4 0.950 0} {7 -2  8  4 1 10 0.950 0} {7 -3  8  4 1 10 0.950 0}
+    {7 -4  8  4 1 10 0.950 0} {7 -5  8  1 1 10 0.950 2} {7 -6  8  4 1 10 0.950 0}
+    {5 -2  8  1 1 10 0.950 1}
+    {7  0  8  8 2 10 0.950 0} {7 -1  8  8 2 10 0.950 0} {7 -2  8  8 2 10 0.950 0} {7 -3  8  8 2 10 0.950 0}
+    {7 -4  8  1 1 50 0.950 2} {7 -5  8  8 2 50 0.950 0} {7 -6  8  8 2 50 0.950 0}
+    {3 -1  8  1 1 50 0.950 1}
+    {7  0  8 16 4 50 0.950 0} {7 -1  8 16 4 50 0.950 0} {7 -2  8 16 4 50 0.950 0} {7 -3  8  1 1 50 0.950 2}
+    {7 -4  8 16 4 50 0.950 0} {7 -5  8 16 4 50 0.950 0} {7 -6  8 16 4 100 0.990 0}
+    {3 -2  8  1 1 100 0.990 1}
+    {7  0 16 16 4 100 0.990 0} {7 -1 16 16 4 100 0.990 0} {7 -2 16  1 1 100 0.990 2} {7 -3 16 16 4 100 0.990 0}
+    {7 -4 16 16 4 100 0.990 0} {7 -5 16 16 4 100 0.990 0} {7 -6 16 16 4 100 0.990 0}
+    {3  0  8  1 1 100 0.990 1}
+    {7  0 32 32 8 100 0.999 0} {7 -1 32  1 1 100 0.999 2} {7 -2 32 32 8 100 0.999 0} {7 -3 32 32 8 100 0.999 0}
+    {7 -4 32 32 8 100 0.999 0} {7 -5 32 32 8 100 0.999 0} {7 -6 32 32 8 100 0.999 0}
+    {3 -1  8  1 1 100 0.999 1}
+    {7  0 64  1 1 100 0.999 2} {7 -1 64 64 16 100 0.999 0} {7 -2 64 64 16 100 0.999 0} {7 -3 64 64 16 100 0.999 0}
+    {7 -4 64 64 16 100 0.999 0} {7 -5 64 64 16 100 0.999 0} {7 -6 64 64 16 100 0.999 0}
+  }
+  set steps {}
+  foreach row $rows {
+    lassign $row size offset maze drc marker fixed decay mode
+    lappend steps [list $size $offset $maze [expr {$drc * $s}] [expr {$marker * $m}] [expr {$fixed * $s}] \
+      $decay $mode 0]
+  }
+  return $steps
+}
+
+# route a database with wires pass by pass; drc_report names the marker file; budget_minutes of 0 means
+# no budget. Returns the markers left.
+proc drt_steps {drc_report budget_minutes} {
+  set started [clock seconds]
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  # the pass that routes nets without wires and finds the markers (the schedule's first, in mode 3)
+  set steps [concat [list [list 7 0 3 8 8 8 0.950 3 1]] [drt_schedule]]
+  set pass 0
+  foreach step $steps {
+    set pass_start [clock seconds]
+    drt::step_dr {*}$step
+    set left [detailed_route_num_drvs]
+    utl::info FLW 920 [format "drt_steps: pass %d (%s) left %d markers after %d s, %.1f GB peak" $pass \
+      $step $left [expr {[clock seconds] - $pass_start}] [expr {[drt_steps_peak_kb] / 1048576.0}]]
+    incr pass
+    if {$left == 0} break
+    if {$budget_minutes > 0 && [clock seconds] - $started > $budget_minutes * 60} {
+      utl::warn FLW 921 "drt_steps: budget of $budget_minutes minutes spent with $left markers left"
+      break
+    }
+  }
+  drt::step_end
+  return [detailed_route_num_drvs]
+}
+
+# the process's peak resident memory
+proc drt_steps_peak_kb {} {
+  set handle [open /proc/self/status]
+  set text [read $handle]
+  close $handle
+  if {[regexp {VmHWM:\s+(\d+)} $text -> kb]} { return $kb }
+  return 0
+}
