@@ -66,15 +66,22 @@ route: grt
 	$(flow_make) route NUM_CORES=$(ROUTE_CORES)
 
 # detailed routing resumed pass by pass (route_resume.tcl) from a database that the route stage kept after
-# one of its passes, when a session ended first; no pass starts after ROUTE_RESUME_BUDGET minutes (0: no
-# budget), and the result is written beside the stage's own database, as 5_2_route_resumed.odb
+# one of its passes, when a session ended first: from drt_iterN.odb it goes on with the router's schedule
+# at pass N + 1 (ROUTE_RESUME_START); no pass starts after ROUTE_RESUME_BUDGET minutes (0: no budget), and
+# the result is written beside the stage's own database, as 5_2_route_resumed.odb
 ROUTE_RESUME_ODB ?= $(flow_results)/drt_passes/drt_iter0.odb
+ROUTE_RESUME_START ?= 1
 ROUTE_RESUME_BUDGET ?= 0
+# pins that a restart reported without an access point (DRT-1231), whose nets are routed anew; on make's
+# command line each $ in a name is written $$
+ROUTE_RESUME_UNROUTE ?=
 
 route-resume:
 	@test -f $(ROUTE_RESUME_ODB) || { echo "route-resume: no database $(ROUTE_RESUME_ODB)" >&2; exit 1; }
 	ROUTE_RESUME_ODB=$(abspath $(ROUTE_RESUME_ODB)) ROUTE_RESUME_OUT=$(flow_results)/5_2_route_resumed \
-	  ROUTE_RESUME_BUDGET=$(ROUTE_RESUME_BUDGET) $(flow_make) run NUM_CORES=$(ROUTE_CORES) \
+	  ROUTE_RESUME_BUDGET=$(ROUTE_RESUME_BUDGET) ROUTE_RESUME_START=$(ROUTE_RESUME_START) \
+	  ROUTE_RESUME_UNROUTE='$(ROUTE_RESUME_UNROUTE)' \
+	  $(flow_make) run NUM_CORES=$(ROUTE_CORES) \
 	  RUN_SCRIPT=$(abspath flow/scripts/route_resume.tcl) RUN_LOG_NAME_STEM=5_2_route_resume
 
 finish: route

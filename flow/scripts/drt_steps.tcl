@@ -1,21 +1,25 @@
 # detailed routing pass by pass, for a database that already has wires (a pass saved by the flow, or an eco
 # or antenna edit of a routed block).
 #
-# Run on such a database, the router's own schedule begins with three passes that route only nets without
-# wires, yet set up every worker of the die: on this block each costs about as much as the first routing
-# pass (run route-8). drt_steps runs one such pass, which routes the nets that lost their wires and finds
-# the markers, and then the schedule's marker-driven passes (from its fourth on), until no marker is left,
-# the schedule ends, or a time budget is spent. The wires are then written back to the database.
+# Run on such a database, the router's own schedule turns its first three passes, which reroute every net,
+# into passes that route only nets without wires, yet set up every worker of the die: on this block each
+# costs about as much as the first routing pass and removes no marker (run route-8). drt_steps goes on
+# with the router's stock schedule (FlexDR strategy) from a given pass instead. A pass that rips up only
+# nets at markers needs the markers, which a database does not keep, so such a start is preceded by one
+# pass that routes the nets without wires and finds the markers; a start at pass 1 or 2, which reroute
+# every net, needs none. It runs until no marker is left, the schedule ends, or a time budget is spent,
+# and then writes the wires back to the database.
 #
-# The schedule is the router's stock one (FlexDR strategy, passes 3 to 64), in its own units: route shape
-# cost 8 and marker cost 32. Each entry is: size offset maze_end_iteration drc_cost marker_cost
-# fixed_shape_cost marker_decay ripup_mode follow_guide, where ripup_mode is 0 for markers, 1 for all
-# nets, 2 for nets near markers and 3 for nets without wires.
+# The schedule is in the router's own units: route shape cost 8 and marker cost 32. Each entry is: size
+# offset maze_end_iteration drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide,
+# where ripup_mode is 0 for nets at markers, 1 for all nets, 2 for nets near markers and 3 for nets
+# without wires.
 
 proc drt_schedule {} {
   set s 8
   set m 32
   set rows {
+    {7  0  3  1 0  1 0.950 1 1} {7 -2  3  1 0.25 1 0.950 1 1} {7 -5  3  1 0.25 1 0.950 1 1}
     {7  0  8  1 1  2 0.950 0} {7 -1  8  1 1  2 0.950 0} {7 -2  8  1 1  2 0.950 0} {7 -3  8  1 1  2 0.950 0}
     {7 -4  8  1 1  2 0.950 0} {7 -5  8  1 1  2 0.950 0} {7 -6  8  1 1  2 0.950 0}
     {7  0  8  2 1  3 0.950 0} {7 -1  8  2 1  3 0.950 0} {7 -2  8  2 1  3 0.950 0} {7 -3  8  2 1  3 0.950 0}
@@ -41,20 +45,24 @@ proc drt_schedule {} {
   }
   set steps {}
   foreach row $rows {
-    lassign $row size offset maze drc marker fixed decay mode
-    lappend steps [list $size $offset $maze [expr {$drc * $s}] [expr {$marker * $m}] [expr {$fixed * $s}] \
-      $decay $mode 0]
+    lassign $row size offset maze drc marker fixed decay mode guide
+    if {$guide eq ""} { set guide 0 }
+    lappend steps [list $size $offset $maze [expr {int($drc * $s)}] [expr {int($marker * $m)}] [expr {int($fixed * $s)}] \
+      $decay $mode $guide]
   }
   return $steps
 }
 
-# route a database with wires pass by pass; drc_report names the marker file; budget_minutes of 0 means
-# no budget. Returns the markers left.
-proc drt_steps {drc_report budget_minutes} {
+# route a database with wires pass by pass from pass start of the stock schedule (1 to 64); drc_report
+# names the marker file; budget_minutes of 0 means no budget. Returns the markers left.
+proc drt_steps {drc_report budget_minutes {start 3}} {
   set started [clock seconds]
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-  # the pass that routes nets without wires and finds the markers (the schedule's first, in mode 3)
-  set steps [concat [list [list 7 0 3 8 8 8 0.950 3 1]] [drt_schedule]]
+  set steps [lrange [drt_schedule] $start end]
+  if {$start > 2} {
+    # routes the nets without wires and finds the markers
+    set steps [concat [list [list 7 0 3 8 8 8 0.950 3 1]] $steps]
+  }
   set pass 0
   foreach step $steps {
     set pass_start [clock seconds]
