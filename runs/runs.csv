@@ -25,3 +25,4 @@ place-13,38946fd with the grid of 93e62ef (tree and global route of e199f97),bas
 place-14,38946fd with the grid of 93e62ef and M5 every 5.4 um,base (worktree),placement and drop estimate,,,,,not run,,,runs/place-13.rst
 views-2,52523e2,route-4 copy (RTL e50e6b6),hand-off views and their read-back (passed),,,,,,,,runs/views-2.rst
 ci-1,e2636bc,clean clone,CI (37 min 5 s on a loaded machine),,,,,,,,runs/ci-1.rst
+route-8,e199f97,base (worktree; global-routed database of place-13),detailed route (first pass),,,,0 after 13 rounds,80793 router violations after the first pass,,,runs/route-8.rst

@@ -15,9 +15,10 @@ leaves 70,170 violations, which sign-off sees as shorts, DRC markers and long sl
 routed netlist's scan outputs show the chains' last flops, which the testbench rejects in functional
 operation and which kept the power and IR checks from running. What fails, and why, is listed in
 `signoff/pending` and `runs/route-4.rst`. The flow has since been reworked for closure (runs place-12 to
-route-7). Run route-7 took it through global routing with no overflow and through the first pass of
-detailed routing, which left 76,435 violations after 111 minutes; no layout of it has been routed to
-convergence, so there is no new sign-off run. CI runs the flow to detailed placement.
+route-8). Run route-8 took place-13's layout through the first pass of detailed routing, which left
+80,793 violations after 131 minutes on 12 threads; a pass of the router costs about two hours on this
+block, no layout of this flow has been routed to convergence, and there is no new sign-off run. CI runs
+the flow to detailed placement.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ convergence, so there is no new sign-off run. CI runs the flow to detailed place
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
 | Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
 | Global routing | no overflow | no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-4, place-10, route-6, route-7 |
-| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts; later passes not finished | route-4, route-7 |
+| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; later passes not finished | route-4, route-7, route-8 |
 | Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
 | Testbench on the netlist | every run passes | synthesised: all eleven runs pass; routed: each run fails only at the closing scan_out check | route-4 gatesim |
 
@@ -70,6 +71,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make place place-timing` | synthesis, floorplan, power grid, scan and placement, then placed timing in both modes |
 | `make cts grt route finish` | clock tree, global and detailed routing, fill, the final report and GDS |
 | `make ir-estimate` | static drop on the placed database at the sign-off feed points, with vectorless activity, and its maps in `build/images/` |
+| `make route-resume` | detailed routing resumed pass by pass from a pass that the route stage kept (`ROUTE_RESUME_ODB`, going on at pass `ROUTE_RESUME_START`, within `ROUTE_RESUME_BUDGET` minutes), written as `5_2_route_resumed.odb` |
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
 | `make eco` | one repair round on the routed database, with its own final report and GDS (written, not yet run) |
@@ -84,7 +86,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `signoff run signoff/kochab_pwc.toml` | the whole sign-off; about 100 minutes on 10 threads for the routed block |
 
 `make` rebuilds every result from committed files into `build/`, which is not committed. The flow
-uses 8 threads.
+uses 8 threads, and detailed routing 12.
 
 ## State of the work
 
@@ -108,8 +110,15 @@ uses 8 threads.
   Route-6's global routing did not converge because that restitch crossed each leaf several times and
   tripled the scan nets' wire. From 50eae57 each chain takes its leaves along a short path, and route-7's
   global routing converged in 11 rounds like place-11's (`runs/route-7.rst`). Its first detailed
-  routing pass left 76,435 violations in 111 minutes at a 47.4 GB peak, so detailed routing does not yet
-  fit a session; what concentrates the markers is not found.
+  routing pass left 76,435 violations in 111 minutes at a 47.4 GB peak.
+- Run route-8 took place-13's layout through the first detailed routing pass: 80,793 violations in
+  131 minutes at a 45.4 GB peak (`runs/route-8.rst`). The markers lie wherever there are cells, most of
+  them between signal nets on M2 to M4; with the M5 straps at the platform's 5.4 um pitch a window probe
+  left only 4% fewer, so the grid's via stacks are not their cause. A pass is dominated by setting up
+  the router's workers, and the router's stock schedule, run again on a routed database, spends three
+  whole passes that fix nothing. The flow therefore keeps a database after each pass, resumes from one
+  pass by pass (`make route-resume`), and routes its antenna and eco rounds the same way. Detailed
+  routing does not fit a session.
 - Global routing's own repair was stopped in route-7: it read -512.8 ps over 1,670 endpoints, against
   -4.3 ps from the same routes in a separate session, and would have taken hours. The repair is left to
   the eco stage (38946fd), and the difference is open. Route-5's stop at global routing's set-up
