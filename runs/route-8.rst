@@ -109,9 +109,10 @@ passes that route only nets without wires and may rip up no routed net, yet set 
 * the slice's first-pass database, restarted with the stock schedule, had done 60% of such a pass after
   14 min 15 s on 3 threads, at the first pass's rate, with no marker removed (stopped);
 * on the narrow slice, one such pass found 924 markers in 17 min 24 s (2 threads), against the first
-  pass's 1,339; the first marker-driven pass after it had done 40% after 28 minutes.
+  pass's 1,339 (what followed is under Resumed passes).
 
-So restarting the stock schedule costs three whole passes, about six hours on this block, and ORFS's own
+So restarting the stock schedule costs three whole passes, about six hours on this block at two hours
+a pass, and ORFS's own
 antenna loop after detailed routing, and the eco stage's routing, pay the same each time they call the
 router.
 
@@ -168,7 +169,7 @@ Open
 ----
 
 * Detailed routing does not converge inside a session. A pass costs about two hours on this block, a
-  restart costs one more, and the first pass leaves 80,793 markers. The cause of the markers' density
+  restart at a marker-driven pass costs one more, and the first pass leaves 80,793 markers. The cause of the markers' density
   beyond the global routes is not found: they lie between signal nets on M2 to M4, most of them
   end-of-line keep-outs at cell pins.
 * No marker file of a later pass of the whole block has been read.
