@@ -161,6 +161,10 @@ pins with no access point, all of them flops' scan or data inputs, for example::
   [ERROR DRT-1231] Pin u_data_path.lane\[0\].slice.place\[5\].data\[117\]$_DFF_P_/SI does not have access point
   [ERROR DRT-1231] Pin u_tag_pipe.slot_clear$_SDFF_PN0_/D does not have access point
 
+Within 0.4 um of the second of them, the first pass's marker file lists an M2 short between the clock
+leaf net ``clknet_leaf_100_clk_regs`` and a signal, and an end-of-line marker against the pin's own
+net; why the restarted router found no access point there was not traced.
+
 The same restart then ran from the schedule's second pass, which reroutes every net and needs no marker
 pass (``ROUTE_RESUME_START`` = 1), with a budget of 100 minutes after which no further pass starts.
 It was still in that pass when this record was written.
