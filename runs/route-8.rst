@@ -130,9 +130,8 @@ What changed in the flow
 * ``drt_pre.tcl`` keeps a database after each pass of the router (the router's snapshot option), in the
   results' ``drt_passes`` folder, so that a run cut short goes on from its last pass.
 * ``drt_steps.tcl`` runs the router pass by pass on a database with wires, going on with the stock
-  schedule from a given pass, to zero markers, the schedule's end or a time budget. A start at a
-  marker-driven pass is preceded by one pass that routes the nets without wires and finds the markers;
-  a start at the second or third pass, which reroute every net, needs none. ``route_resume.tcl`` and
+  schedule from a given pass, to zero markers, the schedule's end or a time budget, after one pass
+  that routes the nets without wires and finds the markers. ``route_resume.tcl`` and
   ``make route-resume`` use it to go on from a kept pass (from ``drt_iterN.odb`` at pass N + 1);
   ``drt_post.tcl`` uses it for each antenna round, in place of the flow's loop
   (``SKIP_ANTENNA_REPAIR_POST_DRT`` = 1, ``ROUTE_ANTENNA_ROUNDS`` = 3); ``eco.tcl`` uses it after its
@@ -165,9 +164,13 @@ Within 0.4 um of the second of them, the first pass's marker file lists an M2 sh
 leaf net ``clknet_leaf_100_clk_regs`` and a signal, and an end-of-line marker against the pin's own
 net; why the restarted router found no access point there was not traced.
 
-The same restart then ran from the schedule's second pass, which reroutes every net and needs no marker
-pass (``ROUTE_RESUME_START`` = 1), with a budget of 100 minutes after which no further pass starts.
-It was still in that pass when this record was written.
+The same restart was then run from the schedule's second pass, which reroutes every net, without the
+marker pass (``ROUTE_RESUME_START`` = 1). The router stopped at once, on an assertion in its table of
+boundary pins (``gcell2BoundaryPin_``), which its first pass builds only on a database without wires; so
+from 2fd0a3e the marker pass always comes first. The third restart takes that pass with the nets of
+the seven pins above stripped of their wires (``ROUTE_RESUME_UNROUTE``), then the schedule's second
+pass, with a budget of 60 minutes after which no further pass starts, so that it stops after its
+marker pass. It was still in that pass when this record was written.
 
 Open
 ----

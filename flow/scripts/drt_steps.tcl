@@ -4,11 +4,12 @@
 # Run on such a database, the router's own schedule turns its first three passes, which reroute every net,
 # into passes that route only nets without wires, yet set up every worker of the die: on this block each
 # costs about as much as the first routing pass and removes no marker (run route-8). drt_steps goes on
-# with the router's stock schedule (FlexDR strategy) from a given pass instead. A pass that rips up only
-# nets at markers needs the markers, which a database does not keep, so such a start is preceded by one
-# pass that routes the nets without wires and finds the markers; a start at pass 1 or 2, which reroute
-# every net, needs none. It runs until no marker is left, the schedule ends, or a time budget is spent,
-# and then writes the wires back to the database.
+# with the router's stock schedule (FlexDR strategy) from a given pass instead, after one pass that routes
+# the nets without wires and finds the markers, which a database does not keep. That pass comes first even
+# before the schedule's second pass, which reroutes every net: run first on a routed database, a pass of
+# that kind stopped the router at once (an assertion in its table of boundary pins, which the first pass
+# builds only on a database without wires; run route-8). It runs until no marker is left, the schedule
+# ends, or a time budget is spent, and then writes the wires back to the database.
 #
 # The schedule is in the router's own units: route shape cost 8 and marker cost 32. Each entry is: size
 # offset maze_end_iteration drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide,
@@ -58,11 +59,8 @@ proc drt_schedule {} {
 proc drt_steps {drc_report budget_minutes {start 3}} {
   set started [clock seconds]
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-  set steps [lrange [drt_schedule] $start end]
-  if {$start > 2} {
-    # routes the nets without wires and finds the markers
-    set steps [concat [list [list 7 0 3 8 8 8 0.950 3 1]] $steps]
-  }
+  # the first pass routes the nets without wires and finds the markers
+  set steps [concat [list [list 7 0 3 8 8 8 0.950 3 1]] [lrange [drt_schedule] $start end]]
   set pass 0
   foreach step $steps {
     set pass_start [clock seconds]
