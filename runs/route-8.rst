@@ -167,7 +167,7 @@ net; why the restarted router found no access point there was not traced.
 The same restart was then run from the schedule's second pass, which reroutes every net, without the
 marker pass (``ROUTE_RESUME_START`` = 1). The router stopped at once, on an assertion in its table of
 boundary pins (``gcell2BoundaryPin_``), which its first pass builds only on a database without wires; so
-from 2fd0a3e the marker pass always comes first. The third restart takes that pass with the nets of
+from 7458777 the marker pass always comes first. The third restart takes that pass with the nets of
 the seven pins above stripped of their wires (``ROUTE_RESUME_UNROUTE``), then the schedule's second
 pass, with a budget of 60 minutes after which no further pass starts, so that it stops after its
 marker pass. It was still in that pass when this record was written.
