@@ -134,8 +134,9 @@ uses 8 threads, and detailed routing 12.
   over its block pins, sees the same feed as the source points; no routed database of this flow has
   them yet except through the final report's script.
 - CI starts the scan shift at global placement and runs it beside resizing and detailed placement; a
-  clean clone took 37 minutes on a loaded machine (run ci-1), still over the 20 minutes aimed at, since
-  synthesis, floorplan and global placement alone take about 19 minutes.
+  clean clone took 37 minutes on a loaded machine (run ci-1), and a clean clone of 8770acb passed in
+  29 min 1 s beside a 12-thread routing run, still over the 20 minutes aimed at, since synthesis,
+  floorplan and global placement alone take about 19 minutes.
 - Known misses that need a change: `rsp_ready` into the response clock gates (-40.0 ps after route-7's
   tree), the byte-enable port registers 96 to 101 ps after the tree's mean, which hang from a repair
   buffer 88 um north of them (route-7), the clock gates clocked about 150 ps ahead of their registers,
