@@ -170,7 +170,17 @@ boundary pins (``gcell2BoundaryPin_``), which its first pass builds only on a da
 from 7458777 the marker pass always comes first. The third restart takes that pass with the nets of
 the seven pins above stripped of their wires (``ROUTE_RESUME_UNROUTE``), then the schedule's second
 pass, with a budget of 60 minutes after which no further pass starts, so that it stops after its
-marker pass. It was still in that pass when this record was written.
+marker pass. The seven pins passed, but by 40% of the marker pass (43 minutes, 46.6 GB) the router had
+reported four others, again flops' scan and data inputs, for example::
+
+  [ERROR DRT-1231] Pin u_data_path.lane\[0\].slice.slot\[3\].data\[107\]$_DFF_P_/SI does not have access point
+  [ERROR DRT-1231] Pin u_tag_pipe.line_state\[3\]\[12\]$_SDFFCE_PN0P_/D does not have access point
+
+In the first restart such errors stopped the run; the third was still running when this record was
+written. Stripping the nets of the pins that one restart names does not make the next one pass: the
+restart finds such pins as it goes, and each attempt costs most of a pass. Why a restarted router finds
+no access point at pins that its first pass had routed is not known, and no restart of the whole block
+has got past its marker pass.
 
 Open
 ----
@@ -180,3 +190,6 @@ Open
   beyond the global routes is not found: they lie between signal nets on M2 to M4, most of them
   end-of-line keep-outs at cell pins.
 * No marker file of a later pass of the whole block has been read.
+* A restart of the whole block stops on DRT-1231 at flops' scan and data inputs (route-8's first and
+  third restarts), so ``make route-resume``, the antenna rounds and the eco stage's routing cannot yet
+  be relied on at this size; on the windows they ran clean.
