@@ -190,6 +190,6 @@ Open
   beyond the global routes is not found: they lie between signal nets on M2 to M4, most of them
   end-of-line keep-outs at cell pins.
 * No marker file of a later pass of the whole block has been read.
-* A restart of the whole block stops on DRT-1231 at flops' scan and data inputs (route-8's first and
-  third restarts), so ``make route-resume``, the antenna rounds and the eco stage's routing cannot yet
+* A restart of the whole block reports DRT-1231 at flops' scan and data inputs (route-8's first and
+  third restarts; the first stopped on it), so ``make route-resume``, the antenna rounds and the eco stage's routing cannot yet
   be relied on at this size; on the windows they ran clean.
