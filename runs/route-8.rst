@@ -176,8 +176,8 @@ reported four others, again flops' scan and data inputs, for example::
   [ERROR DRT-1231] Pin u_data_path.lane\[0\].slice.slot\[3\].data\[107\]$_DFF_P_/SI does not have access point
   [ERROR DRT-1231] Pin u_tag_pipe.line_state\[3\]\[12\]$_SDFFCE_PN0P_/D does not have access point
 
-In the first restart such errors stopped the run; the third was stopped by hand at 45% of its marker
-pass, since the four pins would end it the same way and the machine was needed for the repository's
+In the first restart such errors stopped the run; the third was stopped by hand past 40% of its marker
+pass, since such errors had ended the first restart and the machine was needed for the repository's
 own checks. Stripping the nets of the pins that one restart names does not make the next one pass: the
 restart finds such pins as it goes, and each attempt costs most of a pass. Why a restarted router finds
 no access point at pins that its first pass had routed is not known, and no restart of the whole block
