@@ -54,10 +54,63 @@ proc drt_schedule {} {
   return $steps
 }
 
+# Nets that a restarted router stops on (DRT-1231, a pin without access point). The router cuts each wire
+# at the edges of its workers, which lie on gcell lines, and the database keeps the cut. A worker's box
+# includes its edges, so a restarted worker takes the cut point as one of its own wire ends; where that
+# point lies on a pin of the same net, the worker counts the pin as its own, finds none of the pin's access
+# points inside its box, since they lie beyond the edge, and the router stops. Seen on a cut of route-8's
+# first-pass database: the restart stopped at such a pin, and with the wires of the nets found here
+# removed it ran on (run route-9). Returns the nets with a wire point on a gcell line inside one of their
+# own pin shapes.
+proc drt_boundary_pin_nets {block} {
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] { set on_x($x) 1 }
+  foreach y [$grid getGridY] { set on_y($y) 1 }
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set points {}
+    $decoder begin $wire
+    while 1 {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} break
+      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {[info exists on_x($x)] || [info exists on_y($y)]} { lappend points $x $y }
+      }
+    }
+    if {$points eq ""} continue
+    set hit 0
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        set box [lindex $shape 1]
+        foreach {x y} $points {
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} break
+      }
+      if {$hit} break
+    }
+    if {$hit} { lappend found $net }
+  }
+  return $found
+}
+
 # route a database with wires pass by pass from pass start of the stock schedule (1 to 64); drc_report
-# names the marker file; budget_minutes of 0 means no budget. Returns the markers left.
+# names the marker file; budget_minutes of 0 means no budget. The nets of drt_boundary_pin_nets lose
+# their wires first, and the first pass routes them again. Returns the markers left.
 proc drt_steps {drc_report budget_minutes {start 3}} {
   set started [clock seconds]
+  set stripped [drt_boundary_pin_nets [ord::get_db_block]]
+  foreach net $stripped { odb::dbWire_destroy [$net getWire] }
+  utl::info FLW 926 "drt_steps: [llength $stripped] nets with a wire cut on one of their own pins lose their\
+    wires"
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
   # the first pass routes the nets without wires and finds the markers
   set steps [concat [list [list 7 0 3 8 8 8 0.950 3 1]] [lrange [drt_schedule] $start end]]

@@ -1,0 +1,71 @@
+Run route-9: why a restarted router lost its pins (DRT-1231), and the whole block resumed with the cure
+======================================================================================================
+
+Run route-9 found why the router, restarted on a database with wires, stopped on pins without access
+point (DRT-1231) in every restart of run route-8, cured it in ``flow/scripts/drt_steps.tcl``, showed the
+cure on a cut of route-8's first-pass database, and then resumed the whole block from that database.
+
+The cause
+---------
+
+The first restart of route-8 stopped at ``u_tag_pipe.slot_clear$_SDFF_PN0_/D``, among others. Read from
+route-8's first-pass database (``SDFHx1_ASAP7_75t_L`` at 127.278, 139.320 um, R0):
+
+* the D pin is an M1 shape at x 127.674 to 127.692 um with a V1 cut and an M2 shape from x 127.562 to
+  127.714 um, at y 139.428 to 139.446 um;
+* its net's wire reaches it on M2 at y 139.437 um in two pieces, 127.665 to 127.680 um and 127.680 to
+  127.701 um (then a via up to M3);
+* 127.680 um is gcell line 224 (gcells of 0.57 um) and the edge between two of the first pass's
+  workers (7 gcells, offset 0).
+
+The router cuts each wire at the edges of its workers, and the database keeps the cut. A worker's box
+includes its edges, so a restarted worker takes the cut point on its edge as one of its own wire ends;
+where that point lies on a pin of the same net, the worker counts the pin as its own, finds none of the
+pin's access points inside its box (they lie beyond the edge), and stops with DRT-1231. The router's
+first pass, on a database without wires, finds pins by their access points instead, and never meets
+this.
+
+The cure (``drt_steps.tcl``)
+----------------------------
+
+Before its first pass, ``drt_steps`` finds every net with a wire point on a gcell line inside one of its
+own pin shapes (``drt_boundary_pin_nets``) and removes those nets' wires; the first pass, which routes
+nets without wires, routes them again from their guides. Gcell lines are checked, not only the first
+pass's worker edges, since later passes shift their workers by whole gcells. ``route_resume.tcl``,
+``drt_post.tcl`` and ``eco.tcl`` all route through ``drt_steps``. ``ROUTE_RESUME_UNROUTE``, which names
+pins by hand, stays for pins that this does not catch.
+
+A cut of the database shows it
+------------------------------
+
+``flow/scripts/probe_cut_routed.tcl`` cut route-8's first-pass database to the window x 116 to 140 um,
+y 128 to 152 um: 2,072 instances (the macros included), 1,602 nets keep their wires and 959 that lost a
+pin lose them. ``flow/scripts/probe_steps.tcl`` then ran the restart's first pass (``{7 0 3 8 8 8 0.950
+3 1}``) on 2 threads:
+
+.. list-table:: Restart of the cut, first pass
+   :header-rows: 1
+
+   * - Probe
+     - Nets stripped
+     - Result
+   * - without the cure (``PROBE_STRIP`` = 0)
+     - none
+     - stopped after 2 to 6 minutes: DRT-1231 at ``u_tag_pipe.hazard_alloc_line\[22\]$_DFF_P_/D``
+   * - with the cure (``PROBE_STRIP`` = 1)
+     - 2 (``u_tag_pipe.r_line\[22\]``, ``net33071``)
+     - ran through: 607 markers after 727 s
+
+The same cut, with the same cure in a scratch copy of these two scripts (same steps, 6 threads), went on
+past the first pass through marker-driven passes with the workers at offsets 0, -1, -2 and 0 gcells:
+607, 213, 13, 0 and 0 markers, after 236, 1,237, 50, 12 and 0 s, at a peak of 24.5 GB in the first
+marker-driven pass. No pass stopped on DRT-1231, so the cure holds for offsets other than the first
+pass's too. Where markers are dense, the first marker-driven pass is again the dear one.
+
+The whole block
+---------------
+
+On route-8's first-pass database, ``drt_boundary_pin_nets`` found 603 nets, among them those of the
+pins that route-8's restarts had named. The resume (``make route-resume``'s script, 14 threads, budget
+150 minutes, the schedule's second pass next) is recorded below.
+
