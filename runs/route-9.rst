@@ -65,7 +65,29 @@ pass's too. Where markers are dense, the first marker-driven pass is again the d
 The whole block
 ---------------
 
-On route-8's first-pass database, ``drt_boundary_pin_nets`` found 603 nets, among them those of the
-pins that route-8's restarts had named. The resume (``make route-resume``'s script, 14 threads, budget
-150 minutes, the schedule's second pass next) is recorded below.
+On route-8's first-pass database, ``drt_boundary_pin_nets`` found 603 nets, and the whole block was
+resumed with ``make route-resume``'s script (flow of e199f97 with the scripts of 3494d86, 14 threads,
+budget 150 minutes, the schedule's second pass next).
+
+* The first pass, which routes the 603 nets again and finds the markers, ran through without a
+  DRT-1231, where route-8's first and third restarts had stopped or reported them by 40%: 66,595 markers
+  in 88 min 37 s (5,319 s), 17 h 55 min of processor time, at a 47.7 GB peak with up to 22 GB of the
+  machine's swap in use.
+* Its markers by class and layer, from the router's log::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      0      0      1      0      0      0      0
+    CutSpcTbl            0      0      0      0   1387      0   1219      0    128      0     98      0
+    EOL                  0   2947      0   1235      0    984      0    111      0     15      0     11
+    Metal Spacing     1941   2695      0   5063      0   2394      0   1246      0    119      0     80
+    Min Area             0      0      0      0      0      3      0      0      0      0      0      0
+    Recheck             29   2382      0   2171      0    499      0     65      0     18      0      3
+    Short                0   6771    353   3612     74   2969     39   1068      5    283      4     49
+    eolKeepOut           0  14575      0   3957      0   5236      0    645      0     75      0     36
+
+  Against route-8's first pass (80,793) the classes agree within a few per cent, except ``Recheck``
+  (markers that the router's own passes flag for checking again), which falls from 19,405 to 5,167.
+* Pass by pass, the router keeps its wires to itself until ``drt_steps`` ends, and its snapshot option
+  wrote nothing after this pass (it does after each pass of the route stage's single call): a resumed
+  run keeps its database only if it ends by its budget.
 

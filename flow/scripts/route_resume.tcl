@@ -2,8 +2,7 @@
 # written when a budget ran out), pass by pass with drt_steps.tcl; once no marker is left, antennas are
 # repaired as in the flow (drt_post.tcl). The database is written in either case.
 #   ROUTE_RESUME_ODB     database read
-#   ROUTE_RESUME_OUT     ROUTE_RESUME_OUT.odb and ROUTE_RESUME_OUT.drc.rpt written, and a database after
-#                        each pass in the folder ROUTE_RESUME_OUT.passes
+#   ROUTE_RESUME_OUT     ROUTE_RESUME_OUT.odb and ROUTE_RESUME_OUT.drc.rpt written
 #   ROUTE_RESUME_BUDGET  minutes after which no further pass starts (0: none)
 #   ROUTE_RESUME_START   the stock schedule's pass to go on with: 1 after the flow's drt_iter0.odb, and
 #                        N + 1 after drt_iterN.odb
@@ -23,12 +22,9 @@ foreach pin [regexp -all -inline {\S+} $unroute] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   utl::info FLW 925 "route_resume: [[$iterm getNet] getName] of $pin loses its wires"
 }
-# a database after each pass, in ROUTE_RESUME_OUT.passes (drt_iter0.odb is the first pass of this run)
-set passes $::env(ROUTE_RESUME_OUT).passes
-file delete -force $passes
-file mkdir $passes
-cd $passes
-set_debug_level DRT snapshot 1
+# Run pass by pass, the router keeps its wires to itself until drt_steps ends, and its snapshot option
+# writes nothing (run route-9): the budget is what ends a run with its database written, and a run that
+# is stopped keeps nothing.
 set left [drt_steps $::env(ROUTE_RESUME_OUT).drc.rpt $::env(ROUTE_RESUME_BUDGET) $::env(ROUTE_RESUME_START)]
 utl::info FLW 922 "route_resume: $left markers left"
 if {$left == 0} {

@@ -118,9 +118,13 @@ uses 8 threads, and detailed routing 12.
   the router's workers, and the router's stock schedule, run again on a routed database, spends three
   whole passes that fix nothing. The flow therefore keeps a database after each pass, resumes from one
   pass by pass (`make route-resume`), and routes its antenna and eco rounds the same way. On the whole
-  block that restart reports DRT-1231 at flops' scan and data inputs that the first pass had routed (the
-  first restart stopped on it, and the third, with those pins' nets stripped, reported four others), so
-  it cannot yet be relied on at this size. Detailed routing does not fit a session.
+  block that restart reported DRT-1231 at flops' scan and data inputs that the first pass had routed,
+  and stopped on it. Run route-9 found the cause: the router cuts each wire at its workers' edges, the
+  database keeps the cut, and a restarted worker whose edge holds such a cut on one of the net's own
+  pins takes the pin as its own while all its access points lie beyond the edge. From 3494d86 the
+  restart first strips the wires of every net with a cut on one of its own pins (603 nets on route-8's
+  database) and routes them again; a cut of the database that stopped on DRT-1231 then ran to zero
+  markers (`runs/route-9.rst`). Detailed routing does not fit a session.
 - Global routing's own repair was stopped in route-7: it read -512.8 ps over 1,670 endpoints, against
   -4.3 ps from the same routes in a separate session, and would have taken hours. The repair is left to
   the eco stage (38946fd), and the difference is open. Route-5's stop at global routing's set-up
