@@ -44,6 +44,15 @@ The measured figures come from the runs recorded in `runs/`. The bench figures a
 with the project's own behavioural SRAM models, and timing through the SRAMs rests on their typical
 views, so those paths are estimates.
 
+## Acceptance items of the statement of work
+
+| Item | State | Shown by |
+|---|---|---|
+| The block signs off at the targets | not met: no layout of the frozen RTL is routed to convergence; the last whole sign-off run (route-4, RTL e50e6b6, one commit before the freeze) is SIGNOFF FAIL | `runs/route-4.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `signoff/pending` |
+| No netlist or LEF read by the flow contains the withdrawn `fakeram7_256x256` | met for every netlist, DEF and LEF built, the hand-off views included, and seen to fail on a bad input | `make check-kit test-check-kit`, run in CI (clean clone of 8770acb) |
+| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-4's routed netlist (RTL e50e6b6): 7 cycles and 70.4 GB/s; not yet on a routed netlist of the frozen RTL | `runs/route-4.rst` (gatesim) |
+| The deliverables are present | the Verilog (`rtl/`), the flow library and kit setup script (`flow/`, `flow/kit_setup.sh`), the constraints (`flow/constraints/`), the netlist and routed GDS as make targets (`make finish`, `make views`), and the memory map (`doc/memory_map.rst`) | this repository |
+
 ## Layout of the repository
 
 | Path | Contents |
