@@ -87,7 +87,53 @@ budget 150 minutes, the schedule's second pass next).
 
   Against route-8's first pass (80,793) the classes agree within a few per cent, except ``Recheck``
   (markers that the router's own passes flag for checking again), which falls from 19,405 to 5,167.
+* The schedule's second pass (``{7 -2 3 8 8 8 0.950 1 1}``, which reroutes every net) then left 16,526
+  markers in 2 h 40 min (9,608 s), 31 h 41 min of processor time, at the same 47.7 GB peak, again
+  without a DRT-1231. The budget of 150 minutes was then spent, so no further pass started and the
+  database was written (kept outside the checkout for the next resume, which goes on at the
+  schedule's third pass). A CI run of this repository ran beside the last hour of this pass. The
+  markers by the four groups of workers that the pass runs one after another: 66,595, 54,275, 41,532,
+  28,627, 16,526. Its markers by class and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    460      0    274      0     24      0     34      0
+    EOL                  0    716      0    324      0    413      0     25      0      7      0      3
+    Metal Spacing      687    282      0   2432      0    666      0    112      0     17      0      4
+    Recheck             25    615      0    471      0     64      0      1      0      0      0      0
+    Short                0    733     29   1334      8    786      4     32      0      3      0      0
+    eolKeepOut           0   2934      0   1000      0   1835      0    132      0     30      0      9
+
+  .. image:: ../doc/images/route-9-markers.png
+
+  The map (``flow/scripts/route_markers.py`` and ``heat_map.py``, full scale 10 markers per square
+  micron, worst bin 49) shows what route-8's showed at a quarter of the density: markers wherever there
+  are cells, densest in the band between the south pins and the macros and in the channels between
+  macros.
 * Pass by pass, the router keeps its wires to itself until ``drt_steps`` ends, and its snapshot option
   wrote nothing after this pass (it does after each pass of the route stage's single call): a resumed
   run keeps its database only if it ends by its budget.
 
+What a converging run would cost
+--------------------------------
+
+The restart itself now works on the whole block, but each costs its first pass (89 minutes here) before
+any marker is removed, and nothing is kept until the run ends. The schedule's second pass took 2 h 40
+min on 14 threads with part of its memory in swap, against 2 h 11 min for route-8's first pass on 12.
+The third pass also reroutes every net; the passes after it reroute only nets at markers, and on the
+cut of the database the first of those was the dearest (1,237 s against 236 s for the pass before it).
+So detailed routing of this block does not converge inside one session: one session takes a restart
+and about two passes. ``make signoff`` from a clean checkout, which routes from scratch, cannot finish
+inside a session on this machine.
+
+Open
+----
+
+* The next resume starts from this run's database at the schedule's third pass
+  (``ROUTE_RESUME_START`` = 2), with a budget that ends it inside the session.
+* What makes the markers dense is still not removed. A lead not yet judged: in this kit the scan
+  flops (``SDFHx1``, 22,620 in the design), the clock gates and a few other cells carry M2 pins and
+  obstructions; in the scan flop they lie at five heights inside its row, three of them across most
+  of its 1.35 um width (from the kit's LEF). A window probe with
+  padding on those cells would judge it.
+* The marker-driven passes' cost on the whole block is not measured.

@@ -26,3 +26,4 @@ place-14,38946fd with the grid of 93e62ef and M5 every 5.4 um,base (worktree),pl
 views-2,52523e2,route-4 copy (RTL e50e6b6),hand-off views and their read-back (passed),,,,,,,,runs/views-2.rst
 ci-1,e2636bc,clean clone,CI (37 min 5 s on a loaded machine),,,,,,,,runs/ci-1.rst
 route-8,e199f97,base (worktree; global-routed database of place-13),detailed route (first pass),,,,0 after 13 rounds,80793 router violations after the first pass,,,runs/route-8.rst
+route-9,e199f97 with the scripts of 3494d86,base (worktree; route-8's first-pass database),detailed route (restart and the schedule's second pass),,,,,16526 router violations after the second pass,,,runs/route-9.rst

@@ -15,10 +15,11 @@ leaves 70,170 violations, which sign-off sees as shorts, DRC markers and long sl
 routed netlist's scan outputs show the chains' last flops, which the testbench rejects in functional
 operation and which kept the power and IR checks from running. What fails, and why, is listed in
 `signoff/pending` and `runs/route-4.rst`. The flow has since been reworked for closure (runs place-12 to
-route-8). Run route-8 took place-13's layout through the first pass of detailed routing, which left
-80,793 violations after 131 minutes on 12 threads; a pass of the router costs about two hours on this
-block, no layout of this flow has been routed to convergence, and there is no new sign-off run. CI runs
-the flow to detailed placement.
+route-9). Run route-8 took place-13's layout through the first pass of detailed routing, which left
+80,793 violations after 131 minutes on 12 threads, and run route-9 resumed it for one more pass, which
+left 16,526 after 2 h 40 min; a pass of the router costs two hours or more on this block, no layout of
+this flow has been routed to convergence, and there is no new sign-off run. CI runs the flow to
+detailed placement.
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ the flow to detailed placement.
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
 | Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
 | Global routing | no overflow | no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-4, place-10, route-6, route-7 |
-| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; later passes not finished | route-4, route-7, route-8 |
+| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; route-9, resumed from it (restart without DRT-1231 from 3494d86): 66,595 after the restart's first pass, 16,526 after the schedule's second pass (2 h 40 min on 14 threads, 47.7 GB); not converged | route-4, route-7, route-8, route-9 |
 | Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
 | Testbench on the netlist | every run passes | synthesised: all eleven runs pass; routed: each run fails only at the closing scan_out check | route-4 gatesim |
 
@@ -149,8 +150,9 @@ uses 8 threads, and detailed routing 12.
   over its block pins, sees the same feed as the source points; no routed database of this flow has
   them yet except through the final report's script.
 - CI starts the scan shift at global placement and runs it beside resizing and detailed placement; a
-  clean clone took 37 minutes on a loaded machine (run ci-1), and a clean clone of 8770acb passed in
-  29 min 1 s beside a 12-thread routing run, still over the 20 minutes aimed at, since synthesis,
+  clean clone took 37 minutes on a loaded machine (run ci-1), a clean clone of 8770acb passed in
+  29 min 1 s beside a 12-thread routing run, and one of 2fbcf5f in 37 min 7 s beside a 14-thread
+  routing run that held the machine's memory, still over the 20 minutes aimed at, since synthesis,
   floorplan and global placement alone take about 19 minutes.
 - Known misses that need a change: `rsp_ready` into the response clock gates (-40.0 ps after route-7's
   tree), the byte-enable port registers 96 to 101 ps after the tree's mean, which hang from a repair
