@@ -114,6 +114,40 @@ budget 150 minutes, the schedule's second pass next).
   wrote nothing after this pass (it does after each pass of the route stage's single call): a resumed
   run keeps its database only if it ends by its budget.
 
+Window probes of two leads
+--------------------------
+
+``flow/scripts/probe_window.tcl`` (with its options of this run) cut place-13's global-routed database
+to route-8's slice (x 140 to 180 um, 16,980 instances), optionally padded the cells that carry M2
+shapes (``SDFH*``, ``ICG*``, ``DFF*``, ``DHL*``, ``DLL*``, ``XOR2x1``, ``XNOR2x1``, ``NAND3x2``,
+``NOR3x2``, ``FAx1``; 102 masters) and legalised again, or changed global routing's M2 adjustment,
+and routed it globally; ``probe_route.tcl`` then ran the router's first pass on 4 threads. The three
+probes ran side by side and were stopped in their second pass.
+
+.. list-table:: First pass on the slice
+   :header-rows: 1
+
+   * - Probe
+     - Markers
+     - Time
+   * - route-8's slice, as placed (run route-8)
+     - 4,203
+     - 19 min 46 s
+   * - one site of padding each side of the M2 cells (legalising moved cells at most 1.6 um)
+     - 4,332 (+3%)
+     - 17 min 57 s
+   * - two sites of padding each side
+     - 4,661 (+11%)
+     - 18 min 24 s
+   * - M2 adjustment 0.5 in global routing (from 0.25; M3 0.25, M4 to M7 0.15 as before)
+     - 3,726 (-11%)
+     - 17 min 35 s
+
+Padding the cells with M2 shapes adds markers rather than removing them, so they are not spaced
+apart. Reserving half of M2 in global routing removes a tenth of the first pass's markers on the slice;
+it is a candidate for the flow's global routing, not yet judged on the whole block's global routing
+(overflow) or on later passes.
+
 What a converging run would cost
 --------------------------------
 
@@ -131,9 +165,9 @@ Open
 
 * The next resume starts from this run's database at the schedule's third pass
   (``ROUTE_RESUME_START`` = 2), with a budget that ends it inside the session.
-* What makes the markers dense is still not removed. A lead not yet judged: in this kit the scan
-  flops (``SDFHx1``, 22,620 in the design), the clock gates and a few other cells carry M2 pins and
-  obstructions; in the scan flop they lie at five heights inside its row, three of them across most
-  of its 1.35 um width (from the kit's LEF). A window probe with
-  padding on those cells would judge it.
+* What makes the markers dense is still not removed. In this kit the scan flops (``SDFHx1``, 22,620 in
+  the design), the clock gates and some XOR/XNOR, NAND3x2 and NOR3x2 cells carry M2 pins and
+  obstructions; in the scan flop they lie at five heights inside its row, three of them across most of
+  its 1.35 um width (from the kit's LEF). Window probes (below) found that padding those cells does not
+  remove markers.
 * The marker-driven passes' cost on the whole block is not measured.

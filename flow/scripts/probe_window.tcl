@@ -6,7 +6,9 @@
 #   PROBE_X0, PROBE_X1    the window's left and right edges (um); PROBE_Y0, PROBE_Y1 optional (um)
 #   PROBE_GRID            "keep" or a grid script such as flow/scripts/pdn.tcl
 #   PROBE_THREADS         threads
-# The layer settings are those of grt_pre.tcl.
+#   PROBE_PAD_MASTERS     optional: master patterns given PROBE_PAD_SITES of padding each side, legalised again
+#   PROBE_ADJUST          optional: global routing's layer adjustments (grt_pre.tcl's by default)
+# The routing layers are those of grt_pre.tcl.
 set_thread_count $::env(PROBE_THREADS)
 read_db $::env(PROBE_IN)
 set block [ord::get_db_block]
@@ -69,8 +71,27 @@ if {$::env(PROBE_GRID) ne "keep"} {
   puts "probe_window: grid built again from $::env(PROBE_GRID)"
 }
 
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+# optional: padding in sites on each side of the cells of PROBE_PAD_MASTERS (patterns), then legalised again
+if {[info exists ::env(PROBE_PAD_MASTERS)] && $::env(PROBE_PAD_MASTERS) ne ""} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $::env(PROBE_PAD_MASTERS) {
+        if {[string match $pattern [$master getName]]} { lappend masters [$master getName] }
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left $::env(PROBE_PAD_SITES) -right $::env(PROBE_PAD_SITES)
+  detailed_placement
+  check_placement
+  puts "probe_window: $::env(PROBE_PAD_SITES) sites of padding each side of [llength $masters] masters"
+}
+
+# optional: global routing's adjustments, as "M2-M3 0.25 M4-M7 0.15" (grt_pre.tcl's by default)
+set adjustments [expr {[info exists ::env(PROBE_ADJUST)] && $::env(PROBE_ADJUST) ne "" ?
+  $::env(PROBE_ADJUST) : "M2-M3 0.25 M4-M7 0.15"}]
+foreach {layers adjustment} $adjustments { set_global_routing_layer_adjustment $layers $adjustment }
+puts "probe_window: layer adjustments $adjustments"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 30 -verbose
 write_db $::env(PROBE_OUT)

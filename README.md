@@ -134,7 +134,10 @@ uses 8 threads, and detailed routing 12.
   pins takes the pin as its own while all its access points lie beyond the edge. From 3494d86 the
   restart first strips the wires of every net with a cut on one of its own pins (603 nets on route-8's
   database) and routes them again; a cut of the database that stopped on DRT-1231 then ran to zero
-  markers (`runs/route-9.rst`). Detailed routing does not fit a session.
+  markers (`runs/route-9.rst`). Resumed on the whole block, the schedule's second pass then cut the
+  markers from 66,595 to 16,526 in 2 h 40 min. On route-8's slice, padding the cells that carry M2
+  shapes (the scan flops among them) added markers, and reserving half of M2 in global routing removed
+  11% of the first pass's. Detailed routing does not fit a session.
 - Global routing's own repair was stopped in route-7: it read -512.8 ps over 1,670 endpoints, against
   -4.3 ps from the same routes in a separate session, and would have taken hours. The repair is left to
   the eco stage (38946fd), and the difference is open. Route-5's stop at global routing's set-up
