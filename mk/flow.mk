@@ -14,7 +14,7 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco eco-scan-out route-image place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan flow-clean
+.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco eco-scan-out route-image eco-resumed place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan flow-clean
 
 kit: build/kit/asap7/kit.stamp
 
@@ -135,14 +135,26 @@ eco-scan-out: finish
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) FLOW_VARIANT=eco \
 	  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp do-6_report do-gds
 
-# repair round on the routed database, then the final report and GDS of the eco variant
+# repair round on the routed database, then the final report and GDS of the eco variant; eco-resumed
+# starts from the database that route-resume wrote. No routing pass starts after ECO_ROUTE_BUDGET
+# minutes (0: none), and antennas are checked only once no marker is left
 eco_results := $(flow_work)/results/asap7/kochab_pwc/eco
+ECO_ROUTE_BUDGET ?= 0
 
-eco: route
+define eco_stage
 	mkdir -p $(eco_results) $(flow_work)/logs/asap7/kochab_pwc/eco $(flow_work)/reports/asap7/kochab_pwc/eco
-	ECO_RESULTS=$(eco_results) $(flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	ECO_RESULTS=$(eco_results) ECO_SOURCE=$(1) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) $(flow_make) run \
+	  NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) FLOW_VARIANT=eco \
 	  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp do-6_report do-gds
+endef
+
+eco: route
+	$(call eco_stage,5_route.odb)
+
+eco-resumed:
+	@test -f $(flow_results)/5_2_route_resumed.odb || { echo "eco-resumed: no $(flow_results)/5_2_route_resumed.odb" >&2; exit 1; }
+	$(call eco_stage,5_2_route_resumed.odb)
 
 # static drop on the placed database at the sign-off feed points, and its map (full scale 14 mV, 2%)
 ir_work := $(flow_work)/ir

@@ -1,6 +1,7 @@
 # antennas after detailed routing. Each round repairs them and routes again pass by pass (drt_steps.tcl):
 # the router's own call on a routed database would first spend three whole passes that fix nothing
 # (run route-8). The flow's own repair loop is skipped for that reason (SKIP_ANTENNA_REPAIR_POST_DRT).
+# The kit's LEF files carry no antenna rules, so check_antennas finds nothing here and no round runs.
 source [file join [file dirname [info script]] drt_steps.tcl]
 set_debug_level DRT snapshot 0
 set round 0

@@ -1,7 +1,8 @@
 # one repair round on the routed database, written as the fill stage of the ECO variant, whose final
 # report and GDS the flow then makes
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# the route stage's sdc is global routing's, copied
+load_design $::env(ECO_SOURCE) 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(KOCHAB_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -64,7 +65,11 @@ global_route -end_incremental
 # pass by pass: the router's own call on a routed database spends three whole passes before it fixes
 # anything (run route-8); the first pass here routes the nets that lost their wires
 source [file join [file dirname [info script]] drt_steps.tcl]
-drt_steps $::env(REPORTS_DIR)/6_eco_drc.rpt 0
+set left [drt_steps $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_ROUTE_BUDGET)]
+utl::info FLW 911 "eco: $left markers left"
+if {$left == 0} {
+  source [file join [file dirname [info script]] drt_post.tcl]
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
