@@ -39,7 +39,7 @@ signoff: finish eco
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step SCAN_SHIFT_ODB=$(abspath $(VIEWS_ODB)) || echo $$step >> $(signoff_failed); \
 	done
-	judged=$$(sed -n 's/^odb *= *"\(.*\)"/\1/p' $(CONFIG)); \
+	judged=$$(sed -n 's/^final *= *"\(.*\)"/\1/p' $(CONFIG)).odb; \
 	  [ "$$(realpath -m $$judged)" = "$$(realpath -m $(VIEWS_ODB))" ] || \
 	  { echo "signoff: $(CONFIG) judges $$judged, but the views come from $(VIEWS_ODB)"; echo files >> $(signoff_failed); }
 	set -o pipefail; signoff run $(CONFIG) $(SIGNOFF_ARGS) | tee build/signoff_run.log || echo signoff-run >> $(signoff_failed)

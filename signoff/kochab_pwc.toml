@@ -3,10 +3,15 @@ design = "design.json"
 # a whole run on the routed block takes longer than the stock time-outs allow
 patience = 4
 
+# the final database; -D final=PATH (without .odb) judges another, for example a routed database
+# before the eco stage, in a run with --only
+[vars]
+final = "build/flow/results/asap7/kochab_pwc/eco/6_final"
+
 [files]
 synth = "build/flow/results/asap7/kochab_pwc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kochab_pwc/eco/6_final.odb"
-gds = "build/flow/results/asap7/kochab_pwc/eco/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"
