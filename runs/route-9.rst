@@ -160,6 +160,24 @@ So detailed routing of this block does not converge inside one session: one sess
 and about two passes. ``make signoff`` from a clean checkout, which routes from scratch, cannot finish
 inside a session on this machine.
 
+Gate-level runs on the routed netlist
+-------------------------------------
+
+Routing changes no cell, so this run's database carries the netlist that the eco stage starts from, of
+the frozen RTL, with the scan outputs gated by ``scan_mode``. Sign-off's gate-level check ran on it and
+on the synthesised netlist (commit a481814, 2 jobs, 790 s, beside route-10's router)::
+
+  signoff run signoff/kochab_pwc.toml --only gatesim -j 2 -D final=<this run's database>
+  FAIL  gatesim      24 of 25 items passed, 790 s
+          fail pending/*: nothing fails under the pending row kochab_pwc:gatesim: remove the row
+
+Every bench run passes on both netlists, from three random starts and from all ones, the reset cases
+and the evict run's plru_neighbours included. The routed netlist prints the RTL's figures: hit
+throughput 70.4 GB/s, read-hit latency 7 cycles, 0.507 evicting writes per cycle and 54.05 GB/s in the
+workload. The only failure is the pending row written for route-4, whose routed netlist failed the
+closing ``scan_out`` check, and the row is removed. The eco stage adds repair buffers, so its netlist
+must pass again.
+
 Open
 ----
 

@@ -28,8 +28,8 @@ detailed placement.
 | Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed: setup -531.6 ps at SS, -202.3 ps at FF, on lane 1's macro write data, through one buffer stage of 800 ps; placed: -12.5 ps at e50e6b6, -61.4 ps with the lanes' uncorrectable flag registered | route-4, place-7, place-10 |
 | Hold at SS and FF | 8 ps uncertainty | routed: -304 ps at SS, 1,524 endpoints, on scan inputs; no repair on the routed database yet. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,143 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-4, route-7, place-12 |
 | Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-4, route-7 |
-| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL and on the routed netlist | bench run test=latency; route-4 gatesim |
-| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL and on the routed netlist | bench run test=hit; route-4 gatesim |
+| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-9's routed netlist (RTL 1c9e080) | bench run test=latency; route-9 gatesim |
+| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-9's routed netlist | bench run test=hit; route-9 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
 | Standard cells | about 50,000 | 107,737 at synthesis; 140,477 instances at global routing, with 16,263 hold buffers, the tree and taps | route-4 |
 | Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 56.0% (with a site of padding each side of every cell, since dropped; 56.0% without it in route-6's probe) | place-12, route-6 |
@@ -39,7 +39,7 @@ detailed placement.
 | Global routing | no overflow | no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-4, place-10, route-6, route-7 |
 | Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; route-9, resumed from it (restart without DRT-1231 from 3494d86): 66,595 after the restart's first pass, 16,526 after the schedule's second pass (2 h 40 min on 14 threads, 47.7 GB); not converged | route-4, route-7, route-8, route-9 |
 | Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
-| Testbench on the netlist | every run passes | synthesised: all eleven runs pass; routed: each run fails only at the closing scan_out check | route-4 gatesim |
+| Testbench on the netlist | every run passes | every run passes on the synthesised netlist and on route-9's routed netlist (RTL 1c9e080), from three random starts and from all ones; the eco stage's netlist has not run | route-9 gatesim |
 
 The measured figures come from the runs recorded in `runs/`. The bench figures are RTL simulation
 with the project's own behavioural SRAM models, and timing through the SRAMs rests on their typical
@@ -51,7 +51,7 @@ views, so those paths are estimates.
 |---|---|---|
 | The block signs off at the targets | not met: no layout of the frozen RTL is routed to convergence; the last whole sign-off run (route-4, RTL e50e6b6, one commit before the freeze) is SIGNOFF FAIL | `runs/route-4.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `signoff/pending` |
 | No netlist or LEF read by the flow contains the withdrawn `fakeram7_256x256` | met for every netlist, DEF and LEF built, the hand-off views included, and seen to fail on a bad input | `make check-kit test-check-kit`, run in CI (clean clone of 8770acb) |
-| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-4's routed netlist (RTL e50e6b6): 7 cycles and 70.4 GB/s; not yet on a routed netlist of the frozen RTL | `runs/route-4.rst` (gatesim) |
+| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-9's routed netlist of the frozen RTL: 7 cycles and 70.4 GB/s, every run passing; not yet on the eco stage's netlist, which adds repair buffers | `runs/route-9.rst` (gatesim) |
 | The deliverables are present | the Verilog (`rtl/`), the flow library and kit setup script (`flow/`, `flow/kit_setup.sh`), the constraints (`flow/constraints/`), the netlist and routed GDS as make targets (`make finish`, `make views`), and the memory map (`doc/memory_map.rst`) | this repository |
 
 ## Layout of the repository
@@ -101,9 +101,9 @@ uses 8 threads, and detailed routing 12.
 ## State of the work
 
 - The RTL, the testbench and the reference model are complete, and every bench run passes on the RTL.
-  The synthesised netlist passed every run of the bench of its time; the reset cases of 2ed6598 and
-  the evict run's plru_neighbours have not yet run on a netlist. On the routed netlist of run route-4
-  every run gives the RTL's figures and fails only at its closing check that `scan_out` reads 0.
+  Every bench run passes on the synthesised netlist and on route-9's routed netlist of the frozen RTL,
+  from three random starts and from all ones, with the RTL's figures (sign-off's gate-level check,
+  `runs/route-9.rst`).
   Mutants pass their bars (28 of 30 over all modules at RTL 1c9e080 with bench 2ed6598, control draw
   20 of 20, run mutants2); the two survivors and why they stay are in `runs/function.rst`, with each
   reset case and the run that covers it.
