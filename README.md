@@ -16,10 +16,10 @@ routed netlist's scan outputs show the chains' last flops, which the testbench r
 operation and which kept the power and IR checks from running. What fails, and why, is listed in
 `signoff/pending` and `runs/route-4.rst`. The flow has since been reworked for closure (runs place-12 to
 route-9). Run route-8 took place-13's layout through the first pass of detailed routing, which left
-80,793 violations after 131 minutes on 12 threads, and run route-9 resumed it for one more pass, which
-left 16,526 after 2 h 40 min; a pass of the router costs two hours or more on this block, no layout of
-this flow has been routed to convergence, and there is no new sign-off run. CI runs the flow to
-detailed placement.
+80,793 violations after 131 minutes on 12 threads, and runs route-9 and route-10 resumed it, which left
+16,526 and then 412 (`runs/route-10.rst`). A restart of the router costs about 100 minutes on this
+block before it removes a marker, no layout of this flow has been routed to convergence, and there is
+no new sign-off run. CI runs the flow to detailed placement.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ detailed placement.
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
 | Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
 | Global routing | no overflow | no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-4, place-10, route-6, route-7 |
-| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; route-9, resumed from it (restart without DRT-1231 from 3494d86): 66,595 after the restart's first pass, 16,526 after the schedule's second pass (2 h 40 min on 14 threads, 47.7 GB); not converged | route-4, route-7, route-8, route-9 |
+| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; route-9, resumed from it (restart without DRT-1231 from 3494d86): 66,595 after the restart's first pass, 16,526 after the schedule's second pass (2 h 40 min on 14 threads, 47.7 GB); route-10, resumed from route-9: 19,464 after the restart, 2,541 and 412 after two passes that reroute the nets at markers (112 and 42 min), most of the rest in a few clusters of the south pin band; not converged | route-4, route-7, route-8, route-9, route-10 |
 | Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
 | Testbench on the netlist | every run passes | every run passes on the synthesised netlist and on route-9's routed netlist (RTL 1c9e080), from three random starts and from all ones; the eco stage's netlist has not run | route-9 gatesim |
 
@@ -49,7 +49,7 @@ views, so those paths are estimates.
 
 | Item | State | Shown by |
 |---|---|---|
-| The block signs off at the targets | not met: no layout of the frozen RTL is routed to convergence; the last whole sign-off run (route-4, RTL e50e6b6, one commit before the freeze) is SIGNOFF FAIL | `runs/route-4.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `signoff/pending` |
+| The block signs off at the targets | not met: no layout of the frozen RTL is routed to convergence (412 router violations left in route-10); the last whole sign-off run (route-4, RTL e50e6b6, one commit before the freeze) is SIGNOFF FAIL | `runs/route-4.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `runs/route-10.rst`, `signoff/pending` |
 | No netlist or LEF read by the flow contains the withdrawn `fakeram7_256x256` | met for every netlist, DEF and LEF built, the hand-off views included, and seen to fail on a bad input | `make check-kit test-check-kit`, run in CI (clean clone of 8770acb) |
 | The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-9's routed netlist of the frozen RTL: 7 cycles and 70.4 GB/s, every run passing; not yet on the eco stage's netlist, which adds repair buffers | `runs/route-9.rst` (gatesim) |
 | The deliverables are present | the Verilog (`rtl/`), the flow library and kit setup script (`flow/`, `flow/kit_setup.sh`), the constraints (`flow/constraints/`), the netlist and routed GDS as make targets (`make finish`, `make views`), and the memory map (`doc/memory_map.rst`) | this repository |
@@ -135,9 +135,13 @@ uses 8 threads, and detailed routing 12.
   restart first strips the wires of every net with a cut on one of its own pins (603 nets on route-8's
   database) and routes them again; a cut of the database that stopped on DRT-1231 then ran to zero
   markers (`runs/route-9.rst`). Resumed on the whole block, the schedule's second pass then cut the
-  markers from 66,595 to 16,526 in 2 h 40 min. On route-8's slice, padding the cells that carry M2
+  markers from 66,595 to 16,526 in 2 h 40 min. Run route-10 resumed from there with the passes that
+  reroute only nets at markers: 19,464 markers after its restart, then 2,541 and 412
+  (`runs/route-10.rst`). On route-8's slice, padding the cells that carry M2
   shapes (the scan flops among them) added markers, and reserving half of M2 in global routing removed
-  11% of the first pass's. Detailed routing does not fit a session.
+  11% of the first pass's. Detailed routing does not fit a session: each restart costs about 100
+  minutes before the first pass that removes markers. The eco stage can run on route-10's database
+  (`make eco-resumed`), so that its one restart serves the markers left and the repaired nets.
 - Global routing's own repair was stopped in route-7: it read -512.8 ps over 1,670 endpoints, against
   -4.3 ps from the same routes in a separate session, and would have taken hours. The repair is left to
   the eco stage (38946fd), and the difference is open. Route-5's stop at global routing's set-up
