@@ -59,7 +59,10 @@ From the router's log, after the last pass::
 The map (``route_markers.py`` and ``heat_map.py``, as ``make marker-map`` draws them) shows that most
 of what is left lies in a few clusters of the south pin band, under the macros: 111 markers in the
 10 um square at x 250, y 10 um, 70 at x 130, 44 at x 90 and 42 at x 120. Elsewhere single markers
-remain.
+remain. Read from the marker file, 324 of the 412 lie below y 27 um, the macros' lower edge, and 182
+name a clock net, mostly the gated clocks of lanes 1 and 2's ``place`` and ``rsp_entry`` registers
+(71 and 50 markers for lane 1, 22 and 38 for lane 2), whose leaves run through the pin band; 40 name
+a supply net.
 
 What changed in the flow
 ------------------------
