@@ -136,14 +136,17 @@ eco-scan-out: finish
 	  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp do-6_report do-gds
 
 # repair round on the routed database, then the final report and GDS of the eco variant; eco-resumed
-# starts from the database that route-resume wrote. No routing pass starts after ECO_ROUTE_BUDGET
-# minutes (0: none), and antennas are checked only once no marker is left
+# starts from the database that route-resume wrote. Its routing goes on with the router's schedule at
+# pass ECO_ROUTE_START (that after the resumed run's last), no pass starts after ECO_ROUTE_BUDGET minutes
+# (0: none), and antennas are checked only once no marker is left
 eco_results := $(flow_work)/results/asap7/kochab_pwc/eco
 ECO_ROUTE_BUDGET ?= 0
+ECO_ROUTE_START ?= 3
 
 define eco_stage
 	mkdir -p $(eco_results) $(flow_work)/logs/asap7/kochab_pwc/eco $(flow_work)/reports/asap7/kochab_pwc/eco
-	ECO_RESULTS=$(eco_results) ECO_SOURCE=$(1) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) $(flow_make) run \
+	ECO_RESULTS=$(eco_results) ECO_SOURCE=$(1) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_ROUTE_START=$(ECO_ROUTE_START) \
+	  $(flow_make) run \
 	  NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) FLOW_VARIANT=eco \
 	  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp do-6_report do-gds

@@ -65,7 +65,7 @@ global_route -end_incremental
 # pass by pass: the router's own call on a routed database spends three whole passes before it fixes
 # anything (run route-8); the first pass here routes the nets that lost their wires
 source [file join [file dirname [info script]] drt_steps.tcl]
-set left [drt_steps $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_ROUTE_BUDGET)]
+set left [drt_steps $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_ROUTE_BUDGET) $::env(ECO_ROUTE_START)]
 utl::info FLW 911 "eco: $left markers left"
 if {$left == 0} {
   source [file join [file dirname [info script]] drt_post.tcl]
