@@ -77,6 +77,72 @@ What changed in the flow
 * Sign-off names the final database through a variable (``-D final=PATH``), so that a run with
   ``--only`` can judge a routed database before the eco stage.
 
+Checks on this database
+-----------------------
+
+Routing changes no cell, so this database carries the netlist that the eco stage repairs. Sign-off's
+RTL, timing and electrical checks ran on it (commit a481814 and later, ``-D final=<this run's
+database>``, 4 jobs each, beside a CI run).
+
+``signoff run signoff/kochab_pwc.toml --only rtl`` (1,330 s) passed every item but one, which says that
+the pending row written for route-4 has nothing left under it, so the row is removed::
+
+  FAIL  rtl          7 of 8 items passed, 1330 s
+          fail pending/*: nothing fails under the pending row kochab_pwc:rtl: remove the row
+          note: compared only with scan_enable = 0, scan_mode = 0
+          note: not a full proof: 485 of 71035 compare points rest on 20000 random cycles
+          (u_tag_pipe.group[1].macro.macro/wd_in[43], ... and 482 more)
+
+So every register of the RTL of 1c9e080 has its partner in the routed netlist, and the 21 unmatched
+registers of route-4 are gone with the per-entry register arrays. The 485 compare points into the
+second tag macro's write data are matched by simulation only, not proved.
+
+``--only slack,clocks,electrical`` gave, before any repair on the routed wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (functional mode)
+     - SS
+     - TT
+     - FF
+   * - setup
+     - -674.1 ps, 3,171 endpoints (``u_tag_pipe.t_entry_raw[0].word[38]`` to ``row[0].word[20]``)
+     - -460.7 ps, 680 endpoints (``req_data[485]`` to lane 3's ``a_data[101]``)
+     - -374.6 ps, 163 endpoints (the same)
+   * - hold
+     - -357.2 ps, 2,356 endpoints (``u_data_path.c_valid`` to lane 1's ``rsp_entry[0].data[120]``
+       scan input)
+     - -346.9 ps, 4,240 endpoints
+     - see report
+   * - output setup
+     - -250.5 ps at ``rsp_data[96]``, 56 of 1,143
+     - -147.6 ps, 12
+     -
+   * - output hold
+     - -32.6 ps at ``mreq_data[392]``, 112
+     - -45.7 ps, 187
+     -
+   * - recovery
+     - -114.9 ps, ``rst_n`` into the core reset synchroniser
+     -
+     -
+   * - pulse width
+     - -141.9 ps at 12 clock pins of lane 1's ``rsp_entry[2]`` registers
+     - -144.1 ps, 12
+     -
+   * - slew
+     - 1,301 pins over 320 ps, worst 2.575 ns at ``scan_out_gate_1/A``
+     - 881 pins
+     - 805 pins
+   * - capacitance
+     - 25 pins over, worst 109.5 fF at lane 3's ``slot[3].data[31]`` (limit 46.08 fF)
+     - 25
+     - 25
+
+These are the eco stage's starting figures. Its repairs of setup, hold and design rules over every
+endpoint have not run on the whole block.
+
 Open
 ----
 

@@ -25,8 +25,8 @@ no new sign-off run. CI runs the flow to detailed placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed: setup -531.6 ps at SS, -202.3 ps at FF, on lane 1's macro write data, through one buffer stage of 800 ps; placed: -12.5 ps at e50e6b6, -61.4 ps with the lanes' uncorrectable flag registered | route-4, place-7, place-10 |
-| Hold at SS and FF | 8 ps uncertainty | routed: -304 ps at SS, 1,524 endpoints, on scan inputs; no repair on the routed database yet. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,143 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-4, route-7, place-12 |
+| Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed, before the eco stage's repairs: -674.1 ps at SS over 3,171 endpoints, -374.6 ps at FF (route-10, frozen RTL); route-4: -531.6 ps at SS; placed: -12.5 ps at e50e6b6, -61.4 ps with the lanes' uncorrectable flag registered | route-10, route-4, place-7, place-10 |
+| Hold at SS and FF | 8 ps uncertainty | routed, before the eco stage's repairs: -357.2 ps at SS over 2,356 endpoints, on scan inputs (route-10); route-4: -304 ps. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,143 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-10, route-4, route-7, place-12 |
 | Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-4, route-7 |
 | Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-9's routed netlist (RTL 1c9e080) | bench run test=latency; route-9 gatesim |
 | Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-9's routed netlist | bench run test=hit; route-9 gatesim |
@@ -165,8 +165,8 @@ uses 8 threads, and detailed routing 12.
   tree), the byte-enable port registers 96 to 101 ps after the tree's mean, which hang from a repair
   buffer 88 um north of them (route-7), the clock gates clocked about 150 ps ahead of their registers,
   the tree nets that reach registers, which route-4 routed on M2 and M3, and the drop in the band south
-  of the macros (place-13). The RTL check passes on the synthesised netlist of 1c9e080 (run synth-1);
-  no routed netlist of it has been checked.
+  of the macros (place-13). The RTL check passes on the synthesised netlist of 1c9e080 (run synth-1)
+  and on route-10's routed netlist, with 485 of 71,035 compare points matched by simulation only.
 
 ## RTL freeze
 
