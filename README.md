@@ -158,8 +158,9 @@ uses 8 threads, and detailed routing 12.
   them yet except through the final report's script.
 - CI starts the scan shift at global placement and runs it beside resizing and detailed placement; a
   clean clone took 37 minutes on a loaded machine (run ci-1), a clean clone of 8770acb passed in
-  29 min 1 s beside a 12-thread routing run, and one of 2fbcf5f in 37 min 7 s beside a 14-thread
-  routing run that held the machine's memory, still over the 20 minutes aimed at, since synthesis,
+  29 min 1 s beside a 12-thread routing run, one of 2fbcf5f in 37 min 7 s beside a 14-thread
+  routing run that held the machine's memory, and one of 4cf8564 in 33 min 54 s beside sign-off's
+  checks on route-10's database. That is still over the 20 minutes aimed at, since synthesis,
   floorplan and global placement alone take about 19 minutes.
 - Known misses that need a change: `rsp_ready` into the response clock gates (-40.0 ps after route-7's
   tree), the byte-enable port registers 96 to 101 ps after the tree's mean, which hang from a repair
