@@ -140,6 +140,9 @@ second tag macro's write data are matched by simulation only, not proved.
      - 25
      - 25
 
+The clocks check of the same run had not finished after 68 minutes (its audit of the tree at SS in
+both modes, one thread each) and was stopped to end the session, so it gave no figure.
+
 These are the eco stage's starting figures. Its repairs of setup, hold and design rules over every
 endpoint have not run on the whole block.
 
