@@ -146,11 +146,13 @@ ECO_ROUTE_START ?= 3
 ECO_SETUP_PASSES ?= 300
 ECO_REPAIR_MINUTES ?= 60
 ECO_REPAIRED ?= 0
+# congestion rounds of the global routing of the changed nets, whose overflow the detailed router takes
+ECO_GRT_ITERATIONS ?= 20
 
 define eco_stage
 	mkdir -p $(eco_results) $(flow_work)/logs/asap7/kochab_pwc/eco $(flow_work)/reports/asap7/kochab_pwc/eco
 	ECO_RESULTS=$(eco_results) ECO_SOURCE=$(1) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_ROUTE_START=$(ECO_ROUTE_START) \
-	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES) ECO_REPAIRED=$(ECO_REPAIRED) \
+	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES) ECO_REPAIRED=$(ECO_REPAIRED) ECO_GRT_ITERATIONS=$(ECO_GRT_ITERATIONS) \
 	  $(flow_make) run \
 	  NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) FLOW_VARIANT=eco \

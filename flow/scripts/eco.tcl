@@ -143,7 +143,14 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
     incr touched
   }
   utl::info FLW 910 "eco: $touched nets rerouted"
-  global_route -end_incremental
+  # Global routing of the changed nets, with its congestion rounds bounded and the overflow left to the
+  # detailed router. Without -allow_congestion the incremental call keeps adding the nets that cross a
+  # congested gcell and routing them all again: in run eco-1 it had not ended after 185 minutes on one
+  # thread, where the whole layout's global routing takes 16 minutes
+  set grt_started [clock seconds]
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_GRT_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  utl::info FLW 915 "eco: global routing of the changed nets took [expr {[clock seconds] - $grt_started}] s"
   foreach name $repeaters {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
