@@ -94,11 +94,17 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set name eco_clock_repeater_[llength $repeaters]
-    utl::info FLW 913 [format "eco: %s, %.1f um of wire for pins %.1f um apart, gets %s at (%.1f, %.1f)" \
-      [$net getName] [expr {$length / double($dbu)}] [expr {$half_perimeter / double($dbu)}] $name $x $y]
+    set load {}
+    foreach iterm [$net getITerms] { if {$iterm ne $driver} { set load $iterm } }
     insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    lappend repeaters $name
+    # the repeater by what it drives, since insert_buffer may name it otherwise (run eco-2 found no
+    # instance of the name asked for)
+    set repeater {}
+    foreach iterm [[$load getNet] getITerms] { if {[$iterm isOutputSignal]} { set repeater [[$iterm getInst] getName] } }
+    utl::info FLW 913 [format "eco: %s, %.1f um of wire for pins %.1f um apart, gets %s at (%.1f, %.1f)" \
+      [$net getName] [expr {$length / double($dbu)}] [expr {$half_perimeter / double($dbu)}] $repeater $x $y]
+    lappend repeaters $repeater
   }
   # the port budgets follow the tree, so the constraints are read again on the mended tree
   if {[llength $repeaters]} { source $::env(KOCHAB_SDC) }
@@ -151,8 +157,15 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_GRT_ITERATIONS) \
     -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
   utl::info FLW 915 "eco: global routing of the changed nets took [expr {[clock seconds] - $grt_started}] s"
+  # the repaired database, from which the stage can route again (ECO_REPAIRED=1) should the routing below
+  # be stopped; written before anything else can fail
+  orfs_write_db $::env(ECO_RESULTS)/6_0_eco_repaired.odb
   foreach name $repeaters {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 916 "eco: clock repeater $name is no longer in the design"
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -163,9 +176,6 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
         [expr {([$box dx] + [$box dy]) / double($dbu)}] [expr {$guide / double($dbu)}]]
     }
   }
-  # the repaired database, from which the stage can route again (ECO_REPAIRED=1) should the routing below
-  # be stopped
-  orfs_write_db $::env(ECO_RESULTS)/6_0_eco_repaired.odb
 }
 # pass by pass: the router's own call on a routed database spends three whole passes before it fixes
 # anything (run route-8); the first pass here routes the nets that lost their wires
