@@ -131,7 +131,7 @@ Global routing of the changed nets
 ----------------------------------
 
 ``global_route -end_incremental`` then routed the 30,082 nets that had lost their wires. It ran on one
-thread in FastRoute's maze stage and switched off the non-default rule (double width and spacing) of
+thread in FastRoute's maze stage and switched off the non-default rule (double spacing; CTS_NDR rules on M4 to M7, read in run eco-2) of
 four of lane 1's gated clock nets, one by one, to relieve congestion (GRT-0273). It had not ended after
 185 minutes, when the session stopped; the repaired database is written only once it ends, and the
 router's restart (about 100 minutes on this block) comes after it. The base flow's whole global routing
