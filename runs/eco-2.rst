@@ -115,6 +115,71 @@ the eco stage keeps route-10's wires of every net that it does not change.
 Routing
 -------
 
-The router's restart pass was under way when this part was written. A stop file
-(``6_eco_drc.rpt.stop``) ends the routing after that pass, so that the final report, the GDS and
-sign-off's timing checks fit the session.
+The router's restart pass (the stage's pass 0, ``{7 0 3 8 8 8 0.950 3 1}``) began 14 minutes after
+global routing ended and ran slower than route-10's (30% of its workers after 50 minutes, where
+route-10's whole pass took 98), with 46 GB of memory and 22 GB of swap in use. At 30% of its workers
+it counted 2,619,994 violations, where route-10's restart pass counted 6,664 at the same point and
+19,464 at its end. The run was stopped there, after 50 minutes of the pass; the
+repaired database before routing is kept (``6_0_eco_repaired.odb``).
+
+A cut of the repaired database to the core's south-west corner (x and y 0 to 40 um,
+``probe_cut_routed.tcl``; nets that lose a pin lose their wires) and the same cut of route-10's database,
+each given the stage's restart pass on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Cells
+     - Hold buffers
+     - Markers after the restart pass
+   * - route-10
+     - 7,089
+     - 2,088
+     - 2,175
+   * - eco-2, repaired
+     - 8,776
+     - 3,772
+     - 140,253, then DRT-0206 (connectivity check) in post-processing
+
+The markers follow the hold buffers. Of the stage's 15,716 hold buffers, 6,052 lie in the 40 um along the
+core's west edge and 4,932 in the 30 um south band beside it, on top of the 13,263 that route-10 already
+had; in the corner cut hold buffers make 43% of the cells. A sample of 20 of them, traced through their
+chains: the west ones delay lane 0's ``place`` and ``slot`` data and check registers into the logic
+behind them, the south ones lane 1's ``slot`` and ``place`` registers and a few ``mrd_data`` input pins.
+The chains were traced only to the first gate behind them, not to their endpoints, so why those paths
+need padding was not measured. A likely cause, reasoned and not checked: with the root net mended, the
+plain registers of lanes 0 and 1 are clocked about 400 ps earlier than in route-10, while the gated
+clocks of the registers that their data reach are among the clock nets still detoured in route-10's
+wires, which the stage keeps.
+
+The eco stage keeps route-10's wires of every net that it does not change, so it cannot mend the
+detoured gated clocks, and its hold repair then pads their paths more densely than the router can
+route, as the corner cut shows. The next layout comes from a new global
+routing of route-8's tree with the tree's rules removed (``grt_pre.tcl`` of 2b978cf), judged by its
+clock-net detours and the clock arrivals from its guides before detailed routing.
+
+Stages and time (second start)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - reading, extraction, repeater, design rules, setup rounds, hold, detailed placement
+     - 37 min
+   * - global routing of the changed nets (20 rounds, congestion allowed)
+     - 48 min (2,908 s)
+   * - router set-up and pin access
+     - 14 min
+   * - restart pass
+     - stopped after 50 min at 30%
+
+Open
+----
+
+* The repaired database was not routed; sign-off did not run on it, and runs/signoff.csv stays
+  route-4's.
+* The overflow that the stage's global routing left was not counted (no congestion report was written).
+* 147 of the repaired database's nets have neither wires nor guides; which they are was not read.
