@@ -73,8 +73,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # repair at global route started at -512.8 ps over 1,670 endpoints in route-7 and had reached -348.4 ps after
 # 130 of them in 15 minutes, so it would have taken hours; an estimate from the same routes in a session of its
-# own read -4.3 ps, and the cause of the difference is open. Repair is left to the eco stage on extracted wires
-export SKIP_INCREMENTAL_REPAIR = 1
+# own read -4.3 ps, and the cause of the difference is open. With the tree's non-default rules removed before
+# global routing (grt_pre.tcl), route-8's tree reads -112.2 ps of setup over 1,189 endpoints and -64.5 ps of
+# hold over 977 at global routing, against -981.9 ps and -583.1 ps with them (run route-11), so global
+# routing repairs its own estimate again before detailed routing
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # detailed routing: the router's stock schedule, with a database kept after each pass; a first pass took
 # 2 h 11 min on 12 threads with a 45 GB peak (run route-8). Antennas are repaired by drt_post.tcl, pass by
