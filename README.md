@@ -26,15 +26,18 @@ setup and -26.7 ps of hold left in its own timing before its 30,082 changed nets
 router's restart counted 2.6 million violations at 30% and was stopped: most of the 15,716 hold buffers
 sit along the west edge and the south band, behind clock nets still detoured in route-10's wires. Those
 detours come from the tree's non-default rules, which global routing now removes (`runs/eco-2.rst`).
+Run route-11 routed route-8's tree globally again without them: no overflow, and at global routing's
+estimate -112.2 ps of setup, -64.5 ps of hold and 94.0% of registers clocked within 45.5 ps of the mean,
+against route-8's -981.9 ps, -583.1 ps and 0.3% (`runs/route-11.rst`); it is not yet routed in detail.
 CI runs the flow to detailed placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed, before the eco stage's repairs: -674.1 ps at SS over 3,171 endpoints, -374.6 ps at FF (route-10, frozen RTL); the eco stage's own timing after its repairs, before its changed nets are routed: -229.1 ps over 103 endpoints (eco-1); route-4: -531.6 ps at SS; placed: -12.5 ps at e50e6b6, -61.4 ps with the lanes' uncorrectable flag registered | route-10, eco-1, route-4, place-7, place-10 |
-| Hold at SS and FF | 8 ps uncertainty | routed, before the eco stage's repairs: -357.2 ps at SS over 2,356 endpoints, on scan inputs (route-10), most of it from one detoured root clock net; the eco stage's own timing after a repeater on that net and 15,716 hold buffers: -26.7 ps, before its changed nets are routed (eco-1); route-4: -304 ps. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,143 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-10, eco-1, route-4, route-7, place-12 |
-| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed (route-10, probe with its SPEF at SS): registers at 476.9 to 1,070.8 ps, 2.0% within 45.5 ps of the mean, lanes 0 and 1 about 400 ps late behind one root net that global routing took 479 um around two macros for pins 59.6 um apart; global routing of route-8's tree detoured 19 clock nets past four times their half-perimeter plus 50 um with the tree's non-default rules and none without them (probe of eco-2); route-4: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-10, eco-1, eco-2, route-4, route-7 |
+| Core clock at SS, 0.63 V, 100 C | 909.09 ps | global routing's estimate of route-8's tree without the tree's non-default rules: -112.2 ps over 1,189 endpoints, before repair (route-11); routed, before the eco stage's repairs: -674.1 ps at SS over 3,171 endpoints, -374.6 ps at FF (route-10, frozen RTL); the eco stage's own timing after its repairs, before its changed nets are routed: -229.1 ps over 103 endpoints (eco-1); route-4: -531.6 ps at SS; placed: -12.5 ps at e50e6b6, -61.4 ps with the lanes' uncorrectable flag registered | route-11, route-10, eco-1, route-4, place-7, place-10 |
+| Hold at SS and FF | 8 ps uncertainty | global routing's estimate without the tree's non-default rules: -64.5 ps over 977 endpoints, before repair (route-11); routed, before the eco stage's repairs: -357.2 ps at SS over 2,356 endpoints, on scan inputs (route-10), most of it from one detoured root clock net; the eco stage's own timing after a repeater on that net and 15,716 hold buffers: -26.7 ps, before its changed nets are routed (eco-1); route-4: -304 ps. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,143 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-11, route-10, eco-1, route-4, route-7, place-12 |
+| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | route-8's tree at global routing without its non-default rules: registers mean 507.7 ps, 94.0% within 45.5 ps of it, byte-enable port registers about 130 ps late, clock gates at 276 to 443 ps (route-11; 0.3% with the rules); routed (route-10, probe with its SPEF at SS): registers at 476.9 to 1,070.8 ps, 2.0% within 45.5 ps of the mean, lanes 0 and 1 about 400 ps late behind one root net that global routing took 479 um around two macros for pins 59.6 um apart; global routing of route-8's tree detoured 19 clock nets past four times their half-perimeter plus 50 um with the tree's non-default rules and none without them (probe of eco-2); route-4: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-11, route-10, eco-1, eco-2, route-4, route-7 |
 | Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-9's routed netlist (RTL 1c9e080) | bench run test=latency; route-9 gatesim |
 | Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-9's routed netlist | bench run test=hit; route-9 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
@@ -43,7 +46,7 @@ CI runs the flow to detailed placement.
 | SLVT share | at most 25% of cells | 5.1% placed | place-12 |
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
 | Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
-| Global routing | no overflow | no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-4, place-10, route-6, route-7 |
+| Global routing | no overflow | no overflow after 9 rounds, 1.72 m, without the tree's non-default rules (route-11); no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-11, route-4, place-10, route-6, route-7 |
 | Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; route-9, resumed from it (restart without DRT-1231 from 3494d86): 66,595 after the restart's first pass, 16,526 after the schedule's second pass (2 h 40 min on 14 threads, 47.7 GB); route-10, resumed from route-9: 19,464 after the restart, 2,541 and 412 after two passes that reroute the nets at markers (112 and 42 min), most of the rest in a few clusters of the south pin band; not converged. Eco-2 (route-10 with the eco stage's repairs): 2,619,994 violations at 30% of the restart, stopped, the hold buffers too dense to route | route-4, route-7, route-8, route-9, route-10, eco-2 |
 | Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
 | Testbench on the netlist | every run passes | every run passes on the synthesised netlist and on route-9's routed netlist (RTL 1c9e080), from three random starts and from all ones; the eco stage's netlist has not run | route-9 gatesim |
