@@ -103,6 +103,15 @@ tree, estimated at placement, had 99.0% of registers within 45 ps of its mean. T
 the byte-enable port registers ``u_ingress.a_be`` arrive about 130 ps after the mean, and the clock
 gates about 160 ps before their registers.
 
+Detailed routing of a slice
+---------------------------
+
+The 40 um slice at x 140 to 180 um (16,980 instances, ``probe_window.tcl`` routed globally again,
+``probe_route.tcl`` with one pass, 4 threads), cut from route-11's database, left 4,125 markers after the
+router's first pass in 18 min 23 s. The same slice of route-8's database had left 4,203 in 19 min 46 s
+(run route-9's probes). So removing the rules leaves the first pass's marker count about where it was
+(-2%), and the whole block's first pass should again leave some 80,000 markers.
+
 What changed in the flow
 ------------------------
 
@@ -114,6 +123,9 @@ What changed in the flow
 Open
 ----
 
-* Global routing with its repair (f12a715) on the same tree was started after this run; its figures and
-  its time are not yet known.
+* Global routing with its repair (f12a715) on the same tree was started after this run. Its design-rule
+  repair found 27 slew and 13 capacitance misses (118 buffers), and incremental global routing after it
+  took 5 s. Its setup repair over all 1,181 endpoints had reached -41.1 ps after 60 iterations (led by
+  lane 0's ``place[5]`` clock gate enable) when this record was written; its end and its hold repair are
+  not yet known.
 * No detailed routing of this layout yet. The first pass of route-8 took 2 h 11 min on 12 threads.
