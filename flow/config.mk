@@ -79,13 +79,18 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # routing repairs its own estimate again before detailed routing
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# detailed routing: the router's stock schedule, with a database kept after each pass; a first pass took
-# 2 h 11 min on 12 threads with a 45 GB peak (run route-8). Antennas are repaired by drt_post.tcl, pass by
-# pass, since the router's own call on a routed database spends three passes before it fixes anything
+# detailed routing: the router's stock schedule, pass by pass in drt_pre.tcl, on workers of 14 gcells in
+# place of the stock 7. With 7, a first pass took 2 h 11 min on 12 threads with a 45 GB peak (run route-8);
+# on a 40 um slice, workers of 14 gcells left 26% fewer markers after the first pass in 22% less routing time
+# and 35% less memory, and 628 markers after the second pass (run route-12's probes). Antennas are repaired
+# by drt_post.tcl, pass by pass, since the router's own call on a routed database spends three passes before
+# it fixes anything. ROUTE_BUDGET (minutes, 0 for none) ends a run after its pass under way with its wires
+# kept, for make route-resume to go on from
 export PRE_DETAIL_ROUTE_TCL = $(flow_scripts)/drt_pre.tcl
-export POST_DETAIL_ROUTE_TCL = $(flow_scripts)/drt_post.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_ANTENNA_ROUNDS = 3
+export DRT_WORKER_SIZE = 14
+export ROUTE_BUDGET ?= 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_scripts)/final_pre.tcl

@@ -1,8 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 FLOW_CORES := 8
-# detailed routing scales to 12 threads; its memory (45 GB at its peak in run route-8) hardly depends on them
-ROUTE_CORES := 12
+# detailed routing: 14 threads, one core left for the shell; with workers of 7 gcells its memory (45 GB at
+# its peak in run route-8) hardly depended on the threads, and with 14 gcells it is about a third lower
+ROUTE_CORES := 14
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 
 # DFFHQx4 has no scan twin; the platform sets this list, so only make's command line can extend it
@@ -65,11 +66,12 @@ grt: cts
 route: grt
 	$(flow_make) route NUM_CORES=$(ROUTE_CORES)
 
-# detailed routing resumed pass by pass (route_resume.tcl) from a database that the route stage kept after
-# one of its passes, when a session ended first: from drt_iterN.odb it goes on with the router's schedule
-# at pass N + 1 (ROUTE_RESUME_START); no pass starts after ROUTE_RESUME_BUDGET minutes (0: no budget), and
-# the result is written beside the stage's own database, as 5_2_route_resumed.odb
-ROUTE_RESUME_ODB ?= $(flow_results)/drt_passes/drt_iter0.odb
+# detailed routing resumed pass by pass (route_resume.tcl) from a database that the route stage wrote when
+# its budget (ROUTE_BUDGET) ran out or its stop file was found: it goes on with the router's schedule at pass
+# ROUTE_RESUME_START, one after the last pass that the stage's log lists (FLW-0920); no pass starts after
+# ROUTE_RESUME_BUDGET minutes (0: no budget), and the result is written beside the stage's own database, as
+# 5_2_route_resumed.odb
+ROUTE_RESUME_ODB ?= $(flow_results)/5_2_route.odb
 ROUTE_RESUME_START ?= 1
 ROUTE_RESUME_BUDGET ?= 0
 # pins that a restart reported without an access point (DRT-1231), whose nets are routed anew; on make's

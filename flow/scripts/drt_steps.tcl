@@ -16,9 +16,18 @@
 # where ripup_mode is 0 for nets at markers, 1 for all nets, 2 for nets near markers and 3 for nets
 # without wires.
 
+# The stock schedule's workers are 7 gcells square. drt_worker_size (DRT_WORKER_SIZE, 7 when unset) sets
+# that size, and the entries of size 7 take it with their offsets scaled to match; the entries of size 5 and
+# 3 stay as they are.
+proc drt_worker_size {} {
+  if {[info exists ::env(DRT_WORKER_SIZE)] && $::env(DRT_WORKER_SIZE) ne ""} { return $::env(DRT_WORKER_SIZE) }
+  return 7
+}
+
 proc drt_schedule {} {
   set s 8
   set m 32
+  set size [drt_worker_size]
   set rows {
     {7  0  3  1 0  1 0.950 1 1} {7 -2  3  1 0.25 1 0.950 1 1} {7 -5  3  1 0.25 1 0.950 1 1}
     {7  0  8  1 1  2 0.950 0} {7 -1  8  1 1  2 0.950 0} {7 -2  8  1 1  2 0.950 0} {7 -3  8  1 1  2 0.950 0}
@@ -46,9 +55,13 @@ proc drt_schedule {} {
   }
   set steps {}
   foreach row $rows {
-    lassign $row size offset maze drc marker fixed decay mode guide
+    lassign $row rsize offset maze drc marker fixed decay mode guide
     if {$guide eq ""} { set guide 0 }
-    lappend steps [list $size $offset $maze [expr {int($drc * $s)}] [expr {int($marker * $m)}] [expr {int($fixed * $s)}] \
+    if {$rsize == 7} {
+      set rsize $size
+      set offset [expr {int(round($offset * $size / 7.0))}]
+    }
+    lappend steps [list $rsize $offset $maze [expr {int($drc * $s)}] [expr {int($marker * $m)}] [expr {int($fixed * $s)}] \
       $decay $mode $guide]
   }
   return $steps
@@ -114,15 +127,41 @@ proc drt_steps {drc_report budget_minutes {start 3}} {
     wires"
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
   # the first pass routes the nets without wires and finds the markers
-  set steps [concat [list [list 7 0 3 8 8 8 0.950 3 1]] [lrange [drt_schedule] $start end]]
-  set pass 0
-  foreach step $steps {
+  set steps [list [list restart [list [drt_worker_size] 0 3 8 8 8 0.950 3 1]]]
+  set schedule [drt_schedule]
+  for {set i $start} {$i < [llength $schedule]} {incr i} { lappend steps [list $i [lindex $schedule $i]] }
+  return [drt_run_steps $steps $drc_report $budget_minutes $started]
+}
+
+# route a database without wires (from global routing) pass by pass with the schedule from its first pass,
+# which routes every net; budget and stop file as for drt_steps. The schedule's third pass, which reroutes
+# every net once more, is left out: on a 40 um slice of the block it took 568 s to go from 628 markers to
+# 607, and the next pass, which reroutes the nets at markers, went from 607 to 7 in 266 s (run route-12's
+# probes). Returns the markers left.
+proc drt_route {drc_report budget_minutes} {
+  set started [clock seconds]
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  set steps {}
+  set i 0
+  foreach step [drt_schedule] {
+    if {$i != 2} { lappend steps [list $i $step] }
+    incr i
+  }
+  return [drt_run_steps $steps $drc_report $budget_minutes $started]
+}
+
+# the passes of a router started with -single_step_dr, each given with its index in the schedule (or
+# "restart"), then the wires written back to the database; a run that stopped after pass N goes on with
+# drt_steps from pass N + 1
+proc drt_run_steps {steps drc_report budget_minutes started} {
+  utl::info FLW 928 "drt_steps: [llength $steps] passes at most, workers of [drt_worker_size] gcells"
+  foreach entry $steps {
+    lassign $entry pass step
     set pass_start [clock seconds]
     drt::step_dr {*}$step
     set left [detailed_route_num_drvs]
-    utl::info FLW 920 [format "drt_steps: pass %d (%s) left %d markers after %d s, %.1f GB peak" $pass \
+    utl::info FLW 920 [format "drt_steps: pass %s (%s) left %d markers after %d s, %.1f GB peak" $pass \
       $step $left [expr {[clock seconds] - $pass_start}] [expr {[drt_steps_peak_kb] / 1048576.0}]]
-    incr pass
     if {$left == 0} break
     if {$budget_minutes > 0 && [clock seconds] - $started > $budget_minutes * 60} {
       utl::warn FLW 921 "drt_steps: budget of $budget_minutes minutes spent with $left markers left"

@@ -1,11 +1,10 @@
-# resume detailed routing from a database with wires (a pass that the flow kept in drt_passes, or one
-# written when a budget ran out), pass by pass with drt_steps.tcl; once no marker is left, antennas are
+# resume detailed routing from a database with wires (one that the route stage wrote when its budget ran
+# out or its stop file was found), pass by pass with drt_steps.tcl; once no marker is left, antennas are
 # repaired as in the flow (drt_post.tcl). The database is written in either case.
 #   ROUTE_RESUME_ODB     database read
 #   ROUTE_RESUME_OUT     ROUTE_RESUME_OUT.odb and ROUTE_RESUME_OUT.drc.rpt written
 #   ROUTE_RESUME_BUDGET  minutes after which no further pass starts (0: none)
-#   ROUTE_RESUME_START   the stock schedule's pass to go on with: 1 after the flow's drt_iter0.odb, and
-#                        N + 1 after drt_iterN.odb
+#   ROUTE_RESUME_START   the schedule's pass to go on with: N + 1 after a run whose last pass was N
 #   ROUTE_RESUME_UNROUTE optional: pins (instance/pin) that a restart found without an access point
 #                        (DRT-1231); their nets lose their wires, so that the first pass routes them anew
 source $::env(SCRIPTS_DIR)/load.tcl
