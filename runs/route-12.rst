@@ -1,0 +1,225 @@
+Run route-12: repaired global routing of route-8's tree, and detailed routing on workers of 14 gcells
+====================================================================================================
+
+Run route-12 took route-8's tree (``4_cts.odb`` of place-13's layout, frozen RTL, flow of e199f97)
+through global routing with its repair (scripts of f12a715: the tree's non-default rules removed,
+``SKIP_INCREMENTAL_REPAIR`` = 0), then through detailed routing with the scripts of e2a2e08, whose route
+stage runs the router's schedule pass by pass on workers of 14 gcells. Both steps ran as
+``make -C $FLOW_HOME ... do-5_1_grt`` and ``do-5_2_route`` in a work folder of their own, global routing
+on 8 threads and detailed routing on 14.
+
+Global routing and its repair
+-----------------------------
+
+A first start of this step was cut off when a session ended, in its setup repair; it was run again
+from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - pin access
+     - 586 s
+     -
+   * - global routing
+     - 488 s
+     - no overflow, 1,721,241 um (route-11's result)
+   * - design-rule repair
+     - 158 s
+     - 27 slew and 13 capacitance misses, 118 buffers
+   * - setup and hold repair (``repair_timing``, margins 0 and 10 ps, every endpoint)
+     - 4,976 s
+     - setup: 1,181 endpoints from -112.2 ps to +0.1 ps (205 buffers inserted, 44 removed, 517 cells
+       resized, 425 of them to a faster threshold); hold: 1,683 endpoints, ended at -28.9 ps in its own
+       timing with 10 ps of margin (RSZ-0064), worst at the data input pins of the macros
+   * - incremental global routing after it
+     - 76 s
+     -
+   * - the whole step
+     - 6,516 s, 5.1 GB peak
+     - 134,708 cells
+
+The same probe as route-11's (the database loaded in a session of its own with the functional
+constraints, propagated clocks, ``estimate_parasitics -global_routing``, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Route-11 (no repair)
+     - Route-12 (repaired)
+   * - worst setup slack
+     - -112.2 ps
+     - -37.7 ps
+   * - setup total
+     - -25.9 ns
+     - -0.55 ns
+   * - setup endpoints missing
+     - 1,189
+     - 65
+   * - worst hold slack
+     - -64.5 ps
+     - -28.5 ps
+   * - hold endpoints missing
+     - 977
+     - 338
+   * - registers within 45.5 ps of the mean (507.7 ps)
+     - 94.0%
+     - 94.0%
+
+The probe reads 37.8 ps less setup slack than the repair's own last figure; what the repair changed
+after that figure is a detailed placement and an incremental global routing of the changed nets, and
+which of the two moved the slack was not looked into. Detailed routing started from this database,
+which misses the issue's entry condition of setup within about 20 ps and hold met; the eco stage
+repairs the routed database.
+
+Workers of 14 gcells
+--------------------
+
+Route-8's probes found that a pass of the router is dominated by setting up its workers, and a worker
+of the stock schedule is 7 gcells square, about 4 um on this block. The router's own command has no way
+to change that size; its step-by-step calls (``detailed_route -single_step_dr`` and ``drt::step_dr``)
+take it with each pass. The probes ran ``flow/scripts/probe_steps.tcl`` on route-11's 40 um slice (x
+140 to 180 um, 16,980 instances, ``probe_window.tcl``), 4 threads each, with the stock schedule's first
+pass at each size; then the first four passes at sizes 14 and 21, with the offsets of the stock passes
+scaled with the size.
+
+.. list-table:: First pass of the slice (the router's DRT-0267 line after the pass)
+   :header-rows: 1
+
+   * - Worker size
+     - Markers
+     - Elapsed
+     - Processor time
+     - Peak memory
+   * - 7 (the router's own command, route-11's probe)
+     - 4,125
+     - 924 s
+     - 60.0 min
+     - 9.8 GB
+   * - 7 (step by step, as a check)
+     - 4,125
+     - 1,021 s
+     - 66.0 min
+     - 9.8 GB
+   * - 14
+     - 3,071
+     - 717 s
+     - 46.8 min
+     - 6.4 GB
+   * - 21
+     - 2,264
+     - 956 s
+     - 59.4 min
+     - 6.6 GB
+   * - 28
+     - 2,474
+     - 1,409 s
+     - 71.0 min
+     - 7.6 GB
+
+The probes at 7 (step by step), 21 and 28 ran beside other runs, so their elapsed times read long;
+processor time compares them better.
+
+.. list-table:: First passes of the slice at sizes 14 and 21 (markers left, and each pass's time by the probe's clock)
+   :header-rows: 1
+
+   * - Pass (stock schedule's)
+     - Size 14
+     - Size 21
+   * - 0: every net
+     - 3,071 (819 s)
+     - 2,264 (977 s)
+   * - 1: every net, offset -2 (scaled)
+     - 628 (716 s)
+     - 567 (882 s)
+   * - 2: every net, offset -5 (scaled)
+     - 607 (568 s)
+     - stopped
+   * - 3: nets at markers
+     - 7 (266 s)
+     -
+
+The step-by-step call at size 7 gives the router's own count exactly, so the sizes compare alike. At
+14 the first pass leaves 26% fewer markers for 22% less processor time and a third less memory; at 21 it
+leaves fewer again but takes longer, and after two passes 21 is 10% ahead in markers and 21% behind in
+time. The schedule's third pass, which reroutes every net once more, removed 21 of 628 markers in 568 s,
+where the next, which reroutes only the nets at markers, removed 600 in 266 s.
+
+What changed in the flow (e2a2e08)
+----------------------------------
+
+* ``drt_pre.tcl`` routes the block in the route stage's hook with ``drt_route`` (``drt_steps.tcl``): the
+  stock schedule pass by pass from its first pass, on workers of ``DRT_WORKER_SIZE`` = 14 gcells, with
+  the third pass left out, until no marker is left, the schedule ends, ``ROUTE_BUDGET`` minutes are spent
+  or a stop file is found; then the antenna rounds (``drt_post.tcl``), the antenna report and the check
+  that every net is routed. It then sets ``SKIP_DETAILED_ROUTE`` in its own process, so that the flow's
+  ``detail_route.tcl`` only writes ``5_2_route.odb``.
+* The restart of a routed database (``drt_steps``: route resume, antenna rounds, the eco stage) uses the
+  same worker size.
+* The router's snapshot option writes nothing when it runs pass by pass, so the route stage keeps no
+  database after each pass any more; ``make route-resume`` goes on from ``5_2_route.odb`` when a budget or
+  the stop file ended the stage.
+* Detailed routing runs on 14 threads (``ROUTE_CORES``).
+* The whole path was run once on a 24 x 24 um window (x 140 to 164, y 40 to 64 um) of route-11's
+  database through ``do-5_2_route``: 312, 35, 1, 1 and 0 markers after passes 0, 1, 3, 4 and 5, 7 min 48 s
+  on 4 threads, and ``5_2_route.odb`` written.
+
+Detailed routing
+----------------
+
+``do-5_2_route`` on route-12's global routing, 14 threads, ``ROUTE_BUDGET`` = 190 (not reached). The
+router converged: no marker left after eight passes, and no antenna violation.
+
+.. list-table:: FLW-0920 lines of the route stage's log
+   :header-rows: 1
+
+   * - Pass of the schedule
+     - What it reroutes
+     - Markers left
+     - Time
+     - Peak memory
+   * - 0
+     - every net
+     - 42,339
+     - 2,439 s
+     - 29.7 GB
+   * - 1 (offset -4)
+     - every net
+     - 9,778
+     - 2,287 s
+     - 32.0 GB
+   * - 3
+     - nets at markers
+     - 466
+     - 795 s
+     - 32.0 GB
+   * - 4
+     - nets at markers
+     - 23
+     - 240 s
+     - 32.0 GB
+   * - 5
+     - nets at markers
+     - 5
+     - 14 s
+     - 32.0 GB
+   * - 6
+     - nets at markers
+     - 5
+     - 1 s
+     - 32.0 GB
+   * - 7
+     - nets at markers
+     - 0
+     - 73 s
+     - 32.0 GB
+
+The whole stage, pin access and the antenna check included, took 1 h 47 min 48 s at a peak of 33.6 GB
+(``/usr/bin/time``), with 22.1 processor hours. Route-8's first pass alone, on workers of 7 gcells, had
+taken 2 h 11 min on 12 threads for 80,793 markers at a 45.4 GB peak, and route-8 to route-10 needed three
+sessions and two restarts to reach 412 markers. The first pass's 42,339 markers against 80,793 follow
+the slice. That a larger worker does better because it holds more of each net and has fewer worker
+edges to stitch across is reasoned, not measured.
