@@ -72,8 +72,8 @@ constraints, propagated clocks, ``estimate_parasitics -global_routing``, both co
 The probe reads 37.8 ps less setup slack than the repair's own last figure; what the repair changed
 after that figure is a detailed placement and an incremental global routing of the changed nets, and
 which of the two moved the slack was not looked into. Detailed routing started from this database,
-which misses the issue's entry condition of setup within about 20 ps and hold met; the eco stage
-repairs the routed database.
+although the entry condition aimed at (setup within about 20 ps, hold met) was not reached; the eco
+stage repairs the routed database.
 
 Workers of 14 gcells
 --------------------

@@ -89,9 +89,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), and `signoff run --early` on the placed database |
 | `make bench` | the testbench's twelve runs under sign-off |
 | `make place place-timing` | synthesis, floorplan, power grid, scan and placement, then placed timing in both modes |
-| `make cts grt route finish` | clock tree, global and detailed routing, fill, the final report and GDS |
+| `make cts grt route finish` | clock tree, global routing with its repair, detailed routing (the router's schedule pass by pass on workers of 14 gcells, 14 threads), fill, the final report and GDS |
 | `make ir-estimate` | static drop on the placed database at the sign-off feed points, with vectorless activity, and its maps in `build/images/` |
-| `make route-resume` | detailed routing resumed pass by pass from a pass that the route stage kept (`ROUTE_RESUME_ODB`, going on at pass `ROUTE_RESUME_START`, within `ROUTE_RESUME_BUDGET` minutes), written as `5_2_route_resumed.odb` |
+| `make route-resume` | detailed routing resumed pass by pass from a database that the route stage wrote when its budget (`ROUTE_BUDGET`) or its stop file ended it (`ROUTE_RESUME_ODB`, going on at pass `ROUTE_RESUME_START`, within `ROUTE_RESUME_BUDGET` minutes), written as `5_2_route_resumed.odb` |
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
 | `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database; no run has reached its final report |
@@ -107,7 +107,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `signoff run signoff/kochab_pwc.toml` | the whole sign-off; about 100 minutes on 10 threads for the routed block |
 
 `make` rebuilds every result from committed files into `build/`, which is not committed. The flow
-uses 8 threads, and detailed routing 12.
+uses 8 threads, and detailed routing 14.
 
 ## State of the work
 
