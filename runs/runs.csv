@@ -31,3 +31,5 @@ route-10,e199f97 with the scripts of 3e6bcd5,base (worktree; route-9's database)
 eco-1,e199f97 with the scripts of 10c8b8a,eco (worktree; route-10's database),eco repairs (stage's own timing from route-10's SPEF); global routing of the changed nets not ended,-229.1,-10.8,-26.7,,,,,runs/eco-1.rst
 eco-2,e199f97 with the scripts of ff9fd35,eco (worktree; route-10's database),eco repairs and bounded global routing of the changed nets; router restart stopped at 30% with 2.6 million violations,-229.1,-10.8,-26.7,congestion left (not counted),"2,619,994 router violations at 30% of the restart pass",,,runs/eco-2.rst
 route-11,e199f97 with the scripts of 7fe45db,base (work folder of its own; route-8's tree),global route (no repair; estimate from its routes),-112.2,-25.9,-64.5,none,not run,,,runs/route-11.rst
+route-12,e199f97 with the scripts of e2a2e08,base (work folder of its own; route-8's tree),detailed route to no router marker; fill; final report; GDS; whole sign-off run,-77.6,-10.8,-35.4,none,0 router violations after eight passes (1 h 48 min on 14 threads),134708,,runs/route-12.rst
+eco-3,e199f97 with the scripts of e2a2e08,base (route-12's work folder and routed database),eco repairs (stage's own timing from route-12's SPEF); routing restart stopped at 20%,-48.9,-0.5,10.0 (with its margin),,not run,,,runs/eco-3.rst

@@ -6,50 +6,43 @@ the CXL switch and a pair of DRAM channels. Tags and data are protected by SEC-D
 is carried as poison, and a flush walker writes back a departing host's lines while the other hosts
 run on. The block is implemented flat on ASAP7 as `kochab_pwc`, with twelve SRAM macros, for 1.1 GHz.
 
-![Routed layout, run route-4](doc/images/route-4.png)
+![Routed layout, run route-12](doc/images/route-12.png)
 
-The design is not signed off. Run route-4 took the RTL of e50e6b6, one commit before the freeze, through
-the clock tree, global routing, the first pass of detailed routing, fill and GDS, and the whole sign-off
-run on that layout is recorded in `runs/signoff.csv`. Its verdict is FAIL: the first routing pass
-leaves 70,170 violations, which sign-off sees as shorts, DRC markers and long slow nets, and the
-routed netlist's scan outputs show the chains' last flops, which the testbench rejects in functional
-operation and which kept the power and IR checks from running. What fails, and why, is listed in
-`signoff/pending` and `runs/route-4.rst`. The flow has since been reworked for closure (runs place-12 to
-route-9). Run route-8 took place-13's layout through the first pass of detailed routing, which left
-80,793 violations after 131 minutes on 12 threads, and runs route-9 and route-10 resumed it, which left
-16,526 and then 412 (`runs/route-10.rst`). A restart of the router costs about 100 minutes on this
-block before it removes a marker, no layout of this flow has been routed to convergence, and there is
-no new sign-off run. Run eco-1 ran the eco stage's repairs on route-10's database: a repeater on the
-root clock net that global routing had detoured, design-rule, setup and hold repair, with -229.1 ps of
-setup and -26.7 ps of hold left in its own timing before its 30,082 changed nets are routed
-(`runs/eco-1.rst`). Run eco-2 repeated those repairs and routed the changed nets globally, but the
-router's restart counted 2.6 million violations at 30% and was stopped: most of the 15,716 hold buffers
-sit along the west edge and the south band, behind clock nets still detoured in route-10's wires. Those
-detours come from the tree's non-default rules, which global routing now removes (`runs/eco-2.rst`).
-Run route-11 routed route-8's tree globally again without them: no overflow, and at global routing's
-estimate -112.2 ps of setup, -64.5 ps of hold and 94.0% of registers clocked within 45.5 ps of the mean,
-against route-8's -981.9 ps, -583.1 ps and 0.3% (`runs/route-11.rst`); it is not yet routed in detail.
-CI runs the flow to detailed placement.
+The design is not signed off. Run route-12 took route-8's clock tree (place-13's layout of the frozen
+RTL) through global routing with its repair and through detailed routing, which now runs the router's
+schedule pass by pass on workers of 14 gcells: no router marker was left after eight passes, in 1 h 48
+min at a 33.6 GB peak on 14 threads, where route-8 to route-10 had needed three sessions to reach 412
+(`runs/route-12.rst`). A whole sign-off run on route-12's final database, before the eco stage's
+repairs, passes the routing, DRC, LVS, power, IR, gate-level and RTL checks; what it fails is setup
+(-77.6 ps at SS over 655 endpoints), hold (-35.4 ps at FF over 374 endpoints, into the macros' data
+inputs), the slew limit on 130 pins, and 16 scan outputs that reach their ports with no buffer
+(`signoff/pending`). Run eco-3 ran the eco stage's repairs on that database: -48.9 ps of setup left, on
+`rsp_ready` into the response clock gates, and hold met with 3,914 buffers in the stage's own timing; its
+routing was stopped to leave the machine to sign-off (`runs/eco-3.rst`). Runs route-4 to route-11 and
+eco-1 and eco-2 found what route-12 removed: the tree's non-default rules, with which global routing
+detoured clock nets and skewed lanes 0 and 1 by about 400 ps (eco-2, route-11), and workers of 7 gcells,
+with which a first pass took two hours and left twice the markers (route-8, route-12). CI runs the flow to
+detailed placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909.09 ps | global routing's estimate of route-8's tree without the tree's non-default rules: -112.2 ps over 1,189 endpoints, before repair (route-11); routed, before the eco stage's repairs: -674.1 ps at SS over 3,171 endpoints, -374.6 ps at FF (route-10, frozen RTL); the eco stage's own timing after its repairs, before its changed nets are routed: -229.1 ps over 103 endpoints (eco-1); route-4: -531.6 ps at SS; placed: -12.5 ps at e50e6b6, -61.4 ps with the lanes' uncorrectable flag registered | route-11, route-10, eco-1, route-4, place-7, place-10 |
-| Hold at SS and FF | 8 ps uncertainty | global routing's estimate without the tree's non-default rules: -64.5 ps over 977 endpoints, before repair (route-11); routed, before the eco stage's repairs: -357.2 ps at SS over 2,356 endpoints, on scan inputs (route-10), most of it from one detoured root clock net; the eco stage's own timing after a repeater on that net and 15,716 hold buffers: -26.7 ps, before its changed nets are routed (eco-1); route-4: -304 ps. After the tree, with the chains restitched by clock leaf: met at SS and FF with its 10 ps margin and 9,143 hold buffers (17,809 and 140 ps short with chains stitched by place) | route-11, route-10, eco-1, route-4, route-7, place-12 |
+| Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed (route-12, before the eco stage's repairs, sign-off): -77.6 ps at SS over 655 endpoints, 10.84 ns in all; the eco stage's own timing after its repairs: -48.9 ps over 26 endpoints, on `rsp_ready` into the response clock gates, before its changed nets are routed (eco-3); global routing's estimate after its repair: -37.7 ps over 65 endpoints (route-12); route-10: -674.1 ps; route-4: -531.6 ps | route-12, eco-3, route-10, route-4 |
+| Hold at SS and FF | 8 ps uncertainty | routed (route-12, sign-off): -35.4 ps at FF over 374 endpoints, into the macros' data inputs, met at SS; the eco stage's own timing: met with its 10 ps margin after 3,914 hold buffers, before its changed nets are routed (eco-3; eco-1 on route-10's detoured clocks had needed 15,716); route-10: -357.2 ps; route-4: -304 ps | route-12, eco-3, eco-1, route-10, route-4 |
 | Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | route-8's tree at global routing without its non-default rules: registers mean 507.7 ps, 94.0% within 45.5 ps of it, byte-enable port registers about 130 ps late, clock gates at 276 to 443 ps (route-11; 0.3% with the rules); routed (route-10, probe with its SPEF at SS): registers at 476.9 to 1,070.8 ps, 2.0% within 45.5 ps of the mean, lanes 0 and 1 about 400 ps late behind one root net that global routing took 479 um around two macros for pins 59.6 um apart; global routing of route-8's tree detoured 19 clock nets past four times their half-perimeter plus 50 um with the tree's non-default rules and none without them (probe of eco-2); route-4: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-11, route-10, eco-1, eco-2, route-4, route-7 |
-| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-9's routed netlist (RTL 1c9e080) | bench run test=latency; route-9 gatesim |
-| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-9's routed netlist | bench run test=hit; route-9 gatesim |
+| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-12's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; route-12 gatesim |
+| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-12's routed netlist, from each of the four starts | bench run test=hit; route-12 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
 | Standard cells | about 50,000 | 107,737 at synthesis; 140,477 instances at global routing, with 16,263 hold buffers, the tree and taps | route-4 |
 | Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 56.0% (with a site of padding each side of every cell, since dropped; 56.0% without it in route-6's probe) | place-12, route-6 |
 | SLVT share | at most 25% of cells | 5.1% placed | place-12 |
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
 | Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
-| Global routing | no overflow | no overflow after 9 rounds, 1.72 m, without the tree's non-default rules (route-11); no overflow, 1.77 m of wire; 1.76 m with the uncorrectable flag registered (route-4, place-10); the reworked flow: no overflow after 11 rounds, 1.83 m (route-7), once the chains were restitched along a short path; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-11, route-4, place-10, route-6, route-7 |
-| Detailed routing | no violation | route-4, first pass only: 70,170 violations, 2,846 shorts in LVS, markers in 18 DRC rules that stock blocks do not break (130 of 648 windows checked). Route-7, first pass: 76,435 violations in 1 h 51 min on 12 threads, 47.4 GB peak with swap, led by M2 end-of-line keep-outs and shorts. Route-8 (place-13's layout), first pass: 80,793 in 2 h 11 min, 45.4 GB; route-9, resumed from it (restart without DRT-1231 from 3494d86): 66,595 after the restart's first pass, 16,526 after the schedule's second pass (2 h 40 min on 14 threads, 47.7 GB); route-10, resumed from route-9: 19,464 after the restart, 2,541 and 412 after two passes that reroute the nets at markers (112 and 42 min), most of the rest in a few clusters of the south pin band; not converged. Eco-2 (route-10 with the eco stage's repairs): 2,619,994 violations at 30% of the restart, stopped, the hold buffers too dense to route | route-4, route-7, route-8, route-9, route-10, eco-2 |
+| Global routing | no overflow | no overflow after 9 rounds, 1.72 m, without the tree's non-default rules, and none after its repair's incremental routing (route-11, route-12); route-4: no overflow, 1.77 m; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-11, route-12, route-4, route-6 |
+| Detailed routing | no violation | no router marker after eight passes of the router's schedule on workers of 14 gcells, 1 h 48 min on 14 threads at a 33.6 GB peak, and sign-off's routing, DRC and LVS checks pass (route-12). With workers of 7 gcells: a first pass of 2 h 11 min left 80,793 (route-8), and three sessions with two restarts left 412 (route-10); route-4's single pass left 70,170 | route-12, route-8, route-10, route-4 |
 | Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
-| Testbench on the netlist | every run passes | every run passes on the synthesised netlist and on route-9's routed netlist (RTL 1c9e080), from three random starts and from all ones; the eco stage's netlist has not run | route-9 gatesim |
+| Testbench on the netlist | every run passes | every run passes on route-12's routed netlist and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check, route-12); the eco stage's netlist has not run | route-12 |
 
 The measured figures come from the runs recorded in `runs/`. The bench figures are RTL simulation
 with the project's own behavioural SRAM models, and timing through the SRAMs rests on their typical
@@ -94,7 +87,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make route-resume` | detailed routing resumed pass by pass from a database that the route stage wrote when its budget (`ROUTE_BUDGET`) or its stop file ended it (`ROUTE_RESUME_ODB`, going on at pass `ROUTE_RESUME_START`, within `ROUTE_RESUME_BUDGET` minutes), written as `5_2_route_resumed.odb` |
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
-| `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database; no run has reached its final report |
+| `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database and eco-3 on route-12's; no run has reached its final report |
 | `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run |
 | `make eco-scan-out` | the scan output gates added to a routed database stitched without them (run route-4's; stopped, see its record) |
 | `make route-image` | the picture of the routed database |
@@ -178,6 +171,23 @@ uses 8 threads, and detailed routing 14.
   clock nets took guides over four times their pins' half-perimeter plus 50 um, the root net 746.7 um
   for pins 59.6 um apart; without them, none, and that net 71.8 um. Global routing now removes the rules
   (2b978cf); no layout has been routed with that change yet.
+- Run route-12 (`runs/route-12.rst`) routed route-8's tree globally without the tree's non-default rules
+  and repaired setup and hold on global routing's estimate again: -37.7 ps of setup over 65 endpoints
+  and -28.5 ps of hold over 338 in its estimate afterwards, against -112.2 ps and -64.5 ps before the
+  repair (route-11), with the macros' data inputs left short of hold. The route stage now runs the
+  router's schedule pass by pass in its own hook on workers of 14 gcells instead of 7, and leaves out
+  the schedule's third whole-net pass (e2a2e08): on a 40 um slice that size left 26% fewer markers for
+  22% less processor time and a third less memory. On the whole block the first pass left 42,339
+  markers in 41 minutes (route-8: 80,793 in 131), and eight passes left none, in 1 h 48 min at 33.6 GB
+  on 14 threads. Since the router's snapshots are not written pass by pass, `ROUTE_BUDGET` or a stop
+  file ends the stage with its wires kept, for `make route-resume`. Sign-off's whole run on the filled
+  database is route-12's row in `runs/signoff.csv`.
+- Run eco-3 (`runs/eco-3.rst`) ran the eco stage on route-12's database. Its own timing read sign-off's
+  -77.6 ps of setup; its repairs left -48.9 ps over 26 endpoints, on `rsp_ready` into the response clock
+  gates, and met hold with 3,914 buffers (eco-2 had needed 15,716 behind route-10's detoured clocks).
+  8,587 nets lost their wires, and their global routing took 2 s. Its routing restart was stopped at 20%
+  with no marker counted, to leave the machine to sign-off; `make eco-repaired` goes on from its
+  repaired database.
 - Global routing's own repair was stopped in route-7: it read -512.8 ps over 1,670 endpoints, against
   -4.3 ps from the same routes in a separate session, and would have taken hours. The repair is left to
   the eco stage (38946fd). Route-10's extracted wires (-794.3 ps before repair, the same tag-pipe
