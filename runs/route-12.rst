@@ -223,3 +223,79 @@ taken 2 h 11 min on 12 threads for 80,793 markers at a 45.4 GB peak, and route-8
 sessions and two restarts to reach 412 markers. The first pass's 42,339 markers against 80,793 follow
 the slice. That a larger worker does better because it holds more of each net and has fewer worker
 edges to stitch across is reasoned, not measured.
+
+Fill, final report and GDS
+--------------------------
+
+``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds`` in the same folder, 8 threads: 178,408
+filler and decap cells, and the GDS after 16 minutes. The flow's own final report read a worst drop of
+1.92%.
+
+Sign-off
+--------
+
+``signoff run signoff/kochab_pwc.toml -D final=<route-12's 6_final> -j 9 --out build/signoff/route12
+--record``, at 3d585e8's configuration less the pending rows that this run showed to be stale (it ran
+with the rows of 77740dd), beside eco-3 for its first 35 minutes: 101 min 44 s. The figures it wrote
+are ``runs/signoff.csv``. Its verdict and the lines that fail, shortened::
+
+  SIGNOFF FAIL kochab_pwc (not signed off): 20 passed; failed: routing, power, ir, drc, lvs;
+    open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  FAIL  power    fail pending/*: nothing fails under the pending row kochab_pwc:power: remove the row
+  FAIL  lvs      fail pending/*: nothing fails under the pending row kochab_pwc:lvs: remove the row
+  FAIL  ir       fail pending/*: nothing fails under the pending row kochab_pwc:ir: remove the row
+  FAIL  drc      fail pending/*: nothing fails under the pending row kochab_pwc:drc: remove the row
+  FAIL  routing  fail pending/*: nothing fails under the pending row kochab_pwc:routing: remove the row
+  OPEN  slack    fail setup/func/SS: -0.077607 ns, u_data_path.d_copy_slot[0]$_DFF_P_/QN to
+                   u_data_path.lane[2].slice.slot[3].data[43]$_DFF_P_/D; 655 of 47056 endpoints miss,
+                   by 10.84 ns in all
+                 fail hold/func/FF: -0.035409 ns, u_data_path.lane[1].slice.slot[3].check[14]$_DFF_P_/QN
+                   to u_data_path.check_0.macro/wd_in[30]; 374 of 47054 endpoints miss (shift/FF alike)
+  OPEN  clocks   fail port_skew/func/SS/clk: 0.133 ns (at most 0.045455), u_ingress.a_be[36]$_DFFE_PP_/CLK
+                   at 0.6074, mean 0.4744; 87 of 2415 port registers over (TT 0.120 ns, FF 0.112 ns)
+                 fail slew/func/TT: 89.66 ps (at most 60), u_data_path.lane[1].slice.rsp_from_entry[7]$_DFF_P_/CLK;
+                   36 of 22624 pins over
+  OPEN  electrical fail slew/func/SS: 130 pins over; worst _149169_/B 0.3669 ns (at most 0.32)
+                 fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], ...
+
+.. list-table:: Figures of the run (report.json)
+   :header-rows: 1
+
+   * - Figure
+     - Route-12
+     - Route-4
+   * - setup slack
+     - -77.6 ps
+     - -531.6 ps
+   * - hold slack
+     - -35.4 ps
+     - -304.3 ps
+   * - power, workload at TT
+     - 125.9 mW (macros 73.4 mW, clock 13.8 mW)
+     - not computed
+   * - drop, VDD and VSS
+     - 0.49% (3.46 mV) and 0.43% (2.98 mV)
+     - not computed
+   * - wire
+     - 1.467 m
+     - 1.486 m
+   * - cell area
+     - 20,446 um2 (134,708 cells placed)
+     - 20,149 um2
+   * - gate-level runs
+     - 24 of 24 pass; 7 cycles read-hit latency and 70.4 GB/s from each start
+     - failed: the scan outputs showed the chains' last flops
+
+The five checks that failed on their pending rows passed every item of their own, so those rows are
+removed (3d585e8). The DRC deck ran on 130 of the die's 648 windows, as sign-off draws them, and
+177,137 markers in 17 rules that stock blocks break too are not judged.
+
+Open
+----
+
+* The eco stage on this database (run eco-3, stopped in its routing), then sign-off on its final
+  database.
+* The 16 scan outputs need a port buffer after their scan-mode gate (``scan_out_gate.tcl`` drives the
+  port from the gate); 130 pins over the slew limit; hold into the macros' data inputs at FF; the
+  byte-enable port registers late; clock slew on lane 1's response registers; ``rsp_ready`` into the
+  response clock gates.

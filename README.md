@@ -13,10 +13,12 @@ RTL) through global routing with its repair and through detailed routing, which 
 schedule pass by pass on workers of 14 gcells: no router marker was left after eight passes, in 1 h 48
 min at a 33.6 GB peak on 14 threads, where route-8 to route-10 had needed three sessions to reach 412
 (`runs/route-12.rst`). A whole sign-off run on route-12's final database, before the eco stage's
-repairs, passes the routing, DRC, LVS, power, IR, gate-level and RTL checks; what it fails is setup
-(-77.6 ps at SS over 655 endpoints), hold (-35.4 ps at FF over 374 endpoints, into the macros' data
-inputs), the slew limit on 130 pins, and 16 scan outputs that reach their ports with no buffer
-(`signoff/pending`). Run eco-3 ran the eco stage's repairs on that database: -48.9 ps of setup left, on
+repairs (101 min 44 s on 9 cores), is SIGNOFF FAIL. It passes the routing, DRC, LVS, power (125.9 mW),
+IR (0.49% on VDD), gate-level and RTL checks, which failed only on their stale pending rows, since
+removed; what it misses is setup (-77.6 ps at SS over 655 endpoints), hold (-35.4 ps at FF over 374
+endpoints, into the macros' data inputs), the port registers' skew (133 ps at the byte-enable
+registers), clock slew on 36 register pins, the slew limit on 130 pins, and 16 scan outputs that reach
+their ports with no buffer (`signoff/pending`). Run eco-3 ran the eco stage's repairs on that database: -48.9 ps of setup left, on
 `rsp_ready` into the response clock gates, and hold met with 3,914 buffers in the stage's own timing; its
 routing was stopped to leave the machine to sign-off (`runs/eco-3.rst`). Runs route-4 to route-11 and
 eco-1 and eco-2 found what route-12 removed: the tree's non-default rules, with which global routing
@@ -30,18 +32,18 @@ detailed placement.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed (route-12, before the eco stage's repairs, sign-off): -77.6 ps at SS over 655 endpoints, 10.84 ns in all; the eco stage's own timing after its repairs: -48.9 ps over 26 endpoints, on `rsp_ready` into the response clock gates, before its changed nets are routed (eco-3); global routing's estimate after its repair: -37.7 ps over 65 endpoints (route-12); route-10: -674.1 ps; route-4: -531.6 ps | route-12, eco-3, route-10, route-4 |
 | Hold at SS and FF | 8 ps uncertainty | routed (route-12, sign-off): -35.4 ps at FF over 374 endpoints, into the macros' data inputs, met at SS; the eco stage's own timing: met with its 10 ps margin after 3,914 hold buffers, before its changed nets are routed (eco-3; eco-1 on route-10's detoured clocks had needed 15,716); route-10: -357.2 ps; route-4: -304 ps | route-12, eco-3, eco-1, route-10, route-4 |
-| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | route-8's tree at global routing without its non-default rules: registers mean 507.7 ps, 94.0% within 45.5 ps of it, byte-enable port registers about 130 ps late, clock gates at 276 to 443 ps (route-11; 0.3% with the rules); routed (route-10, probe with its SPEF at SS): registers at 476.9 to 1,070.8 ps, 2.0% within 45.5 ps of the mean, lanes 0 and 1 about 400 ps late behind one root net that global routing took 479 um around two macros for pins 59.6 um apart; global routing of route-8's tree detoured 19 clock nets past four times their half-perimeter plus 50 um with the tree's non-default rules and none without them (probe of eco-2); route-4: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-11, route-10, eco-1, eco-2, route-4, route-7 |
+| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed (route-12, sign-off): port registers up to 133 ps from the mean at SS, 87 of 2,415 over 45.5 ps, worst at the byte-enable registers; clock slew up to 89.7 ps at TT on 36 of 22,624 register clock pins. route-8's tree at global routing without its non-default rules: registers mean 507.7 ps, 94.0% within 45.5 ps of it, byte-enable port registers about 130 ps late, clock gates at 276 to 443 ps (route-11; 0.3% with the rules); routed (route-10, probe with its SPEF at SS): registers at 476.9 to 1,070.8 ps, 2.0% within 45.5 ps of the mean, lanes 0 and 1 about 400 ps late behind one root net that global routing took 479 um around two macros for pins 59.6 um apart; global routing of route-8's tree detoured 19 clock nets past four times their half-perimeter plus 50 um with the tree's non-default rules and none without them (probe of eco-2); route-4: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-12, route-11, route-10, eco-1, eco-2, route-4, route-7 |
 | Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-12's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; route-12 gatesim |
 | Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-12's routed netlist, from each of the four starts | bench run test=hit; route-12 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
-| Standard cells | about 50,000 | 107,737 at synthesis; 140,477 instances at global routing, with 16,263 hold buffers, the tree and taps | route-4 |
+| Standard cells | about 50,000 | 108,171 at synthesis (sign-off's count) and 134,708 placed in route-12's final database, with the tree, repair buffers and taps; route-4: 140,477 with 16,263 hold buffers | route-12, route-4 |
 | Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 56.0% (with a site of padding each side of every cell, since dropped; 56.0% without it in route-6's probe) | place-12, route-6 |
 | SLVT share | at most 25% of cells | 5.1% placed | place-12 |
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
 | Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
 | Global routing | no overflow | no overflow after 9 rounds, 1.72 m, without the tree's non-default rules, and none after its repair's incremental routing (route-11, route-12); route-4: no overflow, 1.77 m; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-11, route-12, route-4, route-6 |
 | Detailed routing | no violation | no router marker after eight passes of the router's schedule on workers of 14 gcells, 1 h 48 min on 14 threads at a 33.6 GB peak, and sign-off's routing, DRC and LVS checks pass (route-12). With workers of 7 gcells: a first pass of 2 h 11 min left 80,793 (route-8), and three sessions with two restarts left 412 (route-10); route-4's single pass left 70,170 | route-12, route-8, route-10, route-4 |
-| Static IR drop | 2% per rail | sign-off's check not run on a routed database since route-4. Estimate on the placed database with vectorless activity (0.69 W), grid of 93e62ef: VDD mean 8.4 mV (1.2%), 99th percentile 51.8 mV, worst 103 mV, 16.6% of cell pins over 14 mV, all of them in the band south of the macros; VSS worst 72 mV | place-13 (`make ir-estimate`) |
+| Static IR drop | 2% per rail | sign-off on route-12's routed block, with the workload's power (125.9 mW at TT) and the plan's bumps: VDD 0.49% (3.46 mV), VSS 0.43% (2.98 mV); the placed estimate with vectorless activity (0.69 W) had read 103 mV worst in the south band (place-13) | route-12, place-13 |
 | Testbench on the netlist | every run passes | every run passes on route-12's routed netlist and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check, route-12); the eco stage's netlist has not run | route-12 |
 
 The measured figures come from the runs recorded in `runs/`. The bench figures are RTL simulation
@@ -52,9 +54,9 @@ views, so those paths are estimates.
 
 | Item | State | Shown by |
 |---|---|---|
-| The block signs off at the targets | not met: no layout of the frozen RTL is routed to convergence (412 router violations left in route-10); the last whole sign-off run (route-4, RTL e50e6b6, one commit before the freeze) is SIGNOFF FAIL | `runs/route-4.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `runs/route-10.rst`, `signoff/pending` |
+| The block signs off at the targets | not met: route-12's whole sign-off run (before the eco stage's repairs) is SIGNOFF FAIL, and with the pending rows of the checks that it passed removed, what is left open is slack, clocks and electrical (`signoff/pending`) | `runs/route-12.rst`, `runs/signoff.csv`, `signoff/pending` |
 | No netlist or LEF read by the flow contains the withdrawn `fakeram7_256x256` | met for every netlist, DEF and LEF built, the hand-off views included, and seen to fail on a bad input | `make check-kit test-check-kit`, run in CI (clean clone of 8770acb) |
-| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-9's routed netlist of the frozen RTL: 7 cycles and 70.4 GB/s, every run passing; not yet on the eco stage's netlist, which adds repair buffers | `runs/route-9.rst` (gatesim) |
+| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-12's routed netlist of the frozen RTL: 7 cycles and 70.4 GB/s from each of the four starts, every run passing; not yet on the eco stage's netlist, which adds repair buffers | `runs/route-12.rst` (gatesim) |
 | The deliverables are present | the Verilog (`rtl/`), the flow library and kit setup script (`flow/`, `flow/kit_setup.sh`), the constraints (`flow/constraints/`), the netlist and routed GDS as make targets (`make finish`, `make views`), and the memory map (`doc/memory_map.rst`) | this repository |
 
 ## Layout of the repository
@@ -181,7 +183,7 @@ uses 8 threads, and detailed routing 14.
   markers in 41 minutes (route-8: 80,793 in 131), and eight passes left none, in 1 h 48 min at 33.6 GB
   on 14 threads. Since the router's snapshots are not written pass by pass, `ROUTE_BUDGET` or a stop
   file ends the stage with its wires kept, for `make route-resume`. Sign-off's whole run on the filled
-  database is route-12's row in `runs/signoff.csv`.
+  database is recorded in `runs/signoff.csv` (written by `signoff run --record`).
 - Run eco-3 (`runs/eco-3.rst`) ran the eco stage on route-12's database. Its own timing read sign-off's
   -77.6 ps of setup; its repairs left -48.9 ps over 26 endpoints, on `rsp_ready` into the response clock
   gates, and met hold with 3,914 buffers (eco-2 had needed 15,716 behind route-10's detoured clocks).
