@@ -145,8 +145,8 @@ uses 8 threads, and detailed routing 14.
   reroute only nets at markers: 19,464 markers after its restart, then 2,541 and 412
   (`runs/route-10.rst`). On route-8's slice, padding the cells that carry M2
   shapes (the scan flops among them) added markers, and reserving half of M2 in global routing removed
-  11% of the first pass's. Detailed routing does not fit a session: each restart costs about 100
-  minutes before the first pass that removes markers. The eco stage can run on route-10's database
+  11% of the first pass's. With workers of 7 gcells, detailed routing did not fit a session: each restart cost about 100
+  minutes before the first pass that removes markers (route-12 routes the whole block in 1 h 48 min). The eco stage can run on route-10's database
   (`make eco-resumed`), so that its one restart serves the markers left and the repaired nets.
 - Run eco-1 (`runs/eco-1.rst`) ran the eco stage on route-10's database. Its first start read -12.4 ps
   of setup slack where sign-off read -674.1 ps: with both corners loaded, `extract_parasitics` alone
