@@ -109,6 +109,35 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   # the port budgets follow the tree, so the constraints are read again on the mended tree
   if {[llength $repeaters]} { source $::env(KOCHAB_SDC) }
 
+  # Every output port is driven by a buffer (the flow's port buffers), bar the scan outputs, whose AND
+  # with scan_mode (scan_out_gate.tcl) is added after the port buffers and drives its port directly; the
+  # sign-off electrical check asks for a buffer between each port and the logic (run route-12: 16 scan
+  # outputs without one; tie cells, which drive the constant outputs, it passes). Each other gate that
+  # drives a port alone gets the port buffers' cell between it and the port, placed beside the gate;
+  # legalisation below finds its site.
+  set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} continue
+    set driver [lindex [$net getITerms] 0]
+    set gate [$driver getInst]
+    if {[string match BUF* [[$gate getMaster] getName]] || [string match TIE* [[$gate getMaster] getName]]} continue
+    set name eco_port_buffer_$port_buffers
+    set buffered [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block $port_buffer_master $name]
+    $bterm disconnect
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 932 "eco: [$bterm getName] gets port buffer $name after [$gate getName]"
+    incr port_buffers
+  }
+  if {$port_buffers} { global_connect }
+
   repair_design -verbose
   # setup in rounds of ECO_SETUP_PASSES passes, until no endpoint misses, a round gains nothing, or
   # ECO_REPAIR_MINUTES are spent, so that the routing after it keeps its place in the run; then hold, which
@@ -149,6 +178,48 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
     incr touched
   }
   utl::info FLW 910 "eco: $touched nets rerouted"
+
+  # Clock nets that detailed routing moved off the clock layers. Global routing keeps clock nets to M4
+  # to M7 (grt_pre.tcl), but the router's marker passes do not follow the guides, and on route-12's
+  # database leaf nets ran up to 76 um on M3, whose resistance is about twice M5's: 36 register clock
+  # pins had over 60 ps of slew at TT, up to 89.7 ps, 34 of them on nets with 27 to 79 um of M2 and M3
+  # wire beyond 5 um and 1 um a sink (probe of run route-12 with sign-off's TT parasitics). A clock net
+  # with over 20 um of M2 and M3 wire beyond that allowance for its pins' access (539 of route-12's
+  # 3,804 clock nets) loses its wires, and the first routing pass below, which follows the guides,
+  # takes it back to the clock layers
+  proc eco_low_wire {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set length 0
+    set previous {}
+    while 1 {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} break
+      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [$decoder getPoint]
+        if {$previous ne "" && [[$decoder getLayer] getName] in {M2 M3}} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+      } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+        set previous {}
+      }
+    }
+    return $length
+  }
+  set lowered 0
+  set lowered_wire 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set low [eco_low_wire $net]
+    if {$low > (25 + [llength [$net getITerms]] - 1) * $dbu} {
+      odb::dbWire_destroy [$net getWire]
+      incr lowered
+      set lowered_wire [expr {$lowered_wire + $low}]
+    }
+  }
+  utl::info FLW 933 [format "eco: %d clock nets with %.1f um of M2 and M3 wire lose their wires" $lowered \
+    [expr {$lowered_wire / double($dbu)}]]
   # Global routing of the changed nets, with its congestion rounds bounded and the overflow left to the
   # detailed router. Without -allow_congestion the incremental call keeps adding the nets that cross a
   # congested gcell and routing them all again: in run eco-1 it had not ended after 185 minutes on one
