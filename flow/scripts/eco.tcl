@@ -11,20 +11,39 @@ set block [ord::get_db_block]
 # timing from the routed wires. Extracted wires reach the timer only through a SPEF: with both corners
 # loaded, extract_parasitics alone left every net without wire capacitance, so that route-10's database
 # read -12.4 ps of setup slack here against sign-off's -674.1 ps; with its SPEF read back, -794.3 ps and
-# sign-off's hold slack of -357.2 ps to the tenth (run eco-1)
-proc eco_parasitics {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_RESULTS)/6_eco_$tag.spef
-  read_spef $::env(ECO_RESULTS)/6_eco_$tag.spef
+# sign-off's hold slack of -357.2 ps to the tenth (run eco-1).
+#
+# The extraction also rewrites the wires that it reads: on a 30 x 30 um window of route-12's database the
+# same nets held 24,770 wire entries after it against 53,460 before, and the router's restart pass then
+# left 14,164 markers and 45 nets with pins it had not reached, against 93 markers and none on the window
+# as routed (run eco-4's probes). That is why the routing of eco-2 and eco-4 counted two to three million
+# violations a third of the way through its first pass. The routed wires are therefore extracted in a
+# session of their own, which reads the database from its file and keeps nothing but the SPEF, and the
+# final extraction comes after the final database is written, as in the flow's final report.
+proc eco_timing {} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout
 }
+proc eco_extract_apart {odb tag} {
+  set spef $::env(ECO_RESULTS)/6_eco_$tag.spef
+  set script $::env(ECO_RESULTS)/6_eco_extract_$tag.tcl
+  set handle [open $script w]
+  puts $handle "read_db {$odb}"
+  puts $handle "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+  puts $handle "write_spef {$spef}"
+  close $handle
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} { utl::error FLW 934 "eco: the extraction of $odb wrote no $spef" }
+  read_spef $spef
+  eco_timing
+}
 # ECO_REPAIRED=1: the source is the repaired database that an earlier run wrote before its routing
 # (6_0_eco_repaired.odb), so the stage goes straight to the router
 if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
-  eco_parasitics routed
+  eco_extract_apart $::env(RESULTS_DIR)/$::env(ECO_SOURCE) routed
 
   # each net's pins and their places, to find the nets that the repairs touch
   proc net_pins {net} {
@@ -260,7 +279,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_parasitics final
-
 orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
 orfs_write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+
+# the final timing, from wires that nothing reads after this extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS)/6_eco_final.spef
+read_spef $::env(ECO_RESULTS)/6_eco_final.spef
+eco_timing
