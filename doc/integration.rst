@@ -36,10 +36,29 @@ The flow delays the root of ``aclk``'s tree until the mean arrival of its regist
 of that of ``clk``'s registers. Neither clock may stop while either reset is asserted. In scan shift
 both clocks run at 10 ns with aligned rising edges.
 
-The insertion delay is known only as an estimate. On the tree of run place-12, with placement
-parasitics at SS (``make clock-arrivals``), the 22,624 registers arrive at a mean of 484.3 ps, 97.4% of
-them within 45 ps of it. The 64 byte-enable port registers arrive at 591 to 594 ps and the 148 clock
-gates at 251 to 421 ps. No layout of this flow has been routed, so no routed figure exists.
+The insertion delay below is that of route-12's routed block, before the eco stage (sign-off's clocks
+check on its extracted parasitics, and a probe of the same parasitics at SS). The parent must balance
+its clock to the block's pins against the port registers' mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port registers' mean arrival
+     - Furthest port register from it
+   * - SS
+     - 474.4 ps
+     - 133 ps (``u_ingress.a_be[36]``, 607.4 ps)
+   * - TT
+     - 366.0 ps
+     - 120 ps
+   * - FF
+     - 304.4 ps
+     - 112 ps
+
+Over all 22,620 registers the mean at SS is 507.6 ps. The 64 byte-enable port registers arrive 135 to
+140 ps after that, at 643.0 to 647.4 ps, and the clock gates of the response stage about 170 ps before
+it (section Known misses). ``aclk``'s 81 port registers lie within 4 ps of their mean at every corner.
 
 Resets
 ------
@@ -149,28 +168,13 @@ The specification allows a drop of 2% per rail (14 mV) from the bumps to the cel
 belongs to the block. The drop above the bumps belongs to the package. A chip that puts a grid of its
 own between the bumps and the block must share the 2% with the block, since their drops add.
 
-Only an estimate of the block's drop exists. Sign-off's IR check has not run on a routed layout of this
-flow. Run place-12 estimated the drop on the placed database (``make ir-estimate``) with vectorless
-activity, 0.69 W at TT:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Mean
-     - 99th percentile
-     - Worst
-   * - ``VDD``
-     - 8.6 mV (1.2%)
-     - 53.5 mV
-     - 115 mV (16.4%)
-   * - ``VSS``
-     - 6.2 mV
-     - not read
-     - 67 mV (9.6%)
-
-The band between the south pins and the macro row is over 2% along its whole width, so the block
-already uses more than its own 2% there and none of it can yet be left to the level above.
+Sign-off's IR check on route-12's routed block, with the workload's power (125.9 mW at TT, the bench's
+traffic) and the bumps above as sources, read a worst static drop of 3.46 mV (0.49%) on ``VDD`` and
+2.98 mV (0.43%) on ``VSS`` (``runs/signoff.csv``). Of the 2% (14 mV) the block thus uses about a quarter,
+and about 10.5 mV a rail is left to a grid between the bumps and the block, at this workload. An earlier
+estimate on the placed database with vectorless activity (0.69 W, five times the workload's power) read
+up to 103 mV in the band between the south pins and the macro row (run place-13); with a workload
+heavier than the bench's the drop there is the first to grow.
 
 Test
 ----

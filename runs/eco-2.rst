@@ -153,6 +153,12 @@ plain registers of lanes 0 and 1 are clocked about 400 ps earlier than in route-
 clocks of the registers that their data reach are among the clock nets still detoured in route-10's
 wires, which the stage keeps.
 
+Later finding (run eco-4): the markers' main cause was not the hold buffers. The stage had extracted the
+routed wires in its own session, and the extraction rewrites the wires it reads; on a window of
+route-12's database that alone took the restart pass from 93 markers to 14,164, with DRT-0206 as here.
+The comparison above is therefore between a database with rewritten wires and one without, and the
+share of the hold buffers in its 140,253 markers is not known.
+
 The eco stage keeps route-10's wires of every net that it does not change, so it cannot mend the
 detoured gated clocks, and its hold repair then pads their paths more densely than the router can
 route, as the corner cut shows. The next layout comes from a new global

@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
 | `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database and eco-3 on route-12's; no run has reached its final report |
-| `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run |
+| `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run. Databases that the stage wrote before 16655b7 carry wires rewritten by its extraction and must not be routed from |
 | `make eco-scan-out` | the scan output gates added to a routed database stitched without them (run route-4's; stopped, see its record) |
 | `make route-image` | the picture of the routed database |
 | `make scan-shift test-scan-shift` | shifts a pattern through every chain of a netlist written from the database (`SCAN_SHIFT_ODB`), and shows the check failing on a cut chain |
@@ -165,9 +165,8 @@ uses 8 threads, and detailed routing 14.
 - Run eco-2 (`runs/eco-2.rst`) bounded that global routing (20 congestion rounds, congestion allowed):
   48 minutes. The repairs gave eco-1's figures again. The router's restart then counted 2,619,994
   violations at 30% of its workers, against 6,664 at the same point of route-10's, and was stopped. On
-  a 40 um cut of the south-west corner the restart left 140,253 markers against route-10's 2,175: 6,052
-  of the 15,716 hold buffers lie in the 40 um along the west edge and 4,932 in the south band, on top of
-  route-10's 13,263, and in that corner hold buffers make 43% of the cells. The stage keeps route-10's
+  a 40 um cut of the south-west corner the restart left 140,253 markers against route-10's 2,175, which
+  eco-2 put down to its hold buffers; run eco-4 found the main cause in the stage itself (below). The stage keeps route-10's
   wires of the clock nets that global routing detoured. A probe of global routing on route-8's tree
   traced those detours to the tree's non-default rules (double spacing on 478 clock nets): with them, 19
   clock nets took guides over four times their pins' half-perimeter plus 50 um, the root net 746.7 um
