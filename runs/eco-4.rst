@@ -169,8 +169,11 @@ lanes 2 and 3 (-126.2 to -96.2 ps), run through ``wire52282`` and ``wire52281``,
 that the stage's design-rule repair inserted (they are not in route-12's netlist). Routed, they drive
 39.9 and 37.1 fF with 261 and 251 ps of slew, 112 and 152 ps of delay. The repairs had timed the nets they
 changed without any wire estimate (EST-0027: wire-load models), so they chose and kept the smallest
-buffer. From the commit after 16655b7 the stage makes the placement estimate before it reads the SPEF,
-so that the repairs estimate their own nets; that change has not been routed.
+buffer. A placement estimate made before the SPEF is read, so that the repairs would estimate their own
+nets, is not the cure: a test of it on the same database (2 threads) read the same routed timing
+(-77.6 ps, -30.8 ps, -10.05 ns) and then stopped in ``repair_design`` with EST-0104 (inconsistent
+parasitics state), so the stage keeps the SPEF alone. A second repair round on eco-4's routed database,
+which times those buffers on their routed wires, is the next step; it has not run.
 
 Sign-off
 --------
@@ -183,7 +186,7 @@ items) had passed. It was started again after old work folders were removed.
 Open
 ----
 
-* Setup: -145.6 ps after routing in the stage's own timing, from the two weak design-rule buffers; the
-  placement estimate under the SPEF, which should let the repairs see them, is not yet routed.
+* Setup: -145.6 ps after routing in the stage's own timing, from the two weak design-rule buffers that
+  the repairs sized on wire-load models; a second round on the routed database has not run.
 * ``rsp_ready`` into the response clock gates (-58.2 ps after routing here) and the byte-enable port
   registers' clock, both caused in the tree, which the eco stage does not rebuild.

@@ -37,13 +37,12 @@ proc eco_extract_apart {odb tag} {
   file delete $spef
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
   if {![file exists $spef]} { utl::error FLW 934 "eco: the extraction of $odb wrote no $spef" }
-  # The repairs estimate the nets that they change, and without an estimate of their own they take
-  # wire-load models (EST-0027), which give a new net almost no wire: in run eco-4, design-rule repair
-  # put two BUFx2 on a 40 fF enable net of lane 2's slot clock gates, which after routing drove it with
-  # 261 and 251 ps of slew, and setup fell from -48.9 ps in the stage's own timing to -145.6 ps. So the
-  # placement estimate is made first, for the nets that the repairs change, and the SPEF then replaces
-  # it on every net
-  estimate_parasitics -placement
+  # The repairs time the nets that they change on wire-load models (EST-0027), which give a new net
+  # almost no wire: in run eco-4, design-rule repair put two BUFx2 on a 40 fF enable net of lane 2's
+  # slot clock gates, which after routing drove it with 261 and 251 ps of slew, and setup fell from
+  # -48.9 ps in the stage's own timing to -145.6 ps. A placement estimate made before the SPEF is read
+  # is not the cure: on route-12's database repair_design then stopped with EST-0104 (inconsistent
+  # parasitics state; a test beside run eco-4)
   read_spef $spef
   eco_timing
 }
