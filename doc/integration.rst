@@ -4,8 +4,9 @@ Kochab-PWC integration notes
 Kochab-PWC is delivered as a hard block, ``kochab_pwc``, 351.9 x 178.0 um, with its GDS, LEF, Liberty,
 netlists, SPEF and SDC built by ``make views``. The controller places eight copies, one for each pair of
 DRAM channels. These notes give what the chip around a copy must provide. The ports and registers are
-specified in Kochab-PWC interface, the design in Kochab-PWC plan. The block is not signed off, and no
-view of a layout that could be handed off exists yet (section Known misses).
+specified in Kochab-PWC interface, the design in Kochab-PWC plan. The block is not signed off (section
+Known misses); the views of its latest routed layout, run eco-4's, are written and read back (run
+views-3).
 
 Instantiation
 -------------
@@ -36,9 +37,10 @@ The flow delays the root of ``aclk``'s tree until the mean arrival of its regist
 of that of ``clk``'s registers. Neither clock may stop while either reset is asserted. In scan shift
 both clocks run at 10 ns with aligned rising edges.
 
-The insertion delay below is that of route-12's routed block, before the eco stage (sign-off's clocks
-check on its extracted parasitics, and a probe of the same parasitics at SS). The parent must balance
-its clock to the block's pins against the port registers' mean:
+The insertion delay below is that of eco-4's routed block, the layout of the views (sign-off's clocks
+check on its extracted parasitics); the spread over all registers comes from a probe of route-12's, the
+same tree before the eco stage. The parent must balance its clock to the block's pins against the port
+registers' mean:
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +49,16 @@ its clock to the block's pins against the port registers' mean:
      - Port registers' mean arrival
      - Furthest port register from it
    * - SS
-     - 474.4 ps
-     - 133 ps (``u_ingress.a_be[36]``, 607.4 ps)
+     - 475.3 ps
+     - 134.8 ps (``u_ingress.a_be[36]``, 610.1 ps)
    * - TT
-     - 366.0 ps
-     - 120 ps
+     - 366.8 ps
+     - 121.4 ps
    * - FF
-     - 304.4 ps
-     - 112 ps
+     - 305.1 ps
+     - 113.6 ps
 
-Over all 22,620 registers the mean at SS is 507.6 ps. The 64 byte-enable port registers arrive 135 to
+On route-12's wires the mean over all 22,620 registers at SS is 507.6 ps. The 64 byte-enable port registers arrive 135 to
 140 ps after that, at 643.0 to 647.4 ps, and the clock gates of the response stage about 170 ps before
 it (section Known misses). ``aclk``'s 81 port registers lie within 4 ps of their mean at every corner.
 
@@ -236,15 +238,15 @@ The read-back requires the LEF to match the GDS's extent and pin labels, the net
 top's ports, and each model's arcs at some ports of every interface to lie within 2 ps or 2% of the
 block's own timing with the same constraints.
 
-The views have been written only from route-4's older database (RTL of e50e6b6, first routing pass,
-no ECO stage). The read-back of run views-1 failed on the missing supply pins, the derates and the early
-arrival. Run views-2 gave that database supply pins along its whole M9 straps (since 7b04cff they lie only under
-the pads) and wrote the models as above, and
-its read-back passed at both corners. Its late clock-to-output arrivals lie up to 5.4 ps below the
-block's, within the read-back's limit, so the chip should allow that much on the block's outputs.
+The views of run views-3 come from eco-4's final database, and their read-back passed at both corners.
+Their late clock-to-output arrivals lie 1.2 to 6.0 ps below the block's, within the read-back's limit,
+so the chip should allow that much on the block's outputs.
 
 Known misses
 ------------
+
+The block is not signed off. The latest routed layout is run eco-4's, and its sign-off run misses the
+items below (``signoff/pending`` has the figures).
 
 .. list-table::
    :header-rows: 1
@@ -252,35 +254,22 @@ Known misses
 
    * - Miss
      - Run
-   * - Detailed routing kept after its first pass with 70,170 violations, 2,846 shorts in LVS and DRC
-       markers in 18 rules. Global routing of the current placement was stopped with 178 to 257
-       overflowing gcells, most at the top of the channel between the tag macros, so no layout of
-       this flow is routed.
-     - route-4, route-6
-   * - Setup -531.6 ps at SS on lane 1's macro write data, hold -304 ps on scan inputs, output setup
-       -310 ps at ``rsp_data``, on the routed layout. No repair has run on a routed database.
-     - route-4
-   * - ``rsp_ready`` into the response clock gates, -61.0 ps after the tree, -86.0 ps with the chains
-       restitched.
-     - place-12, route-6
-   * - Byte-enable port registers 107 to 110 ps after the tree's mean arrival, and clock gates clocked
-       about 155 ps ahead of their registers.
-     - place-12
-   * - Clock slew up to 420 ps at TT on 892 register clock pins, where tree nets were routed on M2 and
-       M3, and port registers up to 124 ps from the mean.
-     - route-4
-   * - Up to 1,004 pins over the slew limit and three register outputs over their capacitance limit.
-     - route-4
-   * - Static drop over 2% in the band south of the macros (estimate). Power and sign-off's IR check not
-       run on a routed layout.
-     - place-12, route-4
-   * - Scan outputs of the routed netlist show the chains' last flops, so every bench run fails its
-       closing ``scan_out`` check there. Gated outputs are in the flow from c42e3a4 but in no routed
-       layout.
-     - route-4
-   * - The RTL check passes on the synthesised netlist of 1c9e080. No routed netlist of it has been
-       checked.
-     - synth-1
-   * - Hand-off views written only from route-4's older database, since no ECO-stage database exists.
-       Late clock-to-output arrivals in the models up to 5.4 ps below the block's.
-     - views-1, views-2
+   * - Setup -145.6 ps at SS over 280 endpoints, on the enables of lanes 2 and 3's slot clock gates, behind
+       two small buffers that the eco stage's repair inserted; a second repair round reaches -47.8 ps in
+       its own timing and is not yet routed.
+     - eco-4, eco-5
+   * - ``rsp_ready`` into the response clock gates, -58.2 ps at SS: the tree clocks the gates about 170 ps
+       before their registers.
+     - eco-4, route-12
+   * - Hold -10.3 ps at SS on one scan input, -1.5 ps at TT, -2.3 ps at FF on four endpoints.
+     - eco-4
+   * - Port registers up to 134.8 ps from the mean at SS, worst the 64 byte-enable registers; a parent that
+       balances to the mean sees them that much late.
+     - eco-4
+   * - Clock slew up to 98.8 ps at TT on 45 register clock pins, on leaf nets routed for tens of um on M2
+       and M3.
+     - eco-4
+   * - 23 pins over the slew limit at SS (worst 0.332 ns against 0.32 ns).
+     - eco-4
+   * - The models' late output arrivals lie up to 6.0 ps below the block's own.
+     - views-3
