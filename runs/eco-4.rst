@@ -178,15 +178,63 @@ which times those buffers on their routed wires, is the next step; it has not ru
 Sign-off
 --------
 
-A whole sign-off run on the final database (``-D final=`` the eco variant's ``6_final``, 9 jobs) stopped
-14 min 48 s in when the disk filled (errno 28 in the DRC check's windows and the mutants check); by then
-lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv and gatesim (24 of 24
-items) had passed. It was started again after old work folders were removed.
+A first whole sign-off run on the final database stopped 14 min 48 s in when the disk filled (errno 28
+in the DRC check's windows and the mutants check), after lock, size, design, structure, bench,
+placement, coverage, grid, crossings, equiv and gatesim had passed; old work folders were removed and
+the run was started again. The second run (``signoff run signoff/kochab_pwc.toml -D final=`` the eco
+variant's ``6_final``, 9 jobs, ``--record``, build/signoff/eco4) took 2 h 0 min and gave its verdict, not signed off, with slack, clocks and electrical open (SIGNOFF OPEN):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Eco-4
+     - Route-12 (before the stage)
+   * - routing, DRC, LVS
+     - pass (no open, short or rule violation over 140,188 nets); DRC and LVS pass
+     - pass
+   * - power, IR
+     - pass: 126.2 mW at TT on the workload; VDD 0.50% (3.5 mV), VSS 0.42% (2.97 mV)
+     - pass: 125.9 mW; VDD 0.49%, VSS 0.43%
+   * - gate-level runs, RTL check, equivalence, mutants
+     - pass; 7 cycles and 70.4 GB/s on the final netlist from each of the four starts
+     - pass
+   * - setup at SS
+     - -145.6 ps over 280 endpoints, 6.57 ns in all (``_188300_`` to lane 2's ``slot[2]`` clock-gate
+       enable)
+     - -77.6 ps over 655 endpoints, 10.84 ns
+   * - hold
+     - -10.3 ps at SS (one scan input, lane 1's ``mrd_q[85]`` to lane 2's ``a_data[59]``), -1.5 ps at TT
+       (one), -2.3 ps at FF (four)
+     - met at SS; -35.4 ps at FF over 374
+   * - slew limit (0.32 ns)
+     - 23 pins over at SS (worst 0.332 ns at ``_124090_/B``), 5 at TT, 13 at FF
+     - 130, 102, 113 (worst 0.367 ns)
+   * - port buffers
+     - pass
+     - 16 scan outputs without one
+   * - clocks
+     - port registers up to 134.8 ps from the mean at SS (104 of 2,415 over 45.5 ps), 121.4 ps at TT,
+       113.6 ps at FF, worst ``u_ingress.a_be[36]``; clock slew up to 98.8 ps at TT on 45 register clock
+       pins, worst lane 1's ``place[6].be[9]``
+     - port registers up to 133 ps from the mean at SS; clock slew up to 89.7 ps at TT on 36 pins
+
+Eco-5, a second repair round on eco-4's routed database (the same stage, ``ECO_SOURCE`` eco-4's
+``6_1_fill.odb``, results in a folder of its own, 2 threads), was stopped once it had written its
+repaired database: its own timing read eco-4's figures (-145.6 ps, -10.3 ps, -6.17 ns), found 3 slew
+misses (one buffer) and 248 setup endpoints, and left -47.8 ps over 25 endpoints, with hold met with its
+10 ps margin after 293 hold buffers. 721 changed nets, 282 clock nets with M2 and M3 wire over the
+allowance and 185 nets with a wire cut on one of their pins lose their wires. Its repaired database has
+not been routed.
 
 Open
 ----
 
-* Setup: -145.6 ps after routing in the stage's own timing, from the two weak design-rule buffers that
-  the repairs sized on wire-load models; a second round on the routed database has not run.
+* Setup: -145.6 ps at SS, from the two weak design-rule buffers that the repairs sized on wire-load
+  models; the second round (eco-5) is repaired but not routed.
+* Clock slew: the step that routes clock nets again off M2 and M3 did not cure it (98.8 ps at TT on 45
+  pins, against 89.7 ps on 36 before the stage). The restart pass follows the guides, but the marker
+  passes after it do not, and eco-5 still found 282 clock nets over the allowance on eco-4's wires. The
+  clock nets need their layers held in every pass, or wider wires, which the stage does not yet give.
 * ``rsp_ready`` into the response clock gates (-58.2 ps after routing here) and the byte-enable port
   registers' clock, both caused in the tree, which the eco stage does not rebuild.

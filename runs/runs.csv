@@ -33,4 +33,4 @@ eco-2,e199f97 with the scripts of ff9fd35,eco (worktree; route-10's database),ec
 route-11,e199f97 with the scripts of 7fe45db,base (work folder of its own; route-8's tree),global route (no repair; estimate from its routes),-112.2,-25.9,-64.5,none,not run,,,runs/route-11.rst
 route-12,e199f97 with the scripts of e2a2e08,base (work folder of its own; route-8's tree),detailed route to no router marker; fill; final report; GDS; whole sign-off run,-77.6,-10.8,-35.4,none,0 router violations after eight passes (1 h 48 min on 14 threads),134708,,runs/route-12.rst
 eco-3,e199f97 with the scripts of e2a2e08,base (route-12's work folder and routed database),eco repairs (stage's own timing from route-12's SPEF); routing restart stopped at 20%,-48.9,-0.5,10.0 (with its margin),,not run,,,runs/eco-3.rst
-eco-4,e199f97 with the scripts of 16655b7,eco (route-12's work folder and routed database),eco repairs; detailed route of the changed nets to no router marker; fill; final report; GDS,-145.6,-6.2,-10.3,none (changed nets only),0 router markers after the restart and five passes (73 min on 14 threads),138658,,runs/eco-4.rst
+eco-4,e199f97 with the scripts of 16655b7,eco (route-12's work folder and routed database),eco repairs; detailed route of the changed nets to no router marker; fill; final report; GDS; whole sign-off run,-145.6,-6.2,-10.3,none (changed nets only),0 router markers after the restart and five passes (73 min on 14 threads),138658,,runs/eco-4.rst

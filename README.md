@@ -6,45 +6,53 @@ the CXL switch and a pair of DRAM channels. Tags and data are protected by SEC-D
 is carried as poison, and a flush walker writes back a departing host's lines while the other hosts
 run on. The block is implemented flat on ASAP7 as `kochab_pwc`, with twelve SRAM macros, for 1.1 GHz.
 
-![Routed layout, run route-12](doc/images/route-12.png)
+![Routed layout, run eco-4](doc/images/eco-4.png)
 
-The design is not signed off. Run route-12 took route-8's clock tree (place-13's layout of the frozen
-RTL) through global routing with its repair and through detailed routing, which now runs the router's
-schedule pass by pass on workers of 14 gcells: no router marker was left after eight passes, in 1 h 48
-min at a 33.6 GB peak on 14 threads, where route-8 to route-10 had needed three sessions to reach 412
-(`runs/route-12.rst`). A whole sign-off run on route-12's final database, before the eco stage's
-repairs (101 min 44 s on 9 cores), is SIGNOFF FAIL. It passes the routing, DRC, LVS, power (125.9 mW),
-IR (0.49% on VDD), gate-level and RTL checks, which failed only on their stale pending rows, since
-removed; what it misses is setup (-77.6 ps at SS over 655 endpoints), hold (-35.4 ps at FF over 374
-endpoints, into the macros' data inputs), the port registers' skew (133 ps at the byte-enable
-registers), clock slew on 36 register pins, the slew limit on 130 pins, and 16 scan outputs that reach
-their ports with no buffer (`signoff/pending`). Run eco-3 ran the eco stage's repairs on that database: -48.9 ps of setup left, on
-`rsp_ready` into the response clock gates, and hold met with 3,914 buffers in the stage's own timing; its
-routing was stopped to leave the machine to sign-off (`runs/eco-3.rst`). Runs route-4 to route-11 and
-eco-1 and eco-2 found what route-12 removed: the tree's non-default rules, with which global routing
-detoured clock nets and skewed lanes 0 and 1 by about 400 ps (eco-2, route-11), and workers of 7 gcells,
-with which a first pass took two hours and left twice the markers (route-8, route-12). CI runs the flow to
-detailed placement.
+The design is not signed off. The latest routed layout is run eco-4 (`runs/eco-4.rst`): route-12's
+routed block (route-8's tree of place-13's layout of the frozen RTL, routed in detail to no router marker
+in 1 h 48 min on workers of 14 gcells, `runs/route-12.rst`) taken through the eco stage, whose repairs,
+port buffers on the 16 scan outputs and the clock nets that the router had moved onto M2 and M3 were
+routed again to no router marker in 73 minutes of router passes. Eco-4 found why the stage's routing had
+counted millions of violations before (eco-2): its own extraction rewrote the wires it read, and it now
+extracts in a session of its own. A whole sign-off run on eco-4's final database (2 h 0 min on 9 jobs,
+`runs/signoff.csv`) is not signed off (SIGNOFF OPEN: 25 checks pass, slack, clocks and electrical open). It passes
+routing, DRC, LVS, power (126.2 mW), IR (0.50% on VDD, 0.42% on VSS),
+the gate-level runs (7 cycles, 70.4 GB/s) and the RTL check, and the scan outputs now meet their ports
+through buffers; the hand-off views written from it read back clean (run views-3). What it misses: setup, -145.6 ps at SS
+over 280 endpoints, caused by two small buffers that the stage's design-rule repair sized without a wire
+estimate and that routing loaded with 40 fF (a second repair round on the routed database, run eco-5,
+reaches -47.8 ps in its own timing and is not yet routed); `rsp_ready` into the response clock gates
+(-58 ps), because the tree clocks those gates about 170 ps before their registers; hold by 10.3 ps on one
+scan input (SS) and 2.3 ps on four endpoints (FF), where route-12 had missed by 35.4 ps on 374; 23 pins
+over the slew limit at SS (route-12: 130); the port registers' skew, 134.8 ps at the byte-enable
+registers, whose branch of the tree comes down from near the die's top edge; and clock slew, 98.8 ps at TT
+on 45 register pins (route-12: 89.7 ps on 36), which the stage's rerouting of clock nets off M2 and M3
+did not cure (`signoff/pending`).
+
+Runs route-4 to route-11 and eco-1 and eco-2 found what route-12 removed: the tree's non-default rules,
+with which global routing detoured clock nets and skewed lanes 0 and 1 by about 400 ps (eco-2, route-11),
+and workers of 7 gcells, with which a first pass took two hours and left twice the markers (route-8,
+route-12). CI runs the flow to detailed placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed (route-12, before the eco stage's repairs, sign-off): -77.6 ps at SS over 655 endpoints, 10.84 ns in all; the eco stage's own timing after its repairs: -48.9 ps over 26 endpoints, on `rsp_ready` into the response clock gates, before its changed nets are routed (eco-3); global routing's estimate after its repair: -37.7 ps over 65 endpoints (route-12); route-10: -674.1 ps; route-4: -531.6 ps | route-12, eco-3, route-10, route-4 |
-| Hold at SS and FF | 8 ps uncertainty | routed (route-12, sign-off): -35.4 ps at FF over 374 endpoints, into the macros' data inputs, met at SS; the eco stage's own timing: met with its 10 ps margin after 3,914 hold buffers, before its changed nets are routed (eco-3; eco-1 on route-10's detoured clocks had needed 15,716); route-10: -357.2 ps; route-4: -304 ps | route-12, eco-3, eco-1, route-10, route-4 |
-| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed (route-12, sign-off): port registers up to 133 ps from the mean at SS, 87 of 2,415 over 45.5 ps, worst at the byte-enable registers; clock slew up to 89.7 ps at TT on 36 of 22,624 register clock pins. route-8's tree at global routing without its non-default rules: registers mean 507.7 ps, 94.0% within 45.5 ps of it, byte-enable port registers about 130 ps late, clock gates at 276 to 443 ps (route-11; 0.3% with the rules); routed (route-10, probe with its SPEF at SS): registers at 476.9 to 1,070.8 ps, 2.0% within 45.5 ps of the mean, lanes 0 and 1 about 400 ps late behind one root net that global routing took 479 um around two macros for pins 59.6 um apart; global routing of route-8's tree detoured 19 clock nets past four times their half-perimeter plus 50 um with the tree's non-default rules and none without them (probe of eco-2); route-4: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | route-12, route-11, route-10, eco-1, eco-2, route-4, route-7 |
-| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-12's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; route-12 gatesim |
-| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-12's routed netlist, from each of the four starts | bench run test=hit; route-12 gatesim |
+| Core clock at SS, 0.63 V, 100 C | 909.09 ps | routed through the eco stage (eco-4, sign-off): -145.6 ps at SS over 280 endpoints, 6.57 ns in all, on the enables of lanes 2 and 3's slot clock gates behind two BUFx2 that the stage's design-rule repair sized on wire-load models, and -58.2 ps on `rsp_ready`; a second round on those wires, before its changed nets are routed: -47.8 ps over 25 endpoints (eco-5); routed (route-12, before the eco stage's repairs, sign-off): -77.6 ps at SS over 655 endpoints, 10.84 ns in all; the eco stage's own timing after its repairs: -48.9 ps over 26 endpoints, on `rsp_ready` into the response clock gates, before its changed nets are routed (eco-3); global routing's estimate after its repair: -37.7 ps over 65 endpoints (route-12); route-10: -674.1 ps; route-4: -531.6 ps | eco-4, eco-5, route-12, eco-3, route-10, route-4 |
+| Hold at SS and FF | 8 ps uncertainty | routed through the eco stage (eco-4, sign-off): -10.3 ps at SS on one scan input, -1.5 ps at TT on one endpoint, -2.3 ps at FF on four; eco-5's repair meets it with its 10 ps margin after 293 more hold buffers, before routing; routed (route-12, sign-off): -35.4 ps at FF over 374 endpoints, into the macros' data inputs, met at SS; the eco stage's own timing: met with its 10 ps margin after 3,914 hold buffers, before its changed nets are routed (eco-3; eco-1 on route-10's detoured clocks had needed 15,716); route-10: -357.2 ps; route-4: -304 ps | eco-4, eco-5, route-12, eco-3, eco-1, route-10, route-4 |
+| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | routed through the eco stage (eco-4, sign-off): port registers up to 134.8 ps from the mean at SS, 104 of 2,415 over, worst at the byte-enable registers; clock slew up to 98.8 ps at TT on 45 register clock pins, after the stage rerouted 539 clock nets off M2 and M3; routed (route-12, sign-off): port registers up to 133 ps from the mean at SS, 87 of 2,415 over 45.5 ps, worst at the byte-enable registers; clock slew up to 89.7 ps at TT on 36 of 22,624 register clock pins. route-8's tree at global routing without its non-default rules: registers mean 507.7 ps, 94.0% within 45.5 ps of it, byte-enable port registers about 130 ps late, clock gates at 276 to 443 ps (route-11; 0.3% with the rules); routed (route-10, probe with its SPEF at SS): registers at 476.9 to 1,070.8 ps, 2.0% within 45.5 ps of the mean, lanes 0 and 1 about 400 ps late behind one root net that global routing took 479 um around two macros for pins 59.6 um apart; global routing of route-8's tree detoured 19 clock nets past four times their half-perimeter plus 50 um with the tree's non-default rules and none without them (probe of eco-2); route-4: port registers up to 124 ps from the mean at SS (382 of 2,429 over); clock slew up to 420 ps at TT on 892 pins. Tree of route-7, placement estimate at SS: 99.0% of registers within 45 ps of the mean (465.6 ps), the 64 byte-enable port registers 96 to 101 ps late, clock gates at 254 to 423 ps | eco-4, route-12, route-11, route-10, eco-1, eco-2, route-4, route-7 |
+| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and eco-4's and route-12's routed netlists, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; eco-4 and route-12 gatesim |
+| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and eco-4's and route-12's routed netlists, from each of the four starts | bench run test=hit; eco-4 and route-12 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
-| Standard cells | about 50,000 | 108,171 at synthesis (sign-off's count) and 134,708 placed in route-12's final database, with the tree, repair buffers and taps; route-4: 140,477 with 16,263 hold buffers | route-12, route-4 |
+| Standard cells | about 50,000 | 108,171 at synthesis (sign-off's count), 138,658 in eco-4's final database and 134,708 in route-12's, with the tree, repair buffers and taps; route-4: 140,477 with 16,263 hold buffers | eco-4, route-12, route-4 |
 | Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 56.0% (with a site of padding each side of every cell, since dropped; 56.0% without it in route-6's probe) | place-12, route-6 |
 | SLVT share | at most 25% of cells | 5.1% placed | place-12 |
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | place-7 |
 | Scan | 16 chains, one for aclk | 16 chains over 22,612 flops, every chain shifting in simulation of the routed netlist (route-4); from 50eae57 restitched after the tree by clock leaf along a short path, 1,089 to 1,690 flops a chain, every chain shifting on route-7's tree | route-4, route-7, `make scan-shift` |
 | Global routing | no overflow | no overflow after 9 rounds, 1.72 m, without the tree's non-default rules, and none after its repair's incremental routing (route-11, route-12); route-4: no overflow, 1.77 m; route-6's restitch had tripled the scan nets' wire and left 178 overflowing gcells after 20 rounds | route-11, route-12, route-4, route-6 |
-| Detailed routing | no violation | no router marker after eight passes of the router's schedule on workers of 14 gcells, 1 h 48 min on 14 threads at a 33.6 GB peak, and sign-off's routing, DRC and LVS checks pass (route-12). With workers of 7 gcells: a first pass of 2 h 11 min left 80,793 (route-8), and three sessions with two restarts left 412 (route-10); route-4's single pass left 70,170 | route-12, route-8, route-10, route-4 |
-| Static IR drop | 2% per rail | sign-off on route-12's routed block, with the workload's power (125.9 mW at TT) and the plan's bumps: VDD 0.49% (3.46 mV), VSS 0.43% (2.98 mV); the placed estimate with vectorless activity (0.69 W) had read 103 mV worst in the south band (place-13) | route-12, place-13 |
-| Testbench on the netlist | every run passes | every run passes on route-12's routed netlist and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check, route-12); the eco stage's netlist has not run | route-12 |
+| Detailed routing | no violation | the eco stage's changed nets routed to no router marker in a restart and five passes, 73 min on 14 threads at a 37.8 GB peak, and sign-off's routing, DRC and LVS checks pass (eco-4); no router marker after eight passes of the router's schedule on workers of 14 gcells, 1 h 48 min on 14 threads at a 33.6 GB peak, and sign-off's routing, DRC and LVS checks pass (route-12). With workers of 7 gcells: a first pass of 2 h 11 min left 80,793 (route-8), and three sessions with two restarts left 412 (route-10); route-4's single pass left 70,170 | eco-4, route-12, route-8, route-10, route-4 |
+| Static IR drop | 2% per rail | sign-off on eco-4's routed block, with the workload's power (126.2 mW at TT): VDD 0.50% (3.5 mV), VSS 0.42% (2.97 mV); on route-12's routed block, with the workload's power (125.9 mW at TT) and the plan's bumps: VDD 0.49% (3.46 mV), VSS 0.43% (2.98 mV); the placed estimate with vectorless activity (0.69 W) had read 103 mV worst in the south band (place-13) | eco-4, route-12, place-13 |
+| Testbench on the netlist | every run passes | every run passes on eco-4's and route-12's routed netlists and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check) | eco-4, route-12 |
 
 The measured figures come from the runs recorded in `runs/`. The bench figures are RTL simulation
 with the project's own behavioural SRAM models, and timing through the SRAMs rests on their typical
@@ -54,9 +62,9 @@ views, so those paths are estimates.
 
 | Item | State | Shown by |
 |---|---|---|
-| The block signs off at the targets | not met: route-12's whole sign-off run (before the eco stage's repairs) is SIGNOFF FAIL, and with the pending rows of the checks that it passed removed, what is left open is slack, clocks and electrical (`signoff/pending`) | `runs/route-12.rst`, `runs/signoff.csv`, `signoff/pending` |
+| The block signs off at the targets | not met: eco-4's whole sign-off run is SIGNOFF OPEN (not signed off), with slack, clocks and electrical open (`signoff/pending`), the classes that route-12's left | `runs/eco-4.rst`, `runs/signoff.csv`, `signoff/pending` |
 | No netlist or LEF read by the flow contains the withdrawn `fakeram7_256x256` | met for every netlist, DEF and LEF built, the hand-off views included, and seen to fail on a bad input | `make check-kit test-check-kit`, run in CI (clean clone of 8770acb) |
-| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-12's routed netlist of the frozen RTL: 7 cycles and 70.4 GB/s from each of the four starts, every run passing; not yet on the eco stage's netlist, which adds repair buffers | `runs/route-12.rst` (gatesim) |
+| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on eco-4's routed netlist, after the eco stage's repairs, and on route-12's: 7 cycles and 70.4 GB/s from each of the four starts, every run passing | `runs/eco-4.rst`, `runs/route-12.rst` (gatesim) |
 | The deliverables are present | the Verilog (`rtl/`), the flow library and kit setup script (`flow/`, `flow/kit_setup.sh`), the constraints (`flow/constraints/`), the netlist and routed GDS as make targets (`make finish`, `make views`), and the memory map (`doc/memory_map.rst`) | this repository |
 
 ## Layout of the repository
@@ -187,8 +195,21 @@ uses 8 threads, and detailed routing 14.
   -77.6 ps of setup; its repairs left -48.9 ps over 26 endpoints, on `rsp_ready` into the response clock
   gates, and met hold with 3,914 buffers (eco-2 had needed 15,716 behind route-10's detoured clocks).
   8,587 nets lost their wires, and their global routing took 2 s. Its routing restart was stopped at 20%
-  with no marker counted, to leave the machine to sign-off; `make eco-repaired` goes on from its
-  repaired database.
+  with no marker counted, to leave the machine to sign-off. Its repaired database carries wires rewritten
+  by the stage's extraction (eco-4) and is not used.
+- Run eco-4 (`runs/eco-4.rst`) ran the eco stage on route-12's database again, with port buffers on the
+  scan outputs and the clock nets that the router had run on M2 and M3 routed again along their guides.
+  Its first start counted 2,023,481 violations a third of the way through the router's restart, like
+  eco-2. The cause was the stage's own extraction, which rewrites the wires it reads: on a 30 x 30 um
+  window of route-12's database the restart pass left 93 markers as routed and 14,164, with 45 nets
+  left open, after an extraction in the same session. From 16655b7 the stage extracts in a session of
+  its own and writes its final database before its final extraction. The second start routed the
+  changed nets to no marker in 73 minutes of passes. Its routed setup, -145.6 ps, comes from two BUFx2
+  that design-rule repair inserted on a 40 fF clock-gate enable net: the repairs time the nets they
+  change on wire-load models (EST-0027), and a placement estimate before the SPEF stops repair_design
+  (EST-0104). A second round on eco-4's routed wires (eco-5) reaches -47.8 ps and meets hold in its own
+  timing; it is repaired, not routed. Sign-off of eco-4 is in `runs/signoff.csv`; the clock-net
+  rerouting did not cure the clock slew, since the router's marker passes do not follow the guides.
 - Global routing's own repair was stopped in route-7: it read -512.8 ps over 1,670 endpoints, against
   -4.3 ps from the same routes in a separate session, and would have taken hours. The repair is left to
   the eco stage (38946fd). Route-10's extracted wires (-794.3 ps before repair, the same tag-pipe
@@ -200,9 +221,10 @@ uses 8 threads, and detailed routing 14.
   had reached the grid only at the channels; the estimate's worst drop fell from 450 mV to 103 mV
   (run place-13). M5 straps every 5.4 um instead of 2.16 um doubled the drop and are not taken. The band
   south of the macros is still over 2% in the estimate.
-- The hand-off views have been written only from route-4's older database (runs views-1 and views-2),
-  since no database has passed the ECO stage yet. With supply pins added, models that carry the derates
-  and a second, early model for each corner, their read-back passes (views-2). The block's supply pins
+- The hand-off views are written from eco-4's final database (run views-3, `runs/views-3.rst`), and
+  their read-back passes: the LEF against the GDS, both netlists against the RTL top, and the models at
+  SS and FF within 2 ps or 2% of the block's own port timing (late output arrivals up to 6.0 ps
+  optimistic), with the damaged copies failing. Runs views-1 and views-2 had used route-4's database. The block's supply pins
   are the M9 strap pieces under the plan's bump pads (7b04cff), so sign-off's drop, which feeds a net
   over its block pins, sees the same feed as the source points; no routed database of this flow has
   them yet except through the final report's script.
