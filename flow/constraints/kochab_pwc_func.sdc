@@ -23,8 +23,8 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # functional mode: every scan flop on its functional input
   set_case_analysis 0 [get_ports scan_enable]
 } else {
-  # scan_enable is static in functional mode and its setup is judged by the shift mode at the shift clock,
-  # so the flow repairs only its hold here
+  # scan_enable is static in functional mode; the shift mode times its setup and hold at the shift clock,
+  # and the flow repairs only its hold here
   set_false_path -setup -from [get_ports scan_enable]
 }
 

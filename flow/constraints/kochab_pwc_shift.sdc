@@ -16,8 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs
-# shift mode: reset synchronisers bypassed and every scan flop on its scan input
-set_case_analysis 1 [get_ports {scan_mode scan_enable}]
+# shift mode: reset synchronisers bypassed, and the scan-out gates open
+set_case_analysis 1 [get_ports scan_mode]
+# scan_enable is left free and timed as an input with the budget of the ports below, so that this mode
+# judges its tree to every scan-enable and clock-gate test-enable pin, at setup and at hold
 
 # derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
