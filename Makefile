@@ -28,7 +28,7 @@ early: place
 
 # the whole sign-off from a clean checkout: the flow to GDS with the eco stage, then the views, sign-off
 # and the project's own checks, each run whatever failed before it; only sign-off's PASS signs off
-SIGNOFF_STEPS := views views-check check-kit check-floorplan scan-shift x-after-reset
+SIGNOFF_STEPS := views views-check check-kit check-floorplan check-final test-check-final scan-shift x-after-reset
 SIGNOFF_ARGS :=
 signoff_failed := build/signoff_failed
 

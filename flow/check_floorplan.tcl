@@ -1,7 +1,14 @@
-# holds the placed database and the flow settings to the floorplan and scan targets
+# holds the placed or the final database and the flow settings to the floorplan and scan targets
 set results $::env(FLOW_RESULTS)
 set odb [expr {[info exists ::env(FLOW_CHECK_ODB)] ? $::env(FLOW_CHECK_ODB) : "$results/3_place.odb"}]
+# placement's own bar (70% utilisation) is not held to the final database, which is judged on the rest
+set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "place"}]
+if {$stage ni {place final}} {
+  puts "check_floorplan: FLOW_CHECK_STAGE is '$stage', not place or final"
+  exit 1
+}
 read_db $odb
+puts "check_floorplan: $stage database $odb"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -42,9 +49,11 @@ set core_area [expr {$core_width * $core_height}]
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < 1.9 || $aspect > 2.1} { fail "core aspect [format %.3f $aspect], not about 2:1" } else { pass "core [format {%.1f x %.1f} $core_width $core_height] um" }
 
+# taps, fill and decaps are no logic cells, so they count neither in the area nor in the Vt shares
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set physical 0
 set slvt 0
 set macros {}
 foreach inst [$block getInsts] {
@@ -53,6 +62,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr physical
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -71,9 +84,15 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
 odb::dbDatabase_destroy $synth_db
 set start [expr {100.0 * $synth_area / $core_area}]
 if {abs($start - 52.0) > 1.5} { fail "starting utilisation [format %.1f $start]%, not 52%" } else { pass "starting utilisation [format %.1f $start]% (synthesis over the core)" }
-if {$utilisation > 70.0} { fail "placed utilisation [format %.1f $utilisation]%" } else { pass "placed utilisation [format %.1f $utilisation]%, $cells cells" }
+if {$stage eq "final"} {
+  pass "utilisation [format %.1f $utilisation]%, $cells cells besides $physical taps, fill and decaps (placement's 70% bar not held here)"
+} elseif {$utilisation > 70.0} {
+  fail "placed utilisation [format %.1f $utilisation]%"
+} else {
+  pass "placed utilisation [format %.1f $utilisation]%, $cells cells besides $physical taps"
+}
 set share [expr {100.0 * $slvt / $cells}]
-if {$share > 25.0} { fail "SLVT [format %.1f $share]% of cells" } else { pass "SLVT [format %.1f $share]% of cells" }
+if {$share > 25.0} { fail "SLVT [format %.1f $share]% of $cells cells" } else { pass "SLVT [format %.1f $share]% of $cells cells ($slvt)" }
 
 # macros: one row about 25 um above the south edge, each lane pair facing across its channel
 set by_master {}

@@ -15,7 +15,7 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco eco-scan-out route-image eco-resumed eco-repaired eco-stage-repaired place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan flow-clean
+.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco eco-scan-out route-image eco-resumed eco-repaired eco-stage-repaired place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan check-final test-check-final flow-clean
 
 kit: build/kit/asap7/kit.stamp
 
@@ -109,8 +109,28 @@ bump-sources: floorplan
 check-floorplan: place
 	FLOW_RESULTS=$(flow_results) openroad -no_init -exit flow/check_floorplan.tcl
 
+# each broken copy must fail, the SLVT one on its own line
+floorplan_case := build/check_floorplan_case
+
 test-check-floorplan: place
+	mkdir -p $(floorplan_case)
 	! FLOW_RESULTS=$(flow_results) FLOW_CHECK_DAMAGE=tests/cases/floorplan_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl
+	! FLOW_RESULTS=$(flow_results) FLOW_CHECK_DAMAGE=tests/cases/slvt_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl \
+	  > $(floorplan_case)/slvt.log
+	grep -q '^FAIL SLVT' $(floorplan_case)/slvt.log
+
+# the same targets on the database that sign-off judges and the views come from, the SLVT cap among them
+check-final:
+	@test -f $(VIEWS_ODB) || { echo "check-final: no final database $(VIEWS_ODB), which make eco writes" >&2; exit 1; }
+	FLOW_RESULTS=$(flow_results) FLOW_CHECK_ODB=$(abspath $(VIEWS_ODB)) FLOW_CHECK_STAGE=final \
+	  openroad -no_init -exit flow/check_floorplan.tcl
+
+test-check-final:
+	@test -f $(VIEWS_ODB) || { echo "test-check-final: no final database $(VIEWS_ODB), which make eco writes" >&2; exit 1; }
+	mkdir -p $(floorplan_case)
+	! FLOW_RESULTS=$(flow_results) FLOW_CHECK_ODB=$(abspath $(VIEWS_ODB)) FLOW_CHECK_STAGE=final \
+	  FLOW_CHECK_DAMAGE=tests/cases/slvt_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl > $(floorplan_case)/final.log
+	grep -q '^FAIL SLVT' $(floorplan_case)/final.log
 
 flow-clean:
 	rm -rf $(flow_work)/*/asap7/kochab_pwc/$(FLOW_VARIANT)

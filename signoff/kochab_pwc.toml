@@ -72,3 +72,9 @@ from = ["aresetn"]
 to = ["u_axil_reset_sync.release_stage"]
 modes = ["func"]
 reason = "the AXI4-Lite reset asserts asynchronously and is released on aclk through its synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronisers, so in the shift mode, which times capture too with scan_enable free, the resets reach the registers as test inputs that the tester holds released through shift and capture, each bounded by its set_max_delay"
