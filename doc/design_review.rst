@@ -38,7 +38,8 @@ models of Kochab-PWC protocol and pipeline models.
      - State and PLRU are flip-flops read and written in T. A pass in T is voided when the operation in D
        allocated in its set, and the tag pass that writes the row takes stage I in the next cycle, so the
        voided request reads the new row when it retries. Requests of one set pass T in acceptance order,
-       so victim choices are those of a one-at-a-time run.
+       so victim choices are those of a one-at-a-time run, with the exception for partial-write misses
+       given in Kochab-PWC interface, section Cache behaviour.
      - bench run test=spacing (two misses into one full set), and the pipeline model of ``make model``
    * - 3
      - A partial write that waits in stage I on the hazard entry of a fill to its line holds stage I,

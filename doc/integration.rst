@@ -103,14 +103,19 @@ driving every input and 10 fF on every output. Hold is checked with no time outs
      - ``aclk``
      - functional
      - 640 ps
-   * - resets, ``scan_*``
-     - ``clk``, ``aclk`` for ``aresetn`` and chain 15
+   * - ``rst_n``, ``aresetn``
+     - ``clk``, ``aclk`` for ``aresetn``
      - functional
      - 40% of the period
    * - every port
-     - ``clk``, ``aclk``
+     - ``clk``, ``aclk`` for ``aresetn`` and chain 15
      - shift
      - 40% of the 10 ns period
+
+The functional mode holds ``scan_mode`` and ``scan_enable`` at 0, which leaves the scan ports without
+a timed path there. The shift mode holds ``scan_mode`` at 1 and times ``scan_enable`` as an input, so the
+scan ports' budgets are those of the shift mode, ``scan_enable``'s tree to every scan flip-flop and clock
+gate included.
 
 Memory channel partner
 ----------------------
@@ -118,7 +123,8 @@ Memory channel partner
 The memory controller must execute the requests that it receives on ``mreq`` in order for each line, so
 that a read sent after a write-back of the same line returns the written data. It gives write credits on
 ``mreq_credit`` for the requests it can buffer and returns read data only against read-return credits
-(``mrd_credit``). Read returns may come back in any order.
+(``mrd_credit``). Read returns may come back in any order. After a core reset it gives write credits
+no earlier than Kochab-PWC interface, section Memory request channel, allows.
 
 Pins and layers
 ---------------

@@ -128,7 +128,7 @@ cycle in which it is sampled. The switch may drive ``rsp_ready`` in any pattern.
      - 0 read data, 1 write completion.
    * - ``rsp_status``
      - 2 (out)
-     - 0 OK, 1 POISONED, 2 DENIED. 3 is not used.
+     - 0 OK, 1 POISONED (reads only), 2 DENIED. 3 is not used. A write completes OK unless denied.
    * - ``rsp_tag``
      - 16 (out)
      - The request's ``req_tag``.
@@ -142,16 +142,18 @@ cycle in which it is sampled. The switch may drive ``rsp_ready`` in any pattern.
 ``rsp_opcode`` is 0 for a read and 1 for a write, whatever the status. A request with a reserved opcode
 is answered with ``rsp_opcode`` equal to bit 0 of its ``req_opcode``. A request completes with DENIED,
 with no other effect, when any of these holds as it is processed: the opcode is reserved, the host's bit
-in HOST_ENABLE is 0, the host's WAY_MASK is 0, or the host is fenced by a flush or clean in progress.
+in HOST_ENABLE is 0, the host's WAY_MASK is 0, or the host is fenced by a flush or clean (section Flush
+and clean).
 
 Memory request channel
 ----------------------
 
 The slice sends at most one beat per cycle and only while it holds a credit. It holds no credit after
-the core reset ends. Each cycle in which ``mreq_credit`` is high gives it one credit, and each beat uses
-one. The memory may give at most 32 credits beyond the beats it has received. Memory requests are
-executed by the memory in the order sent, so a read sent after a write to the same line returns that
-write's data.
+the core reset ends. After a core reset the memory may give credits from the first cycle in which
+``req_ready`` is high. A credit given earlier may be lost. Each cycle in which ``mreq_credit`` is high
+gives the slice one credit, and each beat uses one. The memory may give at most 32 credits beyond the
+beats it has received. Memory requests are executed by the memory in the order sent, so a read sent
+after a write to the same line returns that write's data.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +243,9 @@ tree points to within the mask. The tree has seven bits per set and is updated o
 allocation to point away from the way used. At each node of the tree the walk follows the node's bit when both halves
 below it hold ways of the mask, and otherwise goes to the half that does. Walks and tag-error
 invalidations do not update the tree. Requests to one set are processed in acceptance order, so victim
-choices and tree updates are those of a one-at-a-time run.
+choices and tree updates are those of a one-at-a-time run, except that a partial-write miss allocates
+when its fill is processed after the memory return, at any point among the later requests of its set but
+before any later request to its own line.
 
 Ordering
 ~~~~~~~~
@@ -336,7 +340,7 @@ completed with OK before its fill returns, so a poisoned fill shows only in the 
 write-back and in ERR_STATUS. A merge reads the line as a read does, and logs a correctable error that
 it finds there. It rewrites the whole line corrected, so the error is gone after it.
 
-Tag errors count only for valid ways. A word stored as poisoned is reported on reads with POISONED and
+A word stored as poisoned is reported on reads with POISONED and
 class 2 is not set again: reading a poisoned word sets no status bit. A read or write-back of a line
 sets class 1 only for a word with a true uncorrectable error.
 
@@ -350,15 +354,17 @@ Flush and clean
 
 Writing FLUSH_CTRL with start set and a host number starts a walk for that host, following the
 block-flush semantics (``dcbf``, ``dcbst``) of the PowerQUICC III cache coherence document, section 2.3.
-From the cycle after the write reaches the registers, which is before its B beat, the host is fenced:
-its new requests complete at once with DENIED. A request of the host accepted before
-then is processed normally, and the walk waits for it. The walk waits
-until no operation of that host remains in the slice (pipeline, retry, memory operation or read return),
-then visits sets 0 to 63 in order. In flush mode each of the host's M lines is written back and made
-invalid and each of its E lines is made invalid. In clean mode each of its M lines is written back and
-made E, and its E lines are kept. Lines of other hosts are untouched, and other hosts' requests are
-served throughout. FLUSH_STATUS.done is set, and the fence lifted, once the last write-back of the walk
-has been sent on ``mreq``. A start written while a walk is busy is ignored.
+A request of the host accepted at the third ``clk`` edge after the FLUSH_CTRL write's handshake, or
+later, completes with DENIED, up to and including the edge at which FLUSH_STATUS.done is set. For a
+write whose address and data are taken at different edges, the handshake is the later of the two. The
+write's B beat comes after that third edge. A request of the host accepted earlier is processed
+normally, and the walk waits for it. The walk waits until no operation of that host remains in the
+slice (pipeline, retry, memory operation or read return), then visits sets 0 to 63 in order. In flush
+mode each of the host's M lines is written back and made invalid and each of its E lines is made
+invalid. In clean mode each of its M lines is written back and made E, and its E lines are kept. Lines
+of other hosts are untouched, and other hosts' requests are served throughout. FLUSH_STATUS.done is set
+once the walk has passed set 63 and its last write-back has been sent on ``mreq``. A start written while
+a walk is busy is ignored.
 
 A walk guarantees the state of each set at the time it visits it. After a flush no line owned by the host
 is valid, because another host's write to one of its former lines misses and allocates the line for the
@@ -431,9 +437,9 @@ is set.
      - [5:0] per error class, [16] flush done.
    * - 0x058
      - ERR_LOG
-     - RW
+     - RO, bit 0 write 1 to clear
      - 0
-     - [0] valid (write 1 to clear the log), [3:1] class, [9:4] set, [12:10] way, [13] lost.
+     - [0] valid, [3:1] class, [9:4] set, [12:10] way, [13] lost.
    * - 0x05C
      - ERR_LOG_ADDR_LO
      - RO
@@ -451,12 +457,15 @@ is set.
      - [1:0] tag check bits flipped on the next tag write, [5:4] data check bits flipped on the next
        data write (0 none, 1 one bit, 2 two bits). Each field returns to 0 when used.
 
+Bits outside the listed fields read 0 and ignore writes.
+
 Register writes and reads take effect in the core clock domain one ``clk`` cycle after their AXI4-Lite
 handshake. A read and a write that reach the registers in the same cycle return the old value. Address
 bits 1:0 are ignored. In a write-one-to-clear register, and in ERR_LOG, an event in the same cycle as a
-clear wins, so it is not lost. Writing 1 to ERR_LOG.valid clears the whole log. Several classes in one
-cycle each set their own ERR_STATUS bit, and the log takes the most severe. A FLUSH_CTRL write while a
-walk is busy is ignored whole, host and mode included. INJECT field value 3 is reserved.
+clear wins, so it is not lost. A write to ERR_LOG stores none of its fields, and a 1 in its bit 0 clears
+the whole log. Several classes in one cycle each set their own ERR_STATUS bit, and the log takes the
+most severe. A FLUSH_CTRL write while a walk is busy is ignored whole, host and mode included. INJECT
+field value 3 is reserved.
 
 An AXI4-Lite transfer whose handshake falls on the ``aclk`` edge at which the core reset is first seen
 has no effect and gets SLVERR. A transfer already accepted when the core reset asserts still gets its

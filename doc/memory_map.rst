@@ -134,8 +134,10 @@ Check bits and poison
 ---------------------
 
 Each 64-bit word has 8 check bits of an extended Hamming SEC-DED (72,64) code. Bits 6:0 are the Hamming
-checks and bit 7 makes the parity of all 72 bits even. Syndrome bits 6:0 are bits 6:0 of the check
-computed from the read data XOR the stored check, and syndrome bit 7 is the parity of that XOR.
+checks and bit 7 makes the parity of all 72 bits even. Check bit i (0 to 6) is at position 2^i, and data
+bits 0 to 63 take the other positions from 3 in order, so syndrome 8'h87 inverts data bit 3. Syndrome
+bits 6:0 are bits 6:0 of the check computed from the read data XOR the stored check, and syndrome bit 7
+is the parity of that XOR.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +185,7 @@ Each figure above was compared with these sources at 0756ae7:
   check bus and its injection bits, the group mux.
 - ``pwc_sram_256x128``, ``pwc_sram_256x64``, ``pwc_sram_64x256``: masters, address and data widths.
 - ``pwc_secded_encode``, ``pwc_secded_decode``, ``pwc_tag_ecc_encode``, ``pwc_tag_ecc_decode``: check
-  bit coverage, syndrome classes and the poison mask.
+  bit coverage, data bit positions, syndrome classes and the poison mask.
 - The floorplan script: instance keys and names, column order, orientations, 12 um channel, 1.08 um
   stack gap, 25 um row lift and 2 um halo, and its log in run place-12 for the positions.
 - The kit's LEF sizes of the three masters (16.72 x 84.0, 16.72 x 42.0 and 33.25 x 46.8 um).

@@ -393,7 +393,8 @@ line that is in I while the walker is in D misses in T two cycles later, and its
 C behind the walker's write-back, which memory executes first. The block keeps the rule of Kochab-PWC
 interface, section Memory traffic, that a line has one memory operation in flight, which the model does
 not check and cannot break with one ``mreq`` credit. The set order keeps victim choices and pseudo-LRU
-as they would be if the requests of a set ran one at a time. The model checks the order in which
+as they would be if the requests of a set ran one at a time, with the exception for partial-write misses
+given in Kochab-PWC interface, section Cache behaviour. The model checks the order in which
 requests of a set take effect in T, not which way a sequential slice would have chosen.
 
 In the message model, removing the hazard-entry match gives an order error (1,859 states), removing the

@@ -355,7 +355,8 @@ These checks decide whether an operation goes on:
 4. Set order in I. A request is sent back while an older place of the same set is waiting, or when the
    request in T of its set is sent back in this cycle. A request that passed I while that request was in
    R is voided in T (rule 2). Requests of one set therefore pass T in acceptance order, and victim
-   choices and PLRU are those of a one-at-a-time run. Fills and walker accesses are not ordered.
+   choices and PLRU are those of a one-at-a-time run. Fills and walker accesses are not ordered, so a
+   partial-write miss allocates as Kochab-PWC interface, section Cache behaviour, gives.
 5. Resources in T. A miss that needs a hazard entry, a return slot or a write-back entry and finds none
    free is sent back with no change. A fill or walker access is held at its source.
 
@@ -422,7 +423,8 @@ bit.
      - Operation cancelled, way set to I, row rewritten by a tag pass, operation replayed once.
    * - Uncorrectable data error
      - C, +5
-     - Response POISONED, write-back with ``mreq_poison``, word stored poisoned by a merge.
+     - Read response POISONED, write-back with ``mreq_poison``, word stored poisoned by a merge, whose
+       completion is OK.
    * - Poisoned memory return
      - the cycle after the edge that samples ``mrd_valid``
      - Read-miss response POISONED, fill words not written whole by the request stored poisoned. Logged
@@ -443,10 +445,12 @@ a victim or walker read is logged with the victim's line.
 Flush and clean
 ---------------
 
-A start written to FLUSH_CTRL while no walk is busy reaches ``pwc_flush_walker`` one cycle after the
-register write, and the host is fenced from the next cycle. Each request's place records whether its host
-was fenced at the edge that accepted it. A fenced request completes with DENIED at its first pass. One
-accepted before the fence is served normally.
+A FLUSH_CTRL write flips the write toggle at its handshake edge, edge A, and ``pwc_csr`` registers the
+start at edge A+1 if no walk is busy. ``pwc_flush_walker`` raises the fence at edge A+2. The port
+registers take the fence as it stood before the edge that accepts a request, and the request's place
+keeps it, so the edges at which a host is fenced are those given in Kochab-PWC interface, section Flush
+and clean. A fenced request completes with DENIED at its first pass. One accepted before the fence is
+served normally.
 
 The walker then waits until no operation of the host is counted busy. The count takes each request of the
 host that was not fenced at acceptance, from the port registers on and whether or not it has made its
@@ -465,9 +469,14 @@ write-back takes a hazard entry marked as the walker's, so later requests to the
 left. Other hosts are served throughout, and their hits to the host's lines leave the owner unchanged.
 After set 63 the walk reports done, and the fence is lifted, at the edge after which none of its hazard
 entries remains, that is when its last write-back has left on ``mreq``. FLUSH_STATUS.done is set at the
-same edge that clears busy. A walk of a host that holds all 512 lines as M takes 512 accesses and sends
-512 write-backs, so it lasts at least 512 cycles and otherwise runs at the rate that the memory credits
-allow.
+same edge that clears busy.
+
+The walker sends its next access to stage I in the cycle after the previous one leaves T, which is at
+most one access every three cycles. An access behind a write-back of its own set meets the set block of
+rule 1 in I and goes one cycle later. A walk therefore takes 3 cycles for each set and 4 more for each
+further M line of the host in it. With credits at hand, FLUSH_STATUS.done is set 196 cycles after the
+FLUSH_CTRL handshake for an idle host with no line, and about 2,000 cycles after it for a host with all
+512 lines M. Fewer credits slow the walk to their rate.
 
 Clocks and resets
 -----------------
@@ -876,8 +885,9 @@ Chain 15 holds the ``aclk`` domain, about 100 flip-flops of ``pwc_axil``. Chains
 ``clk`` domain, about 1,440 flip-flops each at the place-1 count, and are balanced to within one
 flip-flop. No chain ends on a synchroniser stage. ``scan_mode`` bypasses the reset synchronisers and
 ``scan_enable`` selects shift and enables all clock gates. The ``func`` mode holds both at 0. The
-``shift`` mode holds both at 1 and runs ``clk`` and ``aclk`` at 10 ns, so one load of the longest chain
-takes about 14.4 us.
+``shift`` mode holds ``scan_mode`` at 1 and leaves ``scan_enable`` free as an input with the ports' budget,
+so that it times the scan-enable tree and the capture paths as well as the shift. It runs ``clk`` and
+``aclk`` at 10 ns, so one load of the longest chain takes about 14.4 us.
 
 Floorplan
 ---------
