@@ -108,7 +108,7 @@ driving every input and 10 fF on every output. Hold is checked with no time outs
      - functional
      - 40% of the period
    * - every port
-     - ``clk``, ``aclk`` for ``aresetn`` and chain 15
+     - ``clk``, ``aclk`` for ``axil_*``, ``irq``, ``aresetn`` and chain 15
      - shift
      - 40% of the 10 ns period
 

@@ -34,12 +34,29 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# ports, at 40% of the shift period
+# ports, at 40% of the shift period, against the clock whose registers take or drive them as in the
+# functional mode, since scan_enable free also times the capture paths from and to the ports
+set axil_names {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready axil_arvalid axil_araddr*
+  axil_rready aresetn scan_in[15] axil_awready axil_wready axil_bvalid axil_bresp* axil_arready axil_rvalid axil_rdata*
+  axil_rresp* irq scan_out[15]}
+set axil_ports [get_ports $axil_names]
+set axil_full_names [lmap port $axil_ports {get_full_name $port}]
+set core_inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] in $axil_full_names ? [continue] : $port}}]
+set core_outputs [lmap port [all_outputs] {expr {[get_full_name $port] in $axil_full_names ? [continue] : $port}}]
+set axil_inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] in $axil_full_names ? $port : [continue]}}]
+set axil_outputs [lmap port [all_outputs] {expr {[get_full_name $port] in $axil_full_names ? $port : [continue]}}]
+
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+set outside_axil [at_mean_arrival aclk]
+set_input_delay {*}$outside_axil -max [expr {0.4 * $aclk_period}] $axil_inputs
+set_input_delay {*}$outside_axil -min 0 $axil_inputs
+set_output_delay {*}$outside_axil -max [expr {0.4 * $aclk_period}] $axil_outputs
+set_output_delay {*}$outside_axil -min 0 $axil_outputs
 
 # asynchronous resets
 # rst_n asserts at the clear pins of pwc_reset_sync, whose release stages synchronise it, so it keeps a bound of one clk period
