@@ -28,7 +28,7 @@ checks (5bfec54). Run route-13 rebuilds the flow from a clean build at e9e8e93 (
 | Core clock at SS, 0.63 V, 100 C | 909.09 ps | -145.6 ps at SS over 280 endpoints, 6.57 ns in all, on the enables of lanes 2 and 3's slot clock gates behind two BUFx2 that the eco stage's design-rule repair sized on wire-load models, and -58.2 ps on `rsp_ready` (sign-off) | eco-4 |
 | Hold at SS and FF | 8 ps uncertainty | -10.3 ps at SS on one scan input, -1.5 ps at TT on one endpoint, -2.3 ps at FF on four (sign-off) | eco-4 |
 | Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | port registers up to 134.8 ps from the mean at SS (104 of 2,415 over), 121.4 ps at TT and 113.6 ps at FF, worst at the byte-enable registers; clock slew up to 98.8 ps at TT on 45 of 22,624 register clock pins (sign-off) | eco-4 |
-| Shift mode, `scan_enable` included | 10 ns, 40% of it outside the block | met, 235.1 ps of setup and 30.6 ps of hold at SS from `scan_enable`, whose tree runs through 46 buffers in series (placement estimate of the tree's database; probe in the run's record); not yet judged by sign-off on a routed layout | route-13 |
+| Shift mode, `scan_enable` included | 10 ns, 40% of it outside the block | met in route-13's global-routing estimate: 1,204 ps of setup at SS from `scan_enable`, whose tree runs through 46 buffers in series, and 12.5 ps of hold at FF (probe in the run's record); not yet judged by sign-off on a routed layout | route-13 |
 | Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and eco-4's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; eco-4 gatesim |
 | Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and eco-4's routed netlist, from each of the four starts | bench run test=hit; eco-4 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
@@ -128,8 +128,9 @@ uses 8 threads, and detailed routing 14.
   crossings check takes as a listed crossing of scheme other: taken on its reason and not verified by
   the check.
 - `scan_enable`'s tree, built by design-rule repair at placement, runs through up to 46 buffers in
-  series, about 5.5 ns at SS in the placement estimate of route-13's tree, with 235.1 ps of setup left
-  against the shift mode's budget. Whether routing keeps it met has not been judged.
+  series. Against the shift mode's budget it leaves 235.1 ps of setup at SS in the placement estimate of
+  route-13's tree and 1,204 ps in its global-routing estimate, with 45.6 ps of hold at SS and 12.5 ps at
+  FF there (probes in `runs/route-13.rst`).
 - CI (`bash .ci/run`) runs the function checks beside the flow to detailed placement. A clean clone of
   39c8e6d passed in 18 min 51 s with an empty HOME, beside route-13's global routing on 8 threads (run
   ci-2): the function checks took 229 s and the flow with its checks 1,130 s.
