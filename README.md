@@ -128,7 +128,7 @@ uses 8 threads, and detailed routing 14.
   crossings check takes as a listed crossing of scheme other: taken on its reason and not verified by
   the check.
 - `scan_enable`'s tree, built by design-rule repair at placement, runs through up to 46 buffers in
-  series. Against the shift mode's budget it leaves 235.1 ps of setup at SS in the placement estimate of
+  series. Against the shift mode's budget it leaves 262.5 ps of setup at SS in the placement estimate of
   route-13's tree and 1,204 ps in its global-routing estimate, with 45.6 ps of hold at SS and 12.5 ps at
   FF there (probes in `runs/route-13.rst`).
 - CI (`bash .ci/run`) runs the function checks beside the flow to detailed placement. A clean clone of
