@@ -245,11 +245,12 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9} {
 }
 if {!$high_signal && [dict exists $supply_top M9] && [dict exists $supply_top M8]} { pass "supply on [lsort [dict keys $supply_top]], signals kept off M8 and M9" }
 
-# scan chains: from each scan_in through SI and QN to its scan_out, past buffers
+# scan chains: from each scan_in through SI and QN to its scan_out, past buffers; hold repair strings a
+# dozen or more buffers on a link of the routed database
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 100 && [llength $nets]} {incr depth} {
     set next {}
     foreach n $nets {
       foreach bterm [$n getBTerms] { if {[string match scan_out* [$bterm getName]]} { lappend found $bterm } }
