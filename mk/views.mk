@@ -73,3 +73,20 @@ test-views-check:
 	grep -q '^FAIL pin req_valid_renamed has no label in the GDS' $(views_case)/check.log
 	grep -q '^FAIL .*kochab_pwc.v: 1 RTL port bits missing: req_valid$$' $(views_case)/check.log
 	grep -q '^FAIL rsp_data\[0\] max arrival' $(views_case)/check.log
+
+# how far aclk's edges may stand from clk's at the pins, at SS and FF, from the final database with the
+# parasitics of a sign-off run (CLOCK_OFFSET_SIGNOFF, its out folder)
+CLOCK_OFFSET_SIGNOFF ?= build/signoff/kochab_pwc
+
+.PHONY: clock-offset
+
+clock-offset:
+	for corner in ss ff; do \
+	  spef=$(abspath $(CLOCK_OFFSET_SIGNOFF))/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	  test -f $$spef || { echo "clock-offset: no $$spef" >&2; exit 1; }; \
+	  CLOCK_OFFSET_CORNER=$$corner CLOCK_OFFSET_ODB=$(abspath $(VIEWS_ODB)) CLOCK_OFFSET_SPEF=$$spef \
+	    CLOCK_OFFSET_SDC=$(abspath flow/constraints/kochab_pwc_func.sdc) \
+	    $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) \
+	    FLOW_VARIANT=views NUM_CORES=1 TMPDIR=/tmp run RUN_SCRIPT=$(abspath flow/scripts/clock_offset.tcl) \
+	    RUN_LOG_NAME_STEM=clock_offset_$$corner || exit 1; \
+	done

@@ -10,3 +10,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set ::macro_clocks [$inst getName] [[$pin getNet] getName]
   $pin disconnect
 }
+
+# scan_enable's chain of design-rule buffers rebuilt as a tree, ahead of the tree's own repairs
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+set ::scan_enable_fanout {24 4}
+scan_enable_tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
