@@ -5,7 +5,10 @@ Run route-13 ran ``make eco`` at e9e8e93 in an empty build folder, on 8 threads 
 routing, after the machine's build cache had been lost with every database of the earlier runs. It
 rebuilds the frozen RTL's layout through synthesis, the floorplan, placement, the tree, global routing
 with its repair, detailed routing and the eco stage. The scripts that the stages run are those of
-route-12 and eco-4, so the run also shows whether the flow repeats them.
+route-12 and eco-4, so the run also shows whether the flow repeats them. It does: global routing, its
+repair and every detailed routing pass give route-12's figures to the unit, and the eco stage's
+restart left eco-4's 15,090 markers. Only the times differ, as this machine ran each stage in
+two thirds of the time or less.
 
 Stages
 ------
@@ -37,6 +40,10 @@ Stages
      - no overflow, 1,721,241 um; 27 slew and 13 capacitance misses, 118 buffers; setup over 1,181
        endpoints (205 buffers inserted, 44 removed, 517 cells resized, 425 to a faster threshold);
        hold over 1,683 endpoints, left short of its margin (RSZ-0064)
+   * - detailed routing, pass by pass on workers of 14 gcells, 14 threads
+     - 56 min 37 s
+     - 42,339 markers after the first pass (1,475 s), then 9,778, 466, 23, 5, 5 and 0, at a 32.0 GB
+       peak; fill after it
 
 Probes of the shift mode
 ------------------------
@@ -86,3 +93,71 @@ registers take ``aclk``. Once the AXI4-Lite ports, ``irq``, ``aresetn`` and chai
 ``aclk``'s mean as in the functional mode (1aa81c2), the worst was -26.8 ps at SS on a ``clk`` to
 ``aclk`` register path (``u_csr.read_data[25]`` to ``u_axil.axil_rdata[25]``), which the functional mode
 times alike and the eco stage's hold repair serves.
+
+Eco stage, views and the project's checks
+-----------------------------------------
+
+The eco stage (``make eco``, 14 threads) took 62 minutes and the eco variant's final report and GDS
+12 more. Its own timing after the repairs read -48.9 ps of setup and met hold with its 10 ps margin;
+8,619 nets, 539 clock nets and 252 nets with a cut on one of their own pins lost their wires, and the
+restart and passes 3 to 7 left 15,090, 6,488, 60, 16, 16 and 0 markers at a 38.4 GB peak, as in eco-4.
+After routing its own timing read -145.6 ps of setup and -10.3 ps of hold, and the final database has
+138,658 cells. The layout picture drawn from it (``make route-image``'s script) equals eco-4's
+(``doc/images/eco-4.png``) byte for byte, so it is not committed again.
+
+On the final database:
+
+- ``make check-final test-check-final``: passed; 138,658 cells besides 186,630 taps, fill and decaps,
+  SLVT 5.5% (7,577 cells), utilisation 60.4%, 16 chains over 22,616 flops; the SLVT copy fails at
+  37.0%. On the route stage's database the chain trace had first stopped on links with more than eight
+  hold buffers (chains 0 and 4 to 8 among others), and follows up to 100 since 75e54f4.
+- ``make scan-shift test-scan-shift`` with the final database: all 16 chains shift (1,154 to 1,722
+  flops, 82 on chain 15 at ``aclk``), and the broken copy fails on chain 7 alone.
+- ``make views views-check test-views-check`` (run views-4): the LEF against the GDS (351.9 x 178.0 um,
+  2,413 signal pins and 2 supply pins, all labelled), both netlists against the RTL top (2,413 port
+  bits), and 18 figures of the models at SS and at FF against the block's own timing, passed; the
+  late output arrivals lie up to 6.0 ps below the block's, as in views-3.
+- ``make clock-offset`` with the sign-off run's SPEF: the worst register-to-register slacks between the
+  clocks in the functional mode give ``aclk``'s allowed offset from ``clk`` at the pins::
+
+    clock_offset: ss aclk may lag clk by 22.3 ps and lead it by 90.5 ps
+    clock_offset: ff aclk may lag clk by 79.2 ps and lead it by -0.9 ps
+
+  The FF lead is negative because the hold path from ``u_axil.write_strobe[0]`` to
+  ``u_csr.flush_host[1]`` misses by 0.9 ps in this script's timing with the edges aligned.
+
+Sign-off
+--------
+
+``signoff run signoff/kochab_pwc.toml --out build/signoff/route13 -j 9 --record`` on the final database
+took 1 h 20 min (15.9 GB peak)::
+
+  SIGNOFF FAIL kochab_pwc (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The functional mode's items give eco-4's figures to the digit: setup -145.6 ps at SS over 280
+endpoints, hold -10.3, -1.5 and -2.3 ps at SS, TT and FF, port registers up to 134.8, 121.4 and 113.6 ps
+from their mean, clock slew 98.8 ps at TT on 45 pins, and 23, 5 and 13 slew pins, each already an open
+item. Power (126.2 mW), IR, DRC, LVS, routing, the gate-level runs, equivalence and the RTL check pass.
+The run fails, not stays open, because the shift mode, which now leaves ``scan_enable`` free, misses
+items that no open item listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup/shift/SS
+     - -58.5 ps over 72 endpoints, 2.80 ns in all, from ``scan_enable`` to lane 3's scan enables
+       (``wb_entry[0].data[103]`` worst), at the end of the 46-buffer chain
+   * - hold/shift/SS, TT, FF
+     - the functional mode's endpoints and figures (lane 2's ``a_data[59]`` scan input)
+   * - slew/shift/SS, TT, FF (electrical) and slew/shift/TT (clocks)
+     - the functional mode's pins and figures
+
+The routed chain lost 1.26 ns against global routing's estimate of the same database, which had left
+1,204 ps. Sign-off's crossings check passes with the shift mode's reset crossing of scheme other, taken
+on its reason. ``timed_endpoints`` rose from 96,420 to 119,184 with capture timed in the shift mode;
+``runs/signoff.csv`` otherwise repeats eco-4's figures. Each miss is now an open item keyed to its item.
+The scan-enable tree is built by location before the clock tree from 1b0231f; run route-14, started
+from route-13's placed database with it, had reached global routing's repair when this record was
+written, and nothing of it is judged here.

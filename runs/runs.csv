@@ -35,3 +35,5 @@ route-12,e199f97 with the scripts of e2a2e08,base (work folder of its own; route
 eco-3,e199f97 with the scripts of e2a2e08,base (route-12's work folder and routed database),eco repairs (stage's own timing from route-12's SPEF); routing restart stopped at 20%,-48.9,-0.5,10.0 (with its margin),,not run,,,runs/eco-3.rst
 eco-4,e199f97 with the scripts of 16655b7,eco (route-12's work folder and routed database),eco repairs; detailed route of the changed nets to no router marker; fill; final report; GDS; whole sign-off run,-145.6,-6.2,-10.3,none (changed nets only),0 router markers after the restart and five passes (73 min on 14 threads),138658,,runs/eco-4.rst
 ci-2,39c8e6d,clean clone,CI (18 min 51 s beside a global routing run on 8 threads),,,,,,,,runs/ci-2.rst
+route-13,e9e8e93,base and eco (empty build),the flow to GDS with the eco stage; whole sign-off run (fail: shift-mode items not yet listed),-145.6,-6.6,-10.3,none,0 router markers (route 56 min 37 s; eco stage's routing as eco-4),138658,20737,runs/route-13.rst
+views-4,75e54f4,route-13 final database,hand-off views and their read-back (passed),,,,,,,,runs/route-13.rst

@@ -14,5 +14,5 @@ kochab_pwc,period_ns,0.90909
 kochab_pwc,power_mw,126.213
 kochab_pwc,setup_slack_ns,-0.145611
 kochab_pwc,synth_cells,108171
-kochab_pwc,timed_endpoints,96420
+kochab_pwc,timed_endpoints,119184
 kochab_pwc,wire_length_um,1.47282e+06

@@ -8,39 +8,41 @@ run on. The block is implemented flat on ASAP7 as `kochab_pwc`, with twelve SRAM
 
 ![Routed layout, run eco-4](doc/images/eco-4.png)
 
-The design is not signed off. The latest routed layout with a whole sign-off run is eco-4
-(`runs/eco-4.rst`): route-12's routed block taken through the eco stage and routed again to no router
-marker. Its sign-off run (2 h 0 min on 9 jobs, `runs/signoff.csv`) is SIGNOFF OPEN, with 25 checks
-passing, among them routing, DRC, LVS, power (126.2 mW), IR (0.50% on VDD), the gate-level runs and the
-RTL check. The items that it misses stand in `signoff/pending`, one row each with its figure: setup at
-SS (-145.6 ps), hold at SS, TT and FF (up to -10.3 ps), the port registers' skew at each corner (up to
-134.8 ps), clock slew at TT (98.8 ps) and slew at each corner (23 pins at SS).
+The design is not signed off. The latest routed layout is run route-13 (`runs/route-13.rst`): the
+flow of e9e8e93 rebuilt from an empty build through the eco stage, which repeats eco-4's layout
+(`runs/eco-4.rst`) to the figure and to the picture above. Its whole sign-off run (1 h 20 min on 9 jobs,
+`runs/signoff.csv`) is SIGNOFF FAIL, with 25 checks passing, among them routing, DRC, LVS, power
+(126.2 mW), IR (0.50% on VDD), the gate-level runs, crossings and the RTL check. The functional mode misses
+what eco-4 missed: setup at SS (-145.6 ps), hold at SS, TT and FF (up to -10.3 ps), the port registers'
+skew at each corner (up to 134.8 ps), clock slew at TT (98.8 ps) and slew at each corner (23 pins at
+SS). The shift mode, which now times `scan_enable` and capture, adds a setup miss at SS (-58.5 ps over 72
+endpoints) at the end of the scan-enable chain and repeats the functional mode's hold and slew misses.
+Those were not yet open items, hence FAIL; each miss now stands in `signoff/pending` under its own item.
 
-Three changes since eco-4 have not yet been judged on a routed layout. The shift mode now times
-`scan_enable` as an input with its port budget (e9e8e93), `make signoff` counts the SLVT share on the
-database that sign-off judges (9a040ed), and the open items name the items that miss rather than whole
-checks (5bfec54). Run route-13 rebuilds the flow from a clean build at e9e8e93 (`runs/route-13.rst`).
+The flow builds the scan-enable tree by location before the clock tree from 1b0231f, in place of
+placement's chain of 46 buffers. Run route-14 takes route-13's placed database through the flow with it;
+no layout with that tree has been routed or judged yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909.09 ps | -145.6 ps at SS over 280 endpoints, 6.57 ns in all, on the enables of lanes 2 and 3's slot clock gates behind two BUFx2 that the eco stage's design-rule repair sized on wire-load models, and -58.2 ps on `rsp_ready` (sign-off) | eco-4 |
-| Hold at SS and FF | 8 ps uncertainty | -10.3 ps at SS on one scan input, -1.5 ps at TT on one endpoint, -2.3 ps at FF on four (sign-off) | eco-4 |
-| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | port registers up to 134.8 ps from the mean at SS (104 of 2,415 over), 121.4 ps at TT and 113.6 ps at FF, worst at the byte-enable registers; clock slew up to 98.8 ps at TT on 45 of 22,624 register clock pins (sign-off) | eco-4 |
-| Shift mode, `scan_enable` included | 10 ns, 40% of it outside the block | met in route-13's global-routing estimate: 1,204 ps of setup at SS from `scan_enable`, whose tree runs through 46 buffers in series, and 12.5 ps of hold at FF (probe in the run's record); not yet judged by sign-off on a routed layout | route-13 |
-| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and eco-4's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; eco-4 gatesim |
-| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and eco-4's routed netlist, from each of the four starts | bench run test=hit; eco-4 gatesim |
+| Core clock at SS, 0.63 V, 100 C | 909.09 ps | -145.6 ps at SS over 280 endpoints, 6.57 ns in all, on the enables of lanes 2 and 3's slot clock gates behind two BUFx2 that the eco stage's design-rule repair sized on wire-load models, and -58.2 ps on `rsp_ready` (sign-off; eco-4 the same) | route-13 |
+| Hold at SS and FF | 8 ps uncertainty | -10.3 ps at SS on one scan input, -1.5 ps at TT on one endpoint, -2.3 ps at FF on four, in both modes (sign-off) | route-13 |
+| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | port registers up to 134.8 ps from the mean at SS (104 of 2,415 over), 121.4 ps at TT and 113.6 ps at FF, worst at the byte-enable registers; clock slew up to 98.8 ps at TT on 45 of 22,624 register clock pins (sign-off) | route-13 |
+| Shift mode, `scan_enable` included | 10 ns, 40% of it outside the block | setup -58.5 ps at SS over 72 endpoints, from `scan_enable` through a chain of 46 buffers that placement's design-rule repair built (global routing's estimate had left 1,204 ps); hold and slew as in the functional mode (sign-off) | route-13 |
+| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-13's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; route-13 gatesim |
+| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-13's routed netlist, from each of the four starts | bench run test=hit; route-13 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
-| Standard cells | about 50,000 | 108,171 at synthesis (sign-off's count) and 138,658 in eco-4's final database, with the tree, repair buffers and taps | synth-1, eco-4 |
+| Standard cells | about 50,000 | 108,171 at synthesis (sign-off's count) and 138,658 in the final database besides taps, fill and decaps (`make check-final`) | route-13 |
 | Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 55.6% (`make check-floorplan`) | route-13 |
-| SLVT share | at most 25% of cells | 5.5% of the 111,420 placed cells besides taps (`make check-floorplan`); the final database's share (`make check-final`) is not yet counted | route-13 |
+| SLVT share | at most 25% of cells | 5.5% of the 138,658 cells of the final database (`make check-final`), 5.5% of the 111,420 placed cells (`make check-floorplan`) | route-13 |
 | Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | route-13 |
-| Scan | 16 chains, one for aclk | 16 chains over 22,616 scan flops, restitched after the tree so that each clock leaf lies on one chain: 1,154 to 1,722 flops a chain, 82 on chain 15 (the tree's log, FLW-0913); every chain shifted in simulation of route-4's routed netlist and of route-7's tree (`make scan-shift`) | route-13, route-4, route-7 |
+| Scan | 16 chains, one for aclk | 16 chains over 22,616 scan flops, restitched after the tree so that each clock leaf lies on one chain: 1,154 to 1,722 flops a chain, 82 on chain 15 (the tree's log, FLW-0913); every chain of route-13's final database shifts in simulation (`make scan-shift`) | route-13 |
 | Global routing | no overflow | no overflow after 9 rounds, 1.72 m, and none after its repair's incremental routing | route-12 |
-| Detailed routing | no violation | no router marker, and sign-off's routing, DRC and LVS checks pass | eco-4 |
-| Static IR drop | 2% per rail | VDD 0.50% (3.5 mV), VSS 0.42% (2.97 mV) at the workload's power (126.2 mW at TT), on the plan's bumps (sign-off) | eco-4 |
-| Testbench on the netlist | every run passes | every run passes on eco-4's routed netlist and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check) | eco-4 |
+| Detailed routing | no violation | no router marker (56 min 37 s on 14 threads, then the eco stage's changed nets), and sign-off's routing, DRC and LVS checks pass | route-13 |
+| Static IR drop | 2% per rail | VDD 0.50% (3.5 mV), VSS 0.42% (2.97 mV) at the workload's power (126.2 mW at TT), on the plan's bumps (sign-off) | route-13 |
+| Testbench on the netlist | every run passes | every run passes on route-13's routed netlist and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check) | route-13 |
 
 The measured figures come from the runs recorded in `runs/`. The bench figures are RTL simulation
 with the project's own behavioural SRAM models, and timing through the SRAMs rests on their typical
@@ -50,9 +52,9 @@ views, so those paths are estimates.
 
 | Item | State | Shown by |
 |---|---|---|
-| The block signs off at the targets | not met: eco-4's whole sign-off run is SIGNOFF OPEN (not signed off), with items of slack, clocks and electrical open (`signoff/pending`) | `runs/eco-4.rst`, `runs/signoff.csv`, `signoff/pending` |
+| The block signs off at the targets | not met: route-13's whole sign-off run is SIGNOFF FAIL (not signed off), with items of slack, clocks and electrical missed, each now an open item (`signoff/pending`) | `runs/route-13.rst`, `runs/signoff.csv`, `signoff/pending` |
 | No netlist or LEF read by the flow contains the withdrawn `fakeram7_256x256` | met for every netlist, DEF and LEF built, the hand-off views included, and seen to fail on a bad input | `make check-kit test-check-kit`, run in CI (clean clone of 39c8e6d, run ci-2) |
-| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on eco-4's routed netlist: 7 cycles and 70.4 GB/s from each of the four starts, every run passing | `runs/eco-4.rst` (gatesim) |
+| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-13's routed netlist: 7 cycles and 70.4 GB/s from each of the four starts, every run passing | `runs/route-13.rst` (gatesim) |
 | The deliverables are present | the Verilog (`rtl/`), the flow library and kit setup script (`flow/`, `flow/kit_setup.sh`), the constraints (`flow/constraints/`), the netlist and routed GDS as make targets (`make finish`, `make views`), and the memory map (`doc/memory_map.rst`) | this repository |
 
 ## Layout of the repository
@@ -104,7 +106,7 @@ uses 8 threads, and detailed routing 14.
 ## State of the work
 
 - The RTL, the testbench and the reference model are complete, and every bench run passes on the RTL
-  and on eco-4's routed netlist. Mutants pass their bars (28 of 30 over all modules, control draw 20 of
+  and on route-13's routed netlist. Mutants pass their bars (28 of 30 over all modules, control draw 20 of
   20, run mutants2); the two survivors and why they stay are in `runs/function.rst`.
 - The Murphi models (`make model`) check the message protocol and the pipeline at small sizes; what
   they leave out is listed in their document.
@@ -113,7 +115,8 @@ uses 8 threads, and detailed routing 14.
   its repair, detailed routing pass by pass on workers of 14 gcells, and the eco stage on the routed
   database, which repairs setup, hold and slew, adds port buffers, and routes the changed nets again
   (`flow/`). The run records in `runs/` give each stage's causes, fixes and figures.
-- What eco-4's sign-off misses and its causes, from the run's probes (`runs/eco-4.rst`):
+- What route-13's sign-off misses in the functional mode, as eco-4's did, and the causes that eco-4's
+  probes found (`runs/eco-4.rst`):
   - setup, from two BUFx2 that the eco stage's design-rule repair sized on wire-load models (EST-0027)
     and routing loaded with 40 fF;
   - `rsp_ready` into the response clock gates, which the tree clocks about 170 ps before their
@@ -127,18 +130,20 @@ uses 8 threads, and detailed routing 14.
   synchronisers are bypassed there, so `rst_n` and `aresetn` reach the registers directly, which sign-off's
   crossings check takes as a listed crossing of scheme other: taken on its reason and not verified by
   the check.
-- `scan_enable`'s tree, built by design-rule repair at placement, runs through up to 46 buffers in
-  series. Against the shift mode's budget it leaves 262.5 ps of setup at SS in the placement estimate of
-  route-13's tree and 1,204 ps in its global-routing estimate, with 45.6 ps of hold at SS and 12.5 ps at
-  FF there (probes in `runs/route-13.rst`).
+- In route-13, `scan_enable`'s tree is the chain of 46 buffers that design-rule repair built at
+  placement. It left 1,204 ps of setup at SS in global routing's estimate and missed by 58.5 ps once
+  routed (sign-off). From 1b0231f the flow replaces it before the clock tree by a tree built by location
+  (1,364 buffers in 5 levels, about 250 ps at SS on route-13's placed database, `runs/route-13.rst`),
+  which no routed layout has yet.
 - CI (`bash .ci/run`) runs the function checks beside the flow to detailed placement. A clean clone of
   39c8e6d passed in 18 min 51 s with an empty HOME, beside route-13's global routing on 8 threads (run
   ci-2): the function checks took 229 s and the flow with its checks 1,130 s.
-- Not run: `make signoff` whole from a clean checkout, which would exceed a working session (global
-  routing with its repair about 1 h 50 min, detailed routing 1 h 48 min and the eco stage 1 h 51 min with
-  its report, then sign-off about 2 h).
+- `make signoff` has not been run whole from a clean checkout. Its steps have, one by one, at e9e8e93
+  and 75e54f4 (run route-13): the flow to GDS in 4 h 2 min (global routing with its repair 1 h 20 min,
+  detailed routing 57 min, the eco stage 62 min and its report 12 min), then sign-off 1 h 20 min, the
+  views, check-final, scan-shift and their failing cases beside it.
 - The lock gives 100,000 cells as the block's planned count, against the statement of work's 50,000;
-  eco-4 has 138,658.
+  route-13's final database has 138,658 besides taps, fill and decaps.
 
 ## RTL freeze
 
