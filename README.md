@@ -96,6 +96,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make check-final test-check-final` | the same targets on the final database that sign-off judges (`VIEWS_ODB`), placement's 70% utilisation bar aside, and the SLVT copy failing there |
 | `make views views-check test-views-check` | the hand-off views of the eco stage's final database (`VIEWS_ODB`) in `build/views/`, their read-back against the GDS, the block's port timing and the RTL top, and the read-back failing on damaged copies |
 | `make signoff` | the flow to GDS with the eco stage, the views, their read-back, the kit check, the floorplan check on the placed and on the final database, the scan shift and reset checks, and `signoff run`; every step runs, and the target fails if any step fails or sign-off's verdict is not PASS. It has not been run whole from a clean checkout |
+| `make clock-offset` | how far `aclk` may stand from `clk` at the pins, at SS and FF, from the final database and a sign-off run's SPEF (`CLOCK_OFFSET_SIGNOFF`, its out folder) |
 | `make x-after-reset` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the Murphi models of the messages and the pipeline, outside CI |
 | `signoff run signoff/kochab_pwc.toml` | the whole sign-off; about 100 minutes on 10 threads for the routed block |
