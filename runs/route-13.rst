@@ -161,3 +161,15 @@ on its reason. ``timed_endpoints`` rose from 96,420 to 119,184 with capture time
 The scan-enable tree is built by location before the clock tree from 1b0231f; run route-14, started
 from route-13's placed database with it, had reached global routing's repair when this record was
 written, and nothing of it is judged here.
+
+Run route-14 (started)
+----------------------
+
+Run route-14 took route-13's placed database through the flow of 1b0231f in a work folder of its own
+(``make eco flow_work=...``, niced beside the sign-off run). The clock tree stage's hook replaced the
+chain's 526 buffers by 1,364 in 5 levels (FLW-0935), and the tree's hold repair then inserted 18,995
+hold buffers against route-13's 13,263. The tree brings ``scan_enable`` to its pins several hundred ps
+earlier than the chain did, and the flow's functional mode, which leaves ``scan_enable`` free, times its
+hold against the clock's mean arrival, so the extra 5,732 are probably on the scan-enable pins; that
+was not traced. A delay at the tree's root, one chain in place of thousands of buffers, is the next
+change to judge. Global routing's repair was running when this record was written.
