@@ -135,7 +135,9 @@ uses 8 threads, and detailed routing 14.
   placement. It left 1,204 ps of setup at SS in global routing's estimate and missed by 58.5 ps once
   routed (sign-off). From 1b0231f the flow replaces it before the clock tree by a tree built by location
   (1,364 buffers in 5 levels, about 250 ps at SS on route-13's placed database, `runs/route-13.rst`),
-  which no routed layout has yet.
+  which no routed layout has yet. With it, the clock tree stage of run route-14 inserted 18,995 hold
+  buffers against route-13's 13,263, probably on the scan-enable pins, which the tree now reaches
+  earlier than the clock; a delay at the tree's root is the change to judge next.
 - CI (`bash .ci/run`) runs the function checks beside the flow to detailed placement. A clean clone of
   39c8e6d passed in 18 min 51 s with an empty HOME, beside route-13's global routing on 8 threads (run
   ci-2): the function checks took 229 s and the flow with its checks 1,130 s.
