@@ -140,7 +140,8 @@ uses 8 threads, and detailed routing 14.
   earlier than the clock; a delay at the tree's root is the change to judge next.
 - CI (`bash .ci/run`) runs the function checks beside the flow to detailed placement. A clean clone of
   39c8e6d passed in 18 min 51 s with an empty HOME, beside route-13's global routing on 8 threads (run
-  ci-2): the function checks took 229 s and the flow with its checks 1,130 s.
+  ci-2): the function checks took 229 s and the flow with its checks 1,130 s. A clean clone of 4bdf294
+  passed in 17 min 12 s (function checks 208 s, flow 1,032 s).
 - `make signoff` has not been run whole from a clean checkout. Its steps have, one by one, at e9e8e93
   and 75e54f4 (run route-13): the flow to GDS in 4 h 2 min (global routing with its repair 1 h 20 min,
   detailed routing 57 min, the eco stage 62 min and its report 12 min), then sign-off 1 h 20 min, the
