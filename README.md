@@ -84,13 +84,14 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make place place-timing` | synthesis, floorplan, power grid, scan and placement, then placed timing in both modes |
 | `make cts grt route finish` | clock tree, global routing with its repair, detailed routing (the router's schedule pass by pass on workers of 14 gcells, 14 threads), fill, the final report and GDS |
 | `make ir-estimate` | static drop on the placed database at the sign-off feed points, with vectorless activity, and its maps in `build/images/` |
-| `make route-resume` | detailed routing resumed pass by pass from a database that the route stage wrote when its budget (`ROUTE_BUDGET`) or its stop file ended it (`ROUTE_RESUME_ODB`, going on at pass `ROUTE_RESUME_START`, within `ROUTE_RESUME_BUDGET` minutes), written as `5_2_route_resumed.odb` |
+| `make route-resume` | detailed routing resumed pass by pass from a database that the route stage wrote when its budget (`ROUTE_BUDGET`) or its stop file ended it (`ROUTE_RESUME_ODB`, going on at pass `ROUTE_RESUME_START`, within `ROUTE_RESUME_BUDGET` minutes), written as `5_2_route_resumed.odb`; it ran at 3e6bcd5 on route-9's database (run route-10), and the route stage has reached no marker on its own since route-12, so the current flow does not use it |
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
 | `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database, eco-3 and eco-4 on route-12's, and eco-4 reached its final report and GDS |
 | `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run. Databases that the stage wrote before 16655b7 carry wires rewritten by its extraction and must not be routed from |
 | `make eco-scan-out` | the scan output gates added to a routed database stitched without them; it runs at c42e3a4 on route-4's routed database (flow of e50e6b6), and no later layout needs it, since the flow stitches the gates itself from that commit; outside `make signoff` and CI |
 | `make route-image` | the picture of the routed database |
+| `flow/scripts/probe_*.tcl`, `congestion_image.tcl` | probes run by hand with OpenROAD, outside make, `make signoff` and CI: a window of a global-routed database routed again (`probe_window.tcl`, `probe_route.tcl`; run route-11 with the scripts of 7fe45db, route-12 with those of e2a2e08), a cut of a routed database and the router's passes on it (`probe_cut_routed.tcl`, `probe_steps.tcl`; eco-4 with the scripts of 16655b7), and the congestion picture (`congestion_image.tcl`; route-1 at d1dd3a7) |
 | `make scan-shift test-scan-shift` | shifts a pattern through every chain of a netlist written from the database (`SCAN_SHIFT_ODB`), and shows the check failing on a cut chain |
 | `make check-floorplan check-kit` | the floorplan and scan targets on the placed database, the SLVT share among them, and the absence of the withdrawn `fakeram7_256x256` from the kit, the flow settings, the RTL and models, and every netlist, DEF and LEF built, the hand-off views included; `make test-check-floorplan` shows the floorplan check failing on a broken copy and on one with every third cell on SLVT |
 | `make check-final test-check-final` | the same targets on the final database that sign-off judges (`VIEWS_ODB`), placement's 70% utilisation bar aside, and the SLVT copy failing there |
