@@ -172,4 +172,5 @@ hold buffers against route-13's 13,263. The tree brings ``scan_enable`` to its p
 earlier than the chain did, and the flow's functional mode, which leaves ``scan_enable`` free, times its
 hold against the clock's mean arrival, so the extra 5,732 are probably on the scan-enable pins; that
 was not traced. A delay at the tree's root, one chain in place of thousands of buffers, is the next
-change to judge. Global routing's repair was running when this record was written.
+change to judge. Global routing's repair was running when this record was written. Traced afterwards
+(``runs/route-14.rst``), none of them is on a scan-enable pin.

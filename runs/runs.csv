@@ -37,3 +37,5 @@ eco-4,e199f97 with the scripts of 16655b7,eco (route-12's work folder and routed
 ci-2,39c8e6d,clean clone,CI (18 min 51 s beside a global routing run on 8 threads),,,,,,,,runs/ci-2.rst
 route-13,e9e8e93,base and eco (empty build),the flow to GDS with the eco stage; whole sign-off run (fail: shift-mode items not yet listed),-145.6,-6.6,-10.3,none,0 router markers (route 56 min 37 s; eco stage's routing as eco-4),138658,20737,runs/route-13.rst
 views-4,75e54f4,route-13 final database,hand-off views and their read-back (passed),,,,,,,,runs/route-13.rst
+route-14,1b0231f (tree stage) and d369cbe (from global routing; the same flow scripts),base and eco (route-13's placed database; work folder of its own),the flow from the tree to GDS with the eco stage; whole sign-off run (fail: seven open items no longer missed) and again with them removed,-126.8,-4.4,2.6,none,0 router markers (route 59 min 54 s; eco stage's routing to 0),144559,21213,runs/route-14.rst
+views-5,9379ea1,route-14 final database,hand-off views and their read-back (passed),,,,,,,,runs/route-14.rst

@@ -6,43 +6,39 @@ the CXL switch and a pair of DRAM channels. Tags and data are protected by SEC-D
 is carried as poison, and a flush walker writes back a departing host's lines while the other hosts
 run on. The block is implemented flat on ASAP7 as `kochab_pwc`, with twelve SRAM macros, for 1.1 GHz.
 
-![Routed layout, run eco-4](doc/images/eco-4.png)
+![Routed layout, run route-14](doc/images/route-14.png)
 
-The design is not signed off. The latest routed layout is run route-13 (`runs/route-13.rst`): the
-flow of e9e8e93 rebuilt from an empty build through the eco stage, which repeats eco-4's layout
-(`runs/eco-4.rst`) to the figure and to the picture above. Its whole sign-off run (1 h 20 min on 9 jobs,
-`runs/signoff.csv`) is SIGNOFF FAIL, with 25 checks passing, among them routing, DRC, LVS, power
-(126.2 mW), IR (0.50% on VDD), the gate-level runs, crossings and the RTL check. The functional mode misses
-what eco-4 missed: setup at SS (-145.6 ps), hold at SS, TT and FF (up to -10.3 ps), the port registers'
-skew at each corner (up to 134.8 ps), clock slew at TT (98.8 ps) and slew at each corner (23 pins at
-SS). The shift mode, which now times `scan_enable` and capture, adds a setup miss at SS (-58.5 ps over 72
-endpoints) at the end of the scan-enable chain and repeats the functional mode's hold and slew misses.
-Those were not yet open items, hence FAIL; each miss now stands in `signoff/pending` under its own item.
-
-The flow builds the scan-enable tree by location before the clock tree from 1b0231f, in place of
-placement's chain of 46 buffers. Run route-14 takes route-13's placed database through the flow with it;
-no layout with that tree has been routed or judged yet.
+The design is not signed off. The latest routed layout is run route-14 (`runs/route-14.rst`): route-13's
+placed database (the flow of e9e8e93 from an empty build, `runs/route-13.rst`) taken through the flow of
+1b0231f, whose clock tree stage first rebuilds `scan_enable`'s buffers as a tree by location, and
+through the eco stage. Its whole sign-off run (58 min on 9 jobs, `runs/signoff.csv`) passed 25 checks,
+among them routing, DRC, LVS, power (126.2 mW), IR (0.50% on VDD), the gate-level runs, crossings and
+the RTL check, and every hold item and the shift mode's setup. It misses setup at SS (-126.8 ps), the
+port registers' skew at each corner (up to 124.1 ps), clock slew at TT (144.9 ps) and slew at each
+corner (11 pins at SS), each an open item in `signoff/pending`.
+The first run failed only on seven open items that no longer missed (the shift mode's setup and every
+hold item); with their rows removed, a second run (53 min) ended SIGNOFF OPEN, with 26 checks passing.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909.09 ps | -145.6 ps at SS over 280 endpoints, 6.57 ns in all, on the enables of lanes 2 and 3's slot clock gates behind two BUFx2 that the eco stage's design-rule repair sized on wire-load models, and -58.2 ps on `rsp_ready` (sign-off; eco-4 the same) | route-13 |
-| Hold at SS and FF | 8 ps uncertainty | -10.3 ps at SS on one scan input, -1.5 ps at TT on one endpoint, -2.3 ps at FF on four, in both modes (sign-off) | route-13 |
-| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | port registers up to 134.8 ps from the mean at SS (104 of 2,415 over), 121.4 ps at TT and 113.6 ps at FF, worst at the byte-enable registers; clock slew up to 98.8 ps at TT on 45 of 22,624 register clock pins (sign-off) | route-13 |
-| Shift mode, `scan_enable` included | 10 ns, 40% of it outside the block | setup -58.5 ps at SS over 72 endpoints, from `scan_enable` through a chain of 46 buffers that placement's design-rule repair built (global routing's estimate had left 1,204 ps); hold and slew as in the functional mode (sign-off) | route-13 |
-| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-13's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; route-13 gatesim |
-| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-13's routed netlist, from each of the four starts | bench run test=hit; route-13 gatesim |
+| Core clock at SS, 0.63 V, 100 C | 909.09 ps | -126.8 ps at SS over 215 endpoints, 4.39 ns in all, on the enables of lanes 2 and 3's slot clock gates behind two BUFx2 that the eco stage's design-rule repair sized on wire-load models, and -58.3 ps on `rsp_ready` (sign-off) | route-14 |
+| Hold at SS and FF | 8 ps uncertainty | met in both modes at SS, TT and FF, worst +2.6 ps (sign-off) | route-14 |
+| Clock tree | port registers within 5% of the period (45.5 ps) of the mean, clock slew 60 ps at TT | port registers up to 124.1 ps from the mean at SS (168 of 2,417 over), 113.0 ps at TT and 106.0 ps at FF, worst at the byte-enable registers; clock slew up to 144.9 ps at TT on 27 of 22,624 register clock pins (sign-off) | route-14 |
+| Shift mode, `scan_enable` included | 10 ns, 40% of it outside the block | setup and hold met at every corner, `scan_enable` reaching its 22,764 pins through a tree of 1,364 buffers in 5 levels (the tree's log, FLW-0935); slew as in the functional mode (sign-off) | route-14 |
+| Read-hit latency, pin to pin | at most 8 cycles | 7 cycles on the RTL, the synthesised netlist and route-14's routed netlist, from each of the four starts (`FIGURE read_hit_latency_cycles` in sign-off's gate-level logs) | bench run test=latency; route-14 gatesim |
+| Read and full-line write hits | 70.4 GB/s | 70.4 GB/s on the RTL, the synthesised netlist and route-14's routed netlist, from each of the four starts | bench run test=hit; route-14 gatesim |
 | Writes that each evict a modified line | 0.5 requests per cycle | 0.507 | bench run test=evict |
-| Standard cells | about 50,000 | 108,171 at synthesis (sign-off's count) and 138,658 in the final database besides taps, fill and decaps (`make check-final`) | route-13 |
-| Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 55.6% (`make check-floorplan`) | route-13 |
-| SLVT share | at most 25% of cells | 5.5% of the 138,658 cells of the final database (`make check-final`), 5.5% of the 111,420 placed cells (`make check-floorplan`) | route-13 |
-| Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | route-13 |
-| Scan | 16 chains, one for aclk | 16 chains over 22,616 scan flops, restitched after the tree so that each clock leaf lies on one chain: 1,154 to 1,722 flops a chain, 82 on chain 15 (the tree's log, FLW-0913); every chain of route-13's final database shifts in simulation (`make scan-shift`) | route-13 |
-| Global routing | no overflow | no overflow after 9 rounds, 1.72 m, and none after its repair's incremental routing | route-12 |
-| Detailed routing | no violation | no router marker (56 min 37 s on 14 threads, then the eco stage's changed nets), and sign-off's routing, DRC and LVS checks pass | route-13 |
-| Static IR drop | 2% per rail | VDD 0.50% (3.5 mV), VSS 0.42% (2.97 mV) at the workload's power (126.2 mW at TT), on the plan's bumps (sign-off) | route-13 |
-| Testbench on the netlist | every run passes | every run passes on route-13's routed netlist and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check) | route-13 |
+| Standard cells | about 50,000 | 108,171 at synthesis (sign-off's count) and 144,559 in the final database besides taps, fill and decaps (`make check-final`) | route-14 |
+| Outline and starting utilisation | about 2:1, 52%; die at most 62,640 um2 | die fixed at 351.9 x 178.0 um (62,638 um2), core 347.8 x 173.6 um, 52.1%; placed 55.6% (`make check-floorplan`), final 61.2% (`make check-final`) | route-13 (placement), route-14 |
+| SLVT share | at most 25% of cells | 5.3% of the 144,559 cells of the final database (`make check-final`), 5.5% of the 111,420 placed cells (`make check-floorplan`) | route-14, route-13 (placement) |
+| Pins | about 2,300 south, the rest west | 2,268 south on M5/M7, 145 west on M4/M6 | route-14 |
+| Scan | 16 chains, one for aclk | 16 chains over 22,616 scan flops, restitched after the tree so that each clock leaf lies on one chain: 1,126 to 1,748 flops a chain, 82 on chain 15 (the tree's log, FLW-0913); every chain of route-14's final database shifts in simulation (`make scan-shift`) | route-14 |
+| Global routing | no overflow | no overflow, 1.73 m, and none after its repair's incremental routing | route-14 |
+| Detailed routing | no violation | no router marker (59 min 54 s on 14 threads, then the eco stage's changed nets), and sign-off's routing, DRC and LVS checks pass | route-14 |
+| Static IR drop | 2% per rail | VDD 0.50% (3.47 mV), VSS 0.39% (2.76 mV) at the workload's power (126.2 mW at TT), on the plan's bumps (sign-off) | route-14 |
+| Testbench on the netlist | every run passes | every run passes on route-14's routed netlist and on the synthesised netlist, from three random starts and from all ones (sign-off's gate-level check) | route-14 |
 
 The measured figures come from the runs recorded in `runs/`. The bench figures are RTL simulation
 with the project's own behavioural SRAM models, and timing through the SRAMs rests on their typical
@@ -52,9 +48,9 @@ views, so those paths are estimates.
 
 | Item | State | Shown by |
 |---|---|---|
-| The block signs off at the targets | not met: route-13's whole sign-off run is SIGNOFF FAIL (not signed off), with items of slack, clocks and electrical missed, each now an open item (`signoff/pending`) | `runs/route-13.rst`, `runs/signoff.csv`, `signoff/pending` |
+| The block signs off at the targets | not met: route-14's sign-off misses items of slack, clocks and electrical, each an open item (`signoff/pending`) | `runs/route-14.rst`, `runs/signoff.csv`, `signoff/pending` |
 | No netlist or LEF read by the flow contains the withdrawn `fakeram7_256x256` | met for every netlist, DEF and LEF built, the hand-off views included, and seen to fail on a bad input | `make check-kit test-check-kit`, run in CI (clean clone of 39c8e6d, run ci-2) |
-| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-13's routed netlist: 7 cycles and 70.4 GB/s from each of the four starts, every run passing | `runs/route-13.rst` (gatesim) |
+| The testbench measures the read-hit latency (at most 8 cycles) and the hit throughput (70.4 GB/s) on the routed netlist | measured on route-14's routed netlist: 7 cycles and 70.4 GB/s from each of the four starts, every run passing | `runs/route-14.rst` (gatesim) |
 | The deliverables are present | the Verilog (`rtl/`), the flow library and kit setup script (`flow/`, `flow/kit_setup.sh`), the constraints (`flow/constraints/`), the netlist and routed GDS as make targets (`make finish`, `make views`), and the memory map (`doc/memory_map.rst`) | this repository |
 
 ## Layout of the repository
@@ -87,7 +83,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make route-resume` | detailed routing resumed pass by pass from a database that the route stage wrote when its budget (`ROUTE_BUDGET`) or its stop file ended it (`ROUTE_RESUME_ODB`, going on at pass `ROUTE_RESUME_START`, within `ROUTE_RESUME_BUDGET` minutes), written as `5_2_route_resumed.odb`; it ran at 3e6bcd5 on route-9's database (run route-10), and the route stage has reached no marker on its own since route-12, so the current flow does not use it |
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
-| `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database, eco-3 and eco-4 on route-12's, and eco-4 reached its final report and GDS |
+| `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database, eco-3 and eco-4 on route-12's, and eco-4 reached its final report and GDS; route-13 and route-14 ran it as the flow's last stage |
 | `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run. Databases that the stage wrote before 16655b7 carry wires rewritten by its extraction and must not be routed from |
 | `make eco-scan-out` | the scan output gates added to a routed database stitched without them; it runs at c42e3a4 on route-4's routed database (flow of e50e6b6), and no later layout needs it, since the flow stitches the gates itself from that commit; outside `make signoff` and CI |
 | `make route-image` | the picture of the routed database |
@@ -108,7 +104,7 @@ uses 8 threads, and detailed routing 14.
 ## State of the work
 
 - The RTL, the testbench and the reference model are complete, and every bench run passes on the RTL
-  and on route-13's routed netlist. Mutants pass their bars (28 of 30 over all modules, control draw 20 of
+  and on route-14's routed netlist. Mutants pass their bars (28 of 30 over all modules, control draw 20 of
   20, run mutants2); the two survivors and why they stay are in `runs/function.rst`.
 - The Murphi models (`make model`) check the message protocol and the pipeline at small sizes; what
   they leave out is listed in their document.
@@ -117,38 +113,38 @@ uses 8 threads, and detailed routing 14.
   its repair, detailed routing pass by pass on workers of 14 gcells, and the eco stage on the routed
   database, which repairs setup, hold and slew, adds port buffers, and routes the changed nets again
   (`flow/`). The run records in `runs/` give each stage's causes, fixes and figures.
-- What route-13's sign-off misses in the functional mode, as eco-4's did, and the causes that eco-4's
-  probes found (`runs/eco-4.rst`):
+- What route-14's sign-off misses, all in the functional mode's tree and paths (the shift mode repeats
+  the slew items), and the causes that probes found (`runs/eco-4.rst`, `runs/route-14.rst`):
   - setup, from two BUFx2 that the eco stage's design-rule repair sized on wire-load models (EST-0027)
-    and routing loaded with 40 fF;
+    and routing loaded with 45 and 33 fF;
   - `rsp_ready` into the response clock gates, which the tree clocks about 170 ps before their
     registers (design review, row 10), beyond what a repair of cells can win;
   - the byte-enable port registers' skew, whose leaves take their clock through a repair buffer 87 um
-    north of them;
-  - clock slew on leaf nets that the router runs for tens of um on M2 and M3, since its marker passes
-    do not follow the guides;
-  - hold by a few ps and 23 slew pins.
+    north of them (probe of route-12);
+  - clock slew, worst on a leaf net whose BUFx24 drives 13 registers spread over 64 by 66 um; the eco
+    stage reroutes clock nets that run on M2 and M3 along their guides, which the router's marker passes
+    do not follow;
+  - 11 slew pins at SS, worst at lane 3's `a_gate` clock-gate enable.
 - The shift mode leaves `scan_enable` free, so it times capture as well as shift. The reset
   synchronisers are bypassed there, so `rst_n` and `aresetn` reach the registers directly, which sign-off's
   crossings check takes as a listed crossing of scheme other: taken on its reason and not verified by
   the check.
-- In route-13, `scan_enable`'s tree is the chain of 46 buffers that design-rule repair built at
-  placement. It left 1,204 ps of setup at SS in global routing's estimate and missed by 58.5 ps once
-  routed (sign-off). From 1b0231f the flow replaces it before the clock tree by a tree built by location
-  (1,364 buffers in 5 levels, about 250 ps at SS on route-13's placed database, `runs/route-13.rst`),
-  which no routed layout has yet. With it, the clock tree stage of run route-14 inserted 18,995 hold
-  buffers against route-13's 13,263, probably on the scan-enable pins, which the tree now reaches
-  earlier than the clock; a delay at the tree's root is the change to judge next.
+- The flow builds `scan_enable`'s tree by location before the clock tree (from 1b0231f), in place of
+  the chain of 46 buffers that placement's design-rule repair built and that missed the shift mode's
+  setup by 58.5 ps in route-13. In route-14 the shift mode's setup and hold are met. Its tree stage
+  inserted 18,995 hold buffers against route-13's 13,263; traced, none is on a scan-enable pin, and
+  the extra are chains from flop outputs into logic whose cause was not found (`runs/route-14.rst`).
 - CI (`bash .ci/run`) runs the function checks beside the flow to detailed placement. A clean clone of
   39c8e6d passed in 18 min 51 s with an empty HOME, beside route-13's global routing on 8 threads (run
   ci-2): the function checks took 229 s and the flow with its checks 1,130 s. A clean clone of 4bdf294
   passed in 17 min 12 s (function checks 208 s, flow 1,032 s).
-- `make signoff` has not been run whole from a clean checkout. Its steps have, one by one, at e9e8e93
-  and 75e54f4 (run route-13): the flow to GDS in 4 h 2 min (global routing with its repair 1 h 20 min,
-  detailed routing 57 min, the eco stage 62 min and its report 12 min), then sign-off 1 h 20 min, the
-  views, check-final, scan-shift and their failing cases beside it.
+- `make signoff` has not been run whole from a clean checkout. Its steps have, one by one: the flow to
+  GDS from an empty build in 4 h 2 min at e9e8e93 (run route-13); the flow of 1b0231f from the tree
+  stage (22 min) and from global routing at d369cbe in 3 h 8 min (global routing with its repair 1 h 18
+  min, detailed routing 60 min, the eco stage 41 min and its report 8 min), then sign-off 58 min, the
+  views, check-final, scan-shift and their failing cases beside it (run route-14).
 - The lock gives 100,000 cells as the block's planned count, against the statement of work's 50,000;
-  route-13's final database has 138,658 besides taps, fill and decaps.
+  route-14's final database has 144,559 besides taps, fill and decaps.
 
 ## RTL freeze
 
