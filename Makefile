@@ -26,14 +26,14 @@ x-after-reset:
 early: place
 	signoff run $(CONFIG) --early $(PLACED)
 
-# the whole sign-off from a clean checkout: the flow to GDS with the eco stage, then the views, sign-off
+# the whole sign-off from a clean checkout: the flow to GDS with the eco stage and its mend round, then the views, sign-off
 # and the project's own checks, each run whatever failed before it; only sign-off's PASS signs off
 SIGNOFF_STEPS := views views-check check-kit check-floorplan check-final test-check-final scan-shift x-after-reset
 SIGNOFF_ARGS :=
 signoff_failed := build/signoff_failed
 
 # the failures are listed in a file, not a shell variable, so that make -n runs the recursive line alone
-signoff: finish eco
+signoff: finish mend
 	mkdir -p build
 	rm -f $(signoff_failed)
 	for step in $(SIGNOFF_STEPS); do \

@@ -15,7 +15,7 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco eco-scan-out route-image eco-resumed eco-repaired eco-stage-repaired place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan check-final test-check-final flow-clean
+.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco mend eco-scan-out route-image eco-resumed eco-repaired eco-stage-repaired place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan check-final test-check-final flow-clean
 
 kit: build/kit/asap7/kit.stamp
 
@@ -121,12 +121,12 @@ test-check-floorplan: place
 
 # the same targets on the database that sign-off judges and the views come from, the SLVT cap among them
 check-final:
-	@test -f $(VIEWS_ODB) || { echo "check-final: no final database $(VIEWS_ODB), which make eco writes" >&2; exit 1; }
+	@test -f $(VIEWS_ODB) || { echo "check-final: no final database $(VIEWS_ODB), which make mend writes" >&2; exit 1; }
 	FLOW_RESULTS=$(flow_results) FLOW_CHECK_ODB=$(abspath $(VIEWS_ODB)) FLOW_CHECK_STAGE=final \
 	  openroad -no_init -exit flow/check_floorplan.tcl
 
 test-check-final:
-	@test -f $(VIEWS_ODB) || { echo "test-check-final: no final database $(VIEWS_ODB), which make eco writes" >&2; exit 1; }
+	@test -f $(VIEWS_ODB) || { echo "test-check-final: no final database $(VIEWS_ODB), which make mend writes" >&2; exit 1; }
 	mkdir -p $(floorplan_case)
 	! FLOW_RESULTS=$(flow_results) FLOW_CHECK_ODB=$(abspath $(VIEWS_ODB)) FLOW_CHECK_STAGE=final \
 	  FLOW_CHECK_DAMAGE=tests/cases/slvt_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl > $(floorplan_case)/final.log
@@ -171,22 +171,29 @@ ECO_REPAIRED ?= 0
 # congestion rounds of the global routing of the changed nets, whose overflow the detailed router takes
 ECO_GRT_ITERATIONS ?= 20
 
+# $(1) the source database, relative to the base variant's results; $(2) the variant that gets the result;
+# $(3) 1 for the mend round
 define eco_stage
-	mkdir -p $(eco_results) $(flow_work)/logs/asap7/kochab_pwc/eco $(flow_work)/reports/asap7/kochab_pwc/eco
-	ECO_RESULTS=$(eco_results) ECO_SOURCE=$(1) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_ROUTE_START=$(ECO_ROUTE_START) \
+	mkdir -p $(flow_work)/results/asap7/kochab_pwc/$(2) $(flow_work)/logs/asap7/kochab_pwc/$(2) $(flow_work)/reports/asap7/kochab_pwc/$(2)
+	ECO_RESULTS=$(flow_work)/results/asap7/kochab_pwc/$(2) ECO_SOURCE=$(1) ECO_MEND=$(3) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_ROUTE_START=$(ECO_ROUTE_START) \
 	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES) ECO_REPAIRED=$(ECO_REPAIRED) ECO_GRT_ITERATIONS=$(ECO_GRT_ITERATIONS) \
 	  $(flow_make) run \
-	  NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) FLOW_VARIANT=eco \
+	  NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_$(2)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) FLOW_VARIANT=$(2) \
 	  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp do-6_report do-gds
 endef
 
 eco: route
-	$(call eco_stage,5_route.odb)
+	$(call eco_stage,5_route.odb,eco,0)
+
+# the mend round (eco_mend.tcl) on the eco round's final database, with its own final report and GDS: the
+# database that the views, the final checks and sign-off judge
+mend: eco
+	$(call eco_stage,../eco/6_final.odb,mend,1)
 
 eco-resumed:
 	@test -f $(flow_results)/5_2_route_resumed.odb || { echo "eco-resumed: no $(flow_results)/5_2_route_resumed.odb" >&2; exit 1; }
-	$(call eco_stage,5_2_route_resumed.odb)
+	$(call eco_stage,5_2_route_resumed.odb,eco,0)
 
 # the router's part of the stage again, from the repaired database that a stopped run wrote
 eco-repaired:
@@ -194,7 +201,7 @@ eco-repaired:
 	$(MAKE) --no-print-directory eco-stage-repaired ECO_REPAIRED=1
 
 eco-stage-repaired:
-	$(call eco_stage,../eco/6_0_eco_repaired.odb)
+	$(call eco_stage,../eco/6_0_eco_repaired.odb,eco,0)
 
 # static drop on the placed database at the sign-off feed points, and its map (full scale 14 mV, 2%)
 ir_work := $(flow_work)/ir

@@ -1,7 +1,7 @@
-# hand-off views of the final database, which is the eco variant's; views fails when that database is
+# hand-off views of the final database, which is the mend variant's; views fails when that database is
 # missing rather than fall back to another stage
 
-VIEWS_ODB ?= $(flow_work)/results/asap7/kochab_pwc/eco/6_final.odb
+VIEWS_ODB ?= $(flow_work)/results/asap7/kochab_pwc/mend/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DIR ?= build/views
 VIEWS_CORES := 2
@@ -21,7 +21,7 @@ views_run = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
 # model took the slow clock-to-output, and gives a late model and an early one (_early.lib) that a top
 # reads as its min library
 views: kit
-	@test -f $(VIEWS_ODB) || { echo "views: no final database $(VIEWS_ODB), which make eco writes" >&2; exit 1; }
+	@test -f $(VIEWS_ODB) || { echo "views: no final database $(VIEWS_ODB), which make mend writes" >&2; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: no final GDS $(VIEWS_GDS)" >&2; exit 1; }
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)

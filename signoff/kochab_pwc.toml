@@ -6,7 +6,7 @@ patience = 4
 # the final database; -D final=PATH (without .odb) judges another, for example a routed database
 # before the eco stage, in a run with --only
 [vars]
-final = "build/flow/results/asap7/kochab_pwc/eco/6_final"
+final = "build/flow/results/asap7/kochab_pwc/mend/6_final"
 
 [files]
 synth = "build/flow/results/asap7/kochab_pwc/base/1_2_yosys.v"

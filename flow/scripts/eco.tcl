@@ -1,5 +1,7 @@
 # one repair round on the routed database, written as the fill stage of the ECO variant, whose final
-# report and GDS the flow then makes
+# report and GDS the flow then makes. With ECO_MEND=1 it is the mend round on the eco round's final
+# database (eco_mend.tcl): its edits take the place of the first round's clock repeaters, port buffers and
+# design-rule and setup repairs, and the hold repair, rerouting and final extraction are the same
 source $::env(SCRIPTS_DIR)/load.tcl
 # the route stage's sdc is global routing's, copied
 load_design $::env(ECO_SOURCE) 5_1_grt.sdc
@@ -7,6 +9,9 @@ set ::clock_tree_built 1
 source $::env(KOCHAB_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set mend [expr {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND)}]
+# the router's and global router's reports, in the base variant's report folder, by round
+set ::eco_report [expr {$mend ? "6_mend" : "6_eco"}]
 
 # timing from the routed wires. Extracted wires reach the timer only through a SPEF: with both corners
 # loaded, extract_parasitics alone left every net without wire capacitance, so that route-10's database
@@ -72,110 +77,115 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   # repairs, with every cell that they leave alone held in place
   remove_fillers
   global_route -start_incremental
-
-  # Clock nets that global routing took far around the macros. On route-10's database delaynet_41_clk,
-  # from the root's delay buffer to the west half of the tree, ran 479 um for pins 59.6 um apart, and
-  # its 291 ps of wire delay at SS put 7,730 registers, nearly all in lanes 0 and 1, about 400 ps
-  # behind the rest, which the hold repair then read as 6,790 endpoints to pad (run eco-1). A two-pin
-  # clock net whose wire exceeds four times its pins' half-perimeter plus 50 um gets a repeater, a copy
-  # of its driver, at the middle of its pins' box; both halves are then routed anew. The resizer leaves
-  # clock nets alone, so nothing else does it.
-  proc eco_wire_length {net} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set length 0
-    set previous {}
-    while 1 {
-      set op [$decoder next]
-      if {$op == $::odb::dbWireDecoder_END_DECODE} break
-      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-        set point [$decoder getPoint]
-        if {$previous ne ""} {
-          set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-        }
-        set previous $point
-      } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
-        set previous {}
-      }
-    }
-    return $length
-  }
   set dbu [$block getDbUnitsPerMicron]
-  set detoured {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 2 || [$net getWire] eq "NULL"} continue
-    set box [$net getTermBBox]
-    set half_perimeter [expr {[$box dx] + [$box dy]}]
-    set length [eco_wire_length $net]
-    if {$length > 4 * $half_perimeter + 50 * $dbu} { lappend detoured [list $net $length $half_perimeter] }
-  }
   set repeaters {}
-  foreach entry $detoured {
-    lassign $entry net length half_perimeter
-    set driver {}
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq ""} continue
-    set box [$net getTermBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set name eco_clock_repeater_[llength $repeaters]
-    set load {}
-    foreach iterm [$net getITerms] { if {$iterm ne $driver} { set load $iterm } }
-    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    # the repeater by what it drives, since insert_buffer may name it otherwise (run eco-2 found no
-    # instance of the name asked for)
-    set repeater {}
-    foreach iterm [[$load getNet] getITerms] { if {[$iterm isOutputSignal]} { set repeater [[$iterm getInst] getName] } }
-    utl::info FLW 913 [format "eco: %s, %.1f um of wire for pins %.1f um apart, gets %s at (%.1f, %.1f)" \
-      [$net getName] [expr {$length / double($dbu)}] [expr {$half_perimeter / double($dbu)}] $repeater $x $y]
-    lappend repeaters $repeater
-  }
-  # the port budgets follow the tree, so the constraints are read again on the mended tree
-  if {[llength $repeaters]} { source $::env(KOCHAB_SDC) }
-
-  # Every output port is driven by a buffer (the flow's port buffers), bar the scan outputs, whose AND
-  # with scan_mode (scan_out_gate.tcl) is added after the port buffers and drives its port directly; the
-  # sign-off electrical check asks for a buffer between each port and the logic (run route-12: 16 scan
-  # outputs without one; tie cells, which drive the constant outputs, it passes). Each other gate that
-  # drives a port alone gets the port buffers' cell between it and the port, placed beside the gate;
-  # legalisation below finds its site.
-  set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set port_buffers 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} continue
-    set driver [lindex [$net getITerms] 0]
-    set gate [$driver getInst]
-    if {[string match BUF* [[$gate getMaster] getName]] || [string match TIE* [[$gate getMaster] getName]]} continue
-    set name eco_port_buffer_$port_buffers
-    set buffered [odb::dbNet_create $block ${name}_net]
-    set buffer [odb::dbInst_create $block $port_buffer_master $name]
-    $bterm disconnect
-    $bterm connect $buffered
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 932 "eco: [$bterm getName] gets port buffer $name after [$gate getName]"
-    incr port_buffers
-  }
-  if {$port_buffers} { global_connect }
 
-  repair_design -verbose
-  # setup in rounds of ECO_SETUP_PASSES passes, until no endpoint misses, a round gains nothing, or
-  # ECO_REPAIR_MINUTES are spent, so that the routing after it keeps its place in the run; then hold, which
-  # leaves setup as it finds it
-  set repair_started [clock seconds]
-  set last_tns [sta::total_negative_slack_cmd max]
-  while {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_SETUP_PASSES)
-    set tns [sta::total_negative_slack_cmd max]
-    utl::info FLW 912 [format "eco: setup round to %.1f ps worst, %.1f ns total, after %d s" \
-      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$tns * 1e9}] [expr {[clock seconds] - $repair_started}]]
-    if {$tns <= $last_tns + 1e-12 || [clock seconds] - $repair_started > $::env(ECO_REPAIR_MINUTES) * 60} break
-    set last_tns $tns
+  if {$mend} {
+    source [file join [file dirname [info script]] eco_mend.tcl]
+    mend_round $::env(HOLD_SLACK_MARGIN)
+  } else {
+    # Clock nets that global routing took far around the macros. On route-10's database delaynet_41_clk,
+    # from the root's delay buffer to the west half of the tree, ran 479 um for pins 59.6 um apart, and
+    # its 291 ps of wire delay at SS put 7,730 registers, nearly all in lanes 0 and 1, about 400 ps
+    # behind the rest, which the hold repair then read as 6,790 endpoints to pad (run eco-1). A two-pin
+    # clock net whose wire exceeds four times its pins' half-perimeter plus 50 um gets a repeater, a copy
+    # of its driver, at the middle of its pins' box; both halves are then routed anew. The resizer leaves
+    # clock nets alone, so nothing else does it.
+    proc eco_wire_length {net} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin [$net getWire]
+      set length 0
+      set previous {}
+      while 1 {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+          set point [$decoder getPoint]
+          if {$previous ne ""} {
+            set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+          }
+          set previous $point
+        } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+          set previous {}
+        }
+      }
+      return $length
+    }
+    set detoured {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 2 || [$net getWire] eq "NULL"} continue
+      set box [$net getTermBBox]
+      set half_perimeter [expr {[$box dx] + [$box dy]}]
+      set length [eco_wire_length $net]
+      if {$length > 4 * $half_perimeter + 50 * $dbu} { lappend detoured [list $net $length $half_perimeter] }
+    }
+    foreach entry $detoured {
+      lassign $entry net length half_perimeter
+      set driver {}
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+      if {$driver eq ""} continue
+      set box [$net getTermBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set name eco_clock_repeater_[llength $repeaters]
+      set load {}
+      foreach iterm [$net getITerms] { if {$iterm ne $driver} { set load $iterm } }
+      insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      # the repeater by what it drives, since insert_buffer may name it otherwise (run eco-2 found no
+      # instance of the name asked for)
+      set repeater {}
+      foreach iterm [[$load getNet] getITerms] { if {[$iterm isOutputSignal]} { set repeater [[$iterm getInst] getName] } }
+      utl::info FLW 913 [format "eco: %s, %.1f um of wire for pins %.1f um apart, gets %s at (%.1f, %.1f)" \
+        [$net getName] [expr {$length / double($dbu)}] [expr {$half_perimeter / double($dbu)}] $repeater $x $y]
+      lappend repeaters $repeater
+    }
+    # the port budgets follow the tree, so the constraints are read again on the mended tree
+    if {[llength $repeaters]} { source $::env(KOCHAB_SDC) }
+
+    # Every output port is driven by a buffer (the flow's port buffers), bar the scan outputs, whose AND
+    # with scan_mode (scan_out_gate.tcl) is added after the port buffers and drives its port directly; the
+    # sign-off electrical check asks for a buffer between each port and the logic (run route-12: 16 scan
+    # outputs without one; tie cells, which drive the constant outputs, it passes). Each other gate that
+    # drives a port alone gets the port buffers' cell between it and the port, placed beside the gate;
+    # legalisation below finds its site.
+    set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} continue
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} continue
+      set driver [lindex [$net getITerms] 0]
+      set gate [$driver getInst]
+      if {[string match BUF* [[$gate getMaster] getName]] || [string match TIE* [[$gate getMaster] getName]]} continue
+      set name eco_port_buffer_$port_buffers
+      set buffered [odb::dbNet_create $block ${name}_net]
+      set buffer [odb::dbInst_create $block $port_buffer_master $name]
+      $bterm disconnect
+      $bterm connect $buffered
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 932 "eco: [$bterm getName] gets port buffer $name after [$gate getName]"
+      incr port_buffers
+    }
+    if {$port_buffers} { global_connect }
+
+    repair_design -verbose
+    # setup in rounds of ECO_SETUP_PASSES passes, until no endpoint misses, a round gains nothing, or
+    # ECO_REPAIR_MINUTES are spent, so that the routing after it keeps its place in the run; then hold, which
+    # leaves setup as it finds it
+    set repair_started [clock seconds]
+    set last_tns [sta::total_negative_slack_cmd max]
+    while {[sta::worst_slack_cmd max] < 0} {
+      repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_SETUP_PASSES)
+      set tns [sta::total_negative_slack_cmd max]
+      utl::info FLW 912 [format "eco: setup round to %.1f ps worst, %.1f ns total, after %d s" \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$tns * 1e9}] [expr {[clock seconds] - $repair_started}]]
+      if {$tns <= $last_tns + 1e-12 || [clock seconds] - $repair_started > $::env(ECO_REPAIR_MINUTES) * 60} break
+      set last_tns $tns
+    }
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   report_worst_slack -max -digits 1
@@ -251,7 +261,7 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   # thread, where the whole layout's global routing takes 16 minutes
   set grt_started [clock seconds]
   global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_GRT_ITERATIONS) \
-    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/${::eco_report}_congestion.rpt
   utl::info FLW 915 "eco: global routing of the changed nets took [expr {[clock seconds] - $grt_started}] s"
   # the repaired database, from which the stage can route again (ECO_REPAIRED=1) should the routing below
   # be stopped; written before anything else can fail
@@ -276,7 +286,7 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
 # pass by pass: the router's own call on a routed database spends three whole passes before it fixes
 # anything (run route-8); the first pass here routes the nets that lost their wires
 source [file join [file dirname [info script]] drt_steps.tcl]
-set left [drt_steps $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_ROUTE_BUDGET) $::env(ECO_ROUTE_START)]
+set left [drt_steps $::env(REPORTS_DIR)/${::eco_report}_drc.rpt $::env(ECO_ROUTE_BUDGET) $::env(ECO_ROUTE_START)]
 utl::info FLW 911 "eco: $left markers left"
 if {$left == 0} {
   source [file join [file dirname [info script]] drt_post.tcl]

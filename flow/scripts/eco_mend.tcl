@@ -1,0 +1,310 @@
+# The mend round of the eco stage (ECO_MEND=1): edits on a routed and repaired database, timed on its
+# extracted wires, that the first round's repairs cannot make. The first round's design-rule repair sizes
+# the buffers that it adds on wire-load models, the tree stage's leaves can span more than their buffer
+# drives with a sharp edge, and the hold repair before routing pads paths on placement estimates. Each
+# procedure edits the database alone, and the stage reroutes every net whose pins it changed.
+#
+# The timer holds the extracted wires of every net that these edits leave as it was. A net that an edit
+# joins or splits has none until the final extraction, so the timer sees it without wire: its delay is
+# low, which keeps the hold trim below on the safe side, and its slew is not judged again here.
+
+# the next stronger buffer of the same threshold voltage, or "" at the top
+proc mend_stronger_buffer {master} {
+  if {![regexp {^BUFx([0-9]+f?)_(ASAP7_75t_.+)$} $master -> size suffix]} { return "" }
+  set ladder {2 3 4f 6f 8 12f 16f 24}
+  set index [lsearch $ladder $size]
+  if {$index < 0} {
+    # sizes off the ladder go to the first rung above them
+    regexp {^[0-9]+} $size number
+    foreach rung $ladder {
+      regexp {^[0-9]+} $rung value
+      if {$value > $number} { return BUFx${rung}_$suffix }
+    }
+    return ""
+  }
+  if {$index + 1 >= [llength $ladder]} { return "" }
+  return BUFx[lindex $ladder [expr {$index + 1}]]_$suffix
+}
+
+proc mend_swap {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 936 "eco mend: no master $master_name for [$inst getName]" }
+  $inst swapMaster $master
+}
+
+proc mend_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc mend_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [mend_pin $iterm] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Drivers of signal nets whose loads see more than the limit: a buffer is swapped for the next stronger
+# one, for up to `rounds` rounds, the net keeping its extracted wire. Other gates are listed and left.
+proc mend_signal_slew {limit rounds} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[mend_sink_slew $net] <= $limit} continue
+      dict set drivers [$driver getInst] [$net getName]
+    }
+    set changed 0
+    dict for {inst net} $drivers {
+      set master [[$inst getMaster] getName]
+      set stronger [mend_stronger_buffer $master]
+      if {$stronger eq ""} {
+        utl::warn FLW 937 "eco mend: $net over [format %.0f $limit] ps of slew, driven by [$inst getName] ($master), which has no stronger buffer"
+        continue
+      }
+      mend_swap $inst $stronger
+      utl::info FLW 938 "eco mend: [$inst getName] $master to $stronger for the slew of $net"
+      incr changed
+    }
+    incr swapped $changed
+    if {!$changed} break
+  }
+  return $swapped
+}
+
+# Buffers on the failing setup paths whose output edge is slower than `slew` ps are swapped for stronger
+# ones, worst path first, for up to `rounds` rounds
+proc mend_setup_buffers {slew rounds} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {[mend_worst max] >= 0} break
+    set chosen {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[dict exists $chosen $inst]} continue
+        if {[get_property $pin slew_max] <= $slew} continue
+        if {[mend_stronger_buffer [[$inst getMaster] getName]] eq ""} continue
+        dict set chosen $inst 1
+      }
+    }
+    if {![dict size $chosen]} break
+    foreach inst [dict keys $chosen] {
+      set master [[$inst getMaster] getName]
+      set stronger [mend_stronger_buffer $master]
+      mend_swap $inst $stronger
+      utl::info FLW 939 "eco mend: [$inst getName] $master to $stronger on a failing setup path"
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+# Leaf nets whose register clock pins see an edge slower than `limit` ps. Where the leaf's buffer already
+# sees a slow edge at its input, the net above it is mended instead. A net driven by a buffer below the
+# tree's root cell gets the next stronger buffer; one driven by the root cell with four or more sinks is
+# halved: a copy of its buffer on the same input net, at the middle of the far half, takes that half (the
+# tree stage's leaf split, on the routed database). One pass, since the nets that it changes lose their
+# extracted wires.
+proc mend_clock_slew {limit} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {![dict exists $leaves $net] || [dict get $leaves $net] < $slew} { dict set leaves $net $slew }
+  }
+  set swapped 0
+  set split 0
+  set index 0
+  set done {}
+  dict for {net worst} $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 940 [format "eco mend: %s, %.1f ps at its registers, has no buffer to mend" [$net getName] $worst]
+      continue
+    }
+    set input [get_property [mend_pin [[$driver getInst] findITerm A]] slew_max]
+    set target $net
+    if {$input > $limit} {
+      set target [[[$driver getInst] findITerm A] getNet]
+      set parent [$target getFirstOutput]
+      if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        utl::warn FLW 940 [format "eco mend: %s, %.1f ps at its registers and %.1f ps at its buffer's input, has no buffer above to mend" \
+          [$net getName] $worst $input]
+        continue
+      }
+    }
+    if {[dict exists $done $target]} continue
+    dict set done $target 1
+    set inst [[$target getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUFx24_* $master]} {
+      set stronger [mend_stronger_buffer $master]
+      mend_swap $inst $stronger
+      utl::info FLW 941 [format "eco mend: %s, %.1f ps at registers of %s, driver %s %s to %s" [$target getName] $worst \
+        [$net getName] [$inst getName] $master $stronger]
+      incr swapped
+    } elseif {[mend_split_clock_net $target $index]} {
+      utl::info FLW 942 [format "eco mend: %s, %.1f ps at registers of %s, halved with mend_clkbuf_%d" [$target getName] $worst \
+        [$net getName] $index]
+      incr split
+      incr index
+    } else {
+      utl::warn FLW 949 [format "eco mend: %s, %.1f ps at registers of %s, is driven by the root cell and has under four sinks" \
+        [$target getName] $worst [$net getName]]
+    }
+  }
+  return [list $swapped $split]
+}
+
+proc mend_split_clock_net {net index} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [$driver getInst]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $sinks] < 4} { return 0 }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set centres {}
+  set distances {}
+  foreach part $halves {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part { incr sum_x [lindex $sink 1]; incr sum_y [lindex $sink 2] }
+    set x [expr {$sum_x / [llength $part]}]
+    set y [expr {$sum_y / [llength $part]}]
+    lappend centres [list $x $y]
+    lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }
+  set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+  set copy [odb::dbInst_create $block [$buffer getMaster] mend_clkbuf_$index]
+  set copy_net [odb::dbNet_create $block mend_clknet_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach sink [lindex $halves $far] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [lindex $centres $far] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return 1
+}
+
+# Hold buffers (the repairs name them hold*) that no path needs: each, most hold slack first, is taken
+# out and its loads joined to its input net, and it is put back if the worst hold slack at those loads,
+# over both corners, then falls below `margin` ps. Buffers whose output is a port are left.
+proc mend_trim_hold {margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+    if {$slack < $margin + 5.0} continue
+    lappend candidates [list $inst $slack]
+  }
+  set removed 0
+  set kept 0
+  set started [clock seconds]
+  utl::info FLW 943 "eco mend: [llength $candidates] hold buffers with [format %.0f [expr {$margin + 5.0}]] ps of hold slack or more to try"
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    if {($removed + $kept) % 2000 == 0 && $removed + $kept} {
+      utl::info FLW 944 "eco mend: hold trim at $removed out, $kept kept, [expr {[clock seconds] - $started}] s"
+    }
+    set inst [lindex $entry 0]
+    set name [$inst getName]
+    set output [$inst findITerm Y]
+    set out_net [$output getNet]
+    set in_net [[$inst findITerm A] getNet]
+    if {$in_net eq "NULL"} { incr kept; continue }
+    if {[get_property [get_pins $name/Y] slack_min] < $margin + 5.0} { incr kept; continue }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set master [$inst getMaster]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set out_name [$out_net getName]
+    foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    set worst 1e30
+    foreach iterm $loads {
+      set slack [get_property [mend_pin $iterm] slack_min]
+      if {$slack < $worst} { set worst $slack }
+    }
+    if {$worst >= $margin} {
+      incr removed
+      continue
+    }
+    # put back
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block $out_name]
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out_net
+    foreach iterm $loads { $iterm disconnect; $iterm connect $out_net }
+    incr kept
+  }
+  return [list $removed $kept]
+}
+
+# the worst slack, from the worst path of each group: after the edits above, the timer's running worst
+# read -551.2 ps of setup where its paths gave -126.8 ps (a probe on route-14's database)
+proc mend_worst {delay} {
+  set worst 1e30
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set slack [$end slack]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return [format %.1f [expr {$worst * 1e12}]]
+}
+
+# the round: setup and slew by buffer strength on extracted wires first, then the hold trim while those
+# wires still hold, then the clock nets, whose halving leaves nets without wires for the hold repair after
+proc mend_round {margin} {
+  utl::info FLW 950 "eco mend: at the start, setup [mend_worst max] ps, hold [mend_worst min] ps"
+  set setup [mend_setup_buffers 150.0 3]
+  utl::info FLW 945 "eco mend: $setup buffers on failing setup paths made stronger, setup [mend_worst max] ps"
+  # nine tenths of the 320 ps limit
+  set slew [mend_signal_slew 288.0 5]
+  utl::info FLW 946 "eco mend: $slew buffers made stronger for slew"
+  lassign [mend_trim_hold $margin] removed kept
+  utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  # the limit is 60 ps at the typical corner; this timer, the flow's two corners on the extracted wires, read
+  # route-14's worst clock pin within 0.1 ps of sign-off's figure; a margin of 8 ps
+  lassign [mend_clock_slew 52.0] swapped split
+  utl::info FLW 948 "eco mend: clock nets, $swapped drivers made stronger, $split nets halved, hold [mend_worst min] ps, setup [mend_worst max] ps"
+}
