@@ -8,22 +8,33 @@
 # joins or splits has none until the final extraction, so the timer sees it without wire: its delay is
 # low, which keeps the hold trim below on the safe side, and its slew is not judged again here.
 
-# the next stronger buffer of the same threshold voltage, or "" at the top
-proc mend_stronger_buffer {master} {
-  if {![regexp {^BUFx([0-9]+f?)_(ASAP7_75t_.+)$} $master -> size suffix]} { return "" }
-  set ladder {2 3 4f 6f 8 12f 16f 24}
-  set index [lsearch $ladder $size]
-  if {$index < 0} {
-    # sizes off the ladder go to the first rung above them
-    regexp {^[0-9]+} $size number
-    foreach rung $ladder {
-      regexp {^[0-9]+} $rung value
-      if {$value > $number} { return BUFx${rung}_$suffix }
+# the next stronger cell of the same function and threshold voltage, or "" at the top: buffers climb a
+# ladder of the kit's sizes; other cells take the next drive strength that the kit has, leaving out the
+# fractional sizes (xp, x1p), which the flow does not use
+proc mend_stronger {master} {
+  if {[regexp {^BUFx([0-9]+f?)_(ASAP7_75t_.+)$} $master -> size suffix]} {
+    set ladder {2 3 4f 6f 8 12f 16f 24}
+    set index [lsearch $ladder $size]
+    if {$index < 0} {
+      # sizes off the ladder go to the first rung above them
+      regexp {^[0-9]+} $size number
+      foreach rung $ladder {
+        regexp {^[0-9]+} $rung value
+        if {$value > $number} { return BUFx${rung}_$suffix }
+      }
+      return ""
     }
-    return ""
+    if {$index + 1 >= [llength $ladder]} { return "" }
+    return BUFx[lindex $ladder [expr {$index + 1}]]_$suffix
   }
-  if {$index + 1 >= [llength $ladder]} { return "" }
-  return BUFx[lindex $ladder [expr {$index + 1}]]_$suffix
+  if {![regexp {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_.+)$} $master -> base size f suffix]} { return "" }
+  for {set next [expr {$size + 1}]} {$next <= 24} {incr next} {
+    foreach variant [list "" f] {
+      set name ${base}x${next}${variant}_$suffix
+      if {[[ord::get_db] findMaster $name] ne "NULL"} { return $name }
+    }
+  }
+  return ""
 }
 
 proc mend_swap {inst master_name} {
@@ -46,10 +57,11 @@ proc mend_sink_slew {net} {
   return $worst
 }
 
-# Drivers of signal nets whose loads see more than the limit: a buffer is swapped for the next stronger
-# one, for up to `rounds` rounds, the net keeping its extracted wire. Other gates are listed and left.
+# Drivers of signal nets whose loads see more than the limit get the next stronger cell of their kind,
+# for up to `rounds` rounds, the net keeping its extracted wire; drivers with no stronger cell are listed
 proc mend_signal_slew {limit rounds} {
   set swapped 0
+  set topped {}
   for {set round 0} {$round < $rounds} {incr round} {
     set drivers {}
     foreach net [[ord::get_db_block] getNets] {
@@ -62,9 +74,9 @@ proc mend_signal_slew {limit rounds} {
     set changed 0
     dict for {inst net} $drivers {
       set master [[$inst getMaster] getName]
-      set stronger [mend_stronger_buffer $master]
+      set stronger [mend_stronger $master]
       if {$stronger eq ""} {
-        utl::warn FLW 937 "eco mend: $net over [format %.0f $limit] ps of slew, driven by [$inst getName] ($master), which has no stronger buffer"
+        dict set topped $net "[$inst getName] ($master)"
         continue
       }
       mend_swap $inst $stronger
@@ -73,6 +85,12 @@ proc mend_signal_slew {limit rounds} {
     }
     incr swapped $changed
     if {!$changed} break
+  }
+  dict for {net driver} $topped {
+    set slew [mend_sink_slew [[ord::get_db_block] findNet $net]]
+    if {$slew > $limit} {
+      utl::warn FLW 937 [format "eco mend: %s, %.1f ps of slew, driven by %s, which has no stronger cell" $net $slew $driver]
+    }
   }
   return $swapped
 }
@@ -92,14 +110,14 @@ proc mend_setup_buffers {slew rounds} {
         set inst [$iterm getInst]
         if {[dict exists $chosen $inst]} continue
         if {[get_property $pin slew_max] <= $slew} continue
-        if {[mend_stronger_buffer [[$inst getMaster] getName]] eq ""} continue
+        if {[mend_stronger [[$inst getMaster] getName]] eq ""} continue
         dict set chosen $inst 1
       }
     }
     if {![dict size $chosen]} break
     foreach inst [dict keys $chosen] {
       set master [[$inst getMaster] getName]
-      set stronger [mend_stronger_buffer $master]
+      set stronger [mend_stronger $master]
       mend_swap $inst $stronger
       utl::info FLW 939 "eco mend: [$inst getName] $master to $stronger on a failing setup path"
       incr swapped
@@ -110,11 +128,15 @@ proc mend_setup_buffers {slew rounds} {
 
 # Leaf nets whose register clock pins see an edge slower than `limit` ps. Where the leaf's buffer already
 # sees a slow edge at its input, the net above it is mended instead. A net driven by a buffer below the
-# tree's root cell gets the next stronger buffer; one driven by the root cell with four or more sinks is
-# halved: a copy of its buffer on the same input net, at the middle of the far half, takes that half (the
-# tree stage's leaf split, on the routed database). One pass, since the nets that it changes lose their
-# extracted wires.
-proc mend_clock_slew {limit} {
+# tree's root cell gets the next stronger buffer. A net driven by the root cell, whose slow edges come from
+# its wire, gets a repeater: a BUFx12f at the middle of its slow sinks, on the same net, drives them. The
+# net keeps nearly all its wire and load, so its other sinks, the macros' leaf buffers among them, keep
+# their arrival, and the slow sinks trade their slow edge for the repeater's delay. Slow sinks are the
+# register clock pins over `limit` and the inputs of leaf buffers over `buffer_limit` that lead to no
+# macro. Halving such a leaf instead (the tree stage's leaf split) sped up the lane 0 macros' clocks, whose
+# inputs had no setup slack to give: in this timer on route-14's database, setup at their address pins
+# fell to -91.8 ps. One pass, since the nets that it changes lose their extracted wires.
+proc mend_clock_slew {limit buffer_limit} {
   set leaves {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -125,7 +147,7 @@ proc mend_clock_slew {limit} {
     if {![dict exists $leaves $net] || [dict get $leaves $net] < $slew} { dict set leaves $net $slew }
   }
   set swapped 0
-  set split 0
+  set repeated 0
   set index 0
   set done {}
   dict for {net worst} $leaves {
@@ -150,70 +172,73 @@ proc mend_clock_slew {limit} {
     set inst [[$target getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
     if {![string match BUFx24_* $master]} {
-      set stronger [mend_stronger_buffer $master]
+      set stronger [mend_stronger $master]
       mend_swap $inst $stronger
       utl::info FLW 941 [format "eco mend: %s, %.1f ps at registers of %s, driver %s %s to %s" [$target getName] $worst \
         [$net getName] [$inst getName] $master $stronger]
       incr swapped
-    } elseif {[mend_split_clock_net $target $index]} {
-      utl::info FLW 942 [format "eco mend: %s, %.1f ps at registers of %s, halved with mend_clkbuf_%d" [$target getName] $worst \
-        [$net getName] $index]
-      incr split
+    } elseif {[mend_repeat_clock_net $target $limit $buffer_limit $index]} {
+      utl::info FLW 942 [format "eco mend: %s, %.1f ps at registers of %s, its slow sinks behind mend_clkbuf_%d" \
+        [$target getName] $worst [$net getName] $index]
+      incr repeated
       incr index
     } else {
-      utl::warn FLW 949 [format "eco mend: %s, %.1f ps at registers of %s, is driven by the root cell and has under four sinks" \
+      utl::warn FLW 949 [format "eco mend: %s, %.1f ps at registers of %s, has no slow sink to put behind a repeater" \
         [$target getName] $worst [$net getName]]
     }
   }
-  return [list $swapped $split]
+  return [list $swapped $repeated]
 }
 
-proc mend_split_clock_net {net index} {
+# whether a clock buffer's output reaches a macro's clock pin through buffers
+proc mend_feeds_macro {inst} {
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} { return 1 }
+      if {[string match BUF* [$master getName]]} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
+    }
+  }
+  return 0
+}
+
+proc mend_repeat_clock_net {net limit buffer_limit index} {
   set block [ord::get_db_block]
-  set driver [$net getFirstOutput]
-  set buffer [$driver getInst]
-  set sinks {}
-  set xs {}
-  set ys {}
+  set slow {}
+  set sum_x 0
+  set sum_y 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set slew [get_property [mend_pin $iterm] slew_max]
+    if {[string match BUF* $master]} {
+      if {$slew <= $buffer_limit || [mend_feeds_macro $inst]} continue
+    } elseif {$slew <= $limit} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-    lappend xs $x
-    lappend ys $y
+    lappend slow $iterm
+    incr sum_x $x
+    incr sum_y $y
   }
-  if {[llength $sinks] < 4} { return 0 }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set centres {}
-  set distances {}
-  foreach part $halves {
-    set sum_x 0
-    set sum_y 0
-    foreach sink $part { incr sum_x [lindex $sink 1]; incr sum_y [lindex $sink 2] }
-    set x [expr {$sum_x / [llength $part]}]
-    set y [expr {$sum_y / [llength $part]}]
-    lappend centres [list $x $y]
-    lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  }
-  set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
-  set copy [odb::dbInst_create $block [$buffer getMaster] mend_clkbuf_$index]
-  set copy_net [odb::dbNet_create $block mend_clknet_$index]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach sink [lindex $halves $far] {
-    set iterm [lindex $sink 0]
+  if {![llength $slow]} { return 0 }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set repeater [odb::dbInst_create $block $master mend_clkbuf_$index]
+  set repeated [odb::dbNet_create $block mend_clknet_$index]
+  $repeated setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated
+  foreach iterm $slow {
     $iterm disconnect
-    $iterm connect $copy_net
+    $iterm connect $repeated
   }
-  lassign [lindex $centres $far] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
+  $repeater setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
+  $repeater setPlacementStatus PLACED
   return 1
 }
 
@@ -292,8 +317,8 @@ proc mend_worst {delay} {
   return [format %.1f [expr {$worst * 1e12}]]
 }
 
-# the round: setup and slew by buffer strength on extracted wires first, then the hold trim while those
-# wires still hold, then the clock nets, whose halving leaves nets without wires for the hold repair after
+# the round: setup and slew by cell strength on extracted wires first, then the hold trim while those
+# wires still hold, then the clock nets, whose new nets have no wires until the final extraction
 proc mend_round {margin} {
   utl::info FLW 950 "eco mend: at the start, setup [mend_worst max] ps, hold [mend_worst min] ps"
   set setup [mend_setup_buffers 150.0 3]
@@ -305,6 +330,8 @@ proc mend_round {margin} {
   utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
   # the limit is 60 ps at the typical corner; this timer, the flow's two corners on the extracted wires, read
   # route-14's worst clock pin within 0.1 ps of sign-off's figure; a margin of 8 ps
-  lassign [mend_clock_slew 52.0] swapped split
-  utl::info FLW 948 "eco mend: clock nets, $swapped drivers made stronger, $split nets halved, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  # leaf buffers' inputs from 250 ps: the electrical limit is 320 ps, which the fast corner's wires at
+  # sign-off read about 7% above this timer on route-14's worst clock buffer input
+  lassign [mend_clock_slew 52.0 250.0] swapped repeated
+  utl::info FLW 948 "eco mend: clock nets, $swapped drivers made stronger, $repeated repeaters, hold [mend_worst min] ps, setup [mend_worst max] ps"
 }
