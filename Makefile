@@ -63,7 +63,7 @@ ci-flow: global-place
 	$(MAKE) -j 5 -O --no-print-directory ci-placed
 	$(MAKE) check-kit test-check-kit
 
-ci-placed: check-floorplan test-check-floorplan ci-scan early
+ci-placed: check-floorplan test-check-floorplan ci-scan early test-eco-mend
 
 # the flow and the function checks share nothing, so they run side by side
 ci: check-lock

@@ -15,7 +15,7 @@ flow_make = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(FLOW_RTL))' TMPDIR=/tmp
 
-.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco mend eco-scan-out route-image eco-resumed eco-repaired eco-stage-repaired place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan check-final test-check-final flow-clean
+.PHONY: ir-estimate marker-map kit check-kit test-check-kit synth floorplan global-place place cts grt route route-resume finish eco mend eco-scan-out route-image eco-resumed eco-repaired eco-stage-repaired place-timing clock-arrivals bump-sources check-floorplan test-check-floorplan check-final test-check-final test-eco-mend flow-clean
 
 kit: build/kit/asap7/kit.stamp
 
@@ -131,6 +131,19 @@ test-check-final:
 	! FLOW_RESULTS=$(flow_results) FLOW_CHECK_ODB=$(abspath $(VIEWS_ODB)) FLOW_CHECK_STAGE=final \
 	  FLOW_CHECK_DAMAGE=tests/cases/slvt_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl > $(floorplan_case)/final.log
 	grep -q '^FAIL SLVT' $(floorplan_case)/final.log
+
+# the mend round's hold trim on the placed database (tests/eco_mend_trim.tcl), and a broken copy of it,
+# which must fail on the margin that asks for the buffer
+mend_case := build/eco_mend_case
+
+test-eco-mend: place
+	mkdir -p $(mend_case)
+	MEND_SCRIPTS=$(abspath flow/scripts) $(flow_make) run RUN_SCRIPT=$(abspath tests/eco_mend_trim.tcl) \
+	  RUN_LOG_NAME_STEM=eco_mend_trim > $(mend_case)/good.log 2>&1 || { tail -n 20 $(mend_case)/good.log; exit 1; }
+	grep -q '^PASS eco_mend_trim' $(mend_case)/good.log
+	! MEND_SCRIPTS=$(abspath flow/scripts) MEND_CASE=$(abspath tests/cases/mend_trim_bad.tcl) $(flow_make) run \
+	  RUN_SCRIPT=$(abspath tests/eco_mend_trim.tcl) RUN_LOG_NAME_STEM=eco_mend_trim_bad > $(mend_case)/bad.log 2>&1
+	grep -q '^FAIL eco_mend_trim: with a margin of .* the buffer is not put back' $(mend_case)/bad.log
 
 flow-clean:
 	rm -rf $(flow_work)/*/asap7/kochab_pwc/$(FLOW_VARIANT)

@@ -95,9 +95,9 @@ proc mend_signal_slew {limit rounds} {
   return $swapped
 }
 
-# Buffers on the failing setup paths whose output edge is slower than `slew` ps are swapped for stronger
+# Cells on the failing setup paths whose output edge is slower than `slew` ps are swapped for stronger
 # ones, worst path first, for up to `rounds` rounds
-proc mend_setup_buffers {slew rounds} {
+proc mend_setup_cells {slew rounds} {
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {[mend_worst max] >= 0} break
@@ -321,11 +321,11 @@ proc mend_worst {delay} {
 # wires still hold, then the clock nets, whose new nets have no wires until the final extraction
 proc mend_round {margin} {
   utl::info FLW 950 "eco mend: at the start, setup [mend_worst max] ps, hold [mend_worst min] ps"
-  set setup [mend_setup_buffers 150.0 3]
-  utl::info FLW 945 "eco mend: $setup buffers on failing setup paths made stronger, setup [mend_worst max] ps"
+  set setup [mend_setup_cells 150.0 3]
+  utl::info FLW 945 "eco mend: $setup cells on failing setup paths made stronger, setup [mend_worst max] ps"
   # nine tenths of the 320 ps limit
   set slew [mend_signal_slew 288.0 5]
-  utl::info FLW 946 "eco mend: $slew buffers made stronger for slew"
+  utl::info FLW 946 "eco mend: $slew cells made stronger for slew"
   lassign [mend_trim_hold $margin] removed kept
   utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
   # the limit is 60 ps at the typical corner; this timer, the flow's two corners on the extracted wires, read
