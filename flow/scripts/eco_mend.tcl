@@ -227,6 +227,15 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
     incr sum_y $y
   }
   if {![llength $slow]} { return 0 }
+  # the slow sinks' mean arrival, which the repeater's input keeps in the timer: without it, the new input
+  # has no wire there, and the repeater's sinks would read their clock early by the net's wire delay
+  set driver [$net getFirstOutput]
+  set wire {}
+  foreach delay {max min} {
+    set sum 0.0
+    foreach iterm $slow { set sum [expr {$sum + [get_property [mend_pin $iterm] arrival_${delay}_rise]}] }
+    dict set wire $delay [expr {max(0.0, $sum / [llength $slow] - [get_property [mend_pin $driver] arrival_${delay}_rise])}]
+  }
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set repeater [odb::dbInst_create $block $master mend_clkbuf_$index]
   set repeated [odb::dbNet_create $block mend_clknet_$index]
@@ -239,6 +248,9 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
   }
   $repeater setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
   $repeater setPlacementStatus PLACED
+  foreach delay {max min} {
+    set_annotated_delay -net -$delay -from [mend_pin $driver] -to [get_pins mend_clkbuf_$index/A] [dict get $wire $delay]
+  }
   return 1
 }
 
@@ -323,8 +335,9 @@ proc mend_round {margin} {
   utl::info FLW 950 "eco mend: at the start, setup [mend_worst max] ps, hold [mend_worst min] ps"
   set setup [mend_setup_cells 150.0 3]
   utl::info FLW 945 "eco mend: $setup cells on failing setup paths made stronger, setup [mend_worst max] ps"
-  # nine tenths of the 320 ps limit
-  set slew [mend_signal_slew 288.0 5]
+  # 315 ps, just below the 320 ps limit: in run mend-2, from 288 ps, the new routes of nets whose driver
+  # was made stronger read over the limit at pins that route-14 had under it (its sign-off)
+  set slew [mend_signal_slew 315.0 5]
   utl::info FLW 946 "eco mend: $slew cells made stronger for slew"
   lassign [mend_trim_hold $margin] removed kept
   utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"

@@ -75,7 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), `signoff run --early` on the placed database, and the mend round's hold trim on it with its failing copy |
 | `make bench` | the testbench's twelve runs under sign-off |
 | `make place place-timing` | synthesis, floorplan, power grid, scan and placement, then placed timing in both modes |
 | `make cts grt route finish` | clock tree, global routing with its repair, detailed routing (the router's schedule pass by pass on workers of 14 gcells, 14 threads), fill, the final report and GDS |
@@ -84,6 +84,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
 | `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database, eco-3 and eco-4 on route-12's, and eco-4 reached its final report and GDS; route-13 and route-14 ran it as the flow's last stage |
+| `make mend` | the mend round on the eco stage's final database (`flow/scripts/eco_mend.tcl`, run by `eco.tcl` with `ECO_MEND=1`), timed on its extracted wires: stronger cells on failing setup paths and on nets over nine tenths of the slew limit, hold buffers taken out where their loads keep the hold margin without them, stronger buffers or a repeater on clock leaves over 52 ps; then the hold repair, the changed nets routed again and its own final report and GDS. Its final database is the one that the views, `make check-final` and sign-off judge |
+| `make test-eco-mend` | the mend round's hold trim on the placed database: a hold-named buffer 40 um out of the way is taken out when its load keeps the margin and put back when it would not, and a copy of the trim that never puts back (`tests/cases/mend_trim_bad.tcl`) fails; in CI |
 | `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run. Databases that the stage wrote before 16655b7 carry wires rewritten by its extraction and must not be routed from |
 | `make eco-scan-out` | the scan output gates added to a routed database stitched without them; it runs at c42e3a4 on route-4's routed database (flow of e50e6b6), and no later layout needs it, since the flow stitches the gates itself from that commit; outside `make signoff` and CI |
 | `make route-image` | the picture of the routed database |
@@ -91,8 +93,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make scan-shift test-scan-shift` | shifts a pattern through every chain of a netlist written from the database (`SCAN_SHIFT_ODB`), and shows the check failing on a cut chain |
 | `make check-floorplan check-kit` | the floorplan and scan targets on the placed database, the SLVT share among them, and the absence of the withdrawn `fakeram7_256x256` from the kit, the flow settings, the RTL and models, and every netlist, DEF and LEF built, the hand-off views included; `make test-check-floorplan` shows the floorplan check failing on a broken copy and on one with every third cell on SLVT |
 | `make check-final test-check-final` | the same targets on the final database that sign-off judges (`VIEWS_ODB`), placement's 70% utilisation bar aside, and the SLVT copy failing there |
-| `make views views-check test-views-check` | the hand-off views of the eco stage's final database (`VIEWS_ODB`) in `build/views/`, their read-back against the GDS, the block's port timing and the RTL top, and the read-back failing on damaged copies |
-| `make signoff` | the flow to GDS with the eco stage, the views, their read-back, the kit check, the floorplan check on the placed and on the final database, the scan shift and reset checks, and `signoff run`; every step runs, and the target fails if any step fails or sign-off's verdict is not PASS. It has not been run whole from a clean checkout |
+| `make views views-check test-views-check` | the hand-off views of the mend round's final database (`VIEWS_ODB`) in `build/views/`, their read-back against the GDS, the block's port timing and the RTL top, and the read-back failing on damaged copies |
+| `make signoff` | the flow to GDS with the eco stage and its mend round, the views, their read-back, the kit check, the floorplan check on the placed and on the final database, the scan shift and reset checks, and `signoff run`; every step runs, and the target fails if any step fails or sign-off's verdict is not PASS. It has not been run whole from a clean checkout |
 | `make clock-offset` | how far `aclk` may stand from `clk` at the pins, at SS and FF, from the final database and a sign-off run's SPEF (`CLOCK_OFFSET_SIGNOFF`, its out folder) |
 | `make x-after-reset` | Icarus four-state run: no control output unknown after reset |
 | `make model` | the Murphi models of the messages and the pipeline, outside CI |
