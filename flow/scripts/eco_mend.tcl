@@ -248,8 +248,13 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
   }
   $repeater setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
   $repeater setPlacementStatus PLACED
-  foreach delay {max min} {
-    set_annotated_delay -net -$delay -from [mend_pin $driver] -to [get_pins mend_clkbuf_$index/A] [dict get $wire $delay]
+  # the timer's arc delays are in seconds
+  foreach edge [get_timing_edges -from [mend_pin $driver] -to [get_pins mend_clkbuf_$index/A]] {
+    foreach arc [$edge timing_arcs] {
+      foreach scene [sta::scenes] {
+        foreach delay {max min} { sta::set_arc_delay $edge $arc $scene $delay [expr {[dict get $wire $delay] * 1e-12}] }
+      }
+    }
   }
   return 1
 }
