@@ -144,6 +144,12 @@ test-eco-mend: place
 	! MEND_SCRIPTS=$(abspath flow/scripts) MEND_CASE=$(abspath tests/cases/mend_trim_bad.tcl) $(flow_make) run \
 	  RUN_SCRIPT=$(abspath tests/eco_mend_trim.tcl) RUN_LOG_NAME_STEM=eco_mend_trim_bad > $(mend_case)/bad.log 2>&1
 	grep -q '^FAIL eco_mend_trim: with a margin of .* the buffer is not put back' $(mend_case)/bad.log
+	MEND_SCRIPTS=$(abspath flow/scripts) $(flow_make) run RUN_SCRIPT=$(abspath tests/eco_mend_repeat.tcl) \
+	  RUN_LOG_NAME_STEM=eco_mend_repeat > $(mend_case)/repeat_good.log 2>&1 || { tail -n 20 $(mend_case)/repeat_good.log; exit 1; }
+	grep -q '^PASS eco_mend_repeat' $(mend_case)/repeat_good.log
+	! MEND_SCRIPTS=$(abspath flow/scripts) MEND_CASE=$(abspath tests/cases/mend_repeat_bad.tcl) $(flow_make) run \
+	  RUN_SCRIPT=$(abspath tests/eco_mend_repeat.tcl) RUN_LOG_NAME_STEM=eco_mend_repeat_bad > $(mend_case)/repeat_bad.log 2>&1
+	grep -q "^FAIL eco_mend_repeat: the repeater's input is set to" $(mend_case)/repeat_bad.log
 
 flow-clean:
 	rm -rf $(flow_work)/*/asap7/kochab_pwc/$(FLOW_VARIANT)

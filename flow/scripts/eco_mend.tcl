@@ -227,15 +227,7 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
     incr sum_y $y
   }
   if {![llength $slow]} { return 0 }
-  # the slow sinks' mean arrival, which the repeater's input keeps in the timer: without it, the new input
-  # has no wire there, and the repeater's sinks would read their clock early by the net's wire delay
   set driver [$net getFirstOutput]
-  set wire {}
-  foreach delay {max min} {
-    set sum 0.0
-    foreach iterm $slow { set sum [expr {$sum + [get_property [mend_pin $iterm] arrival_${delay}_rise]}] }
-    dict set wire $delay [expr {max(0.0, $sum / [llength $slow] - [get_property [mend_pin $driver] arrival_${delay}_rise])}]
-  }
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set repeater [odb::dbInst_create $block $master mend_clkbuf_$index]
   set repeated [odb::dbNet_create $block mend_clknet_$index]
@@ -248,11 +240,27 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
   }
   $repeater setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
   $repeater setPlacementStatus PLACED
-  # the timer's arc delays are in seconds
-  foreach edge [get_timing_edges -from [mend_pin $driver] -to [get_pins mend_clkbuf_$index/A]] {
-    foreach arc [$edge timing_arcs] {
-      foreach scene [sta::scenes] {
-        foreach delay {max min} { sta::set_arc_delay $edge $arc $scene $delay [expr {[dict get $wire $delay] * 1e-12}] }
+  # The new input has no wire in the timer until the final extraction, so its sinks would read their clock
+  # early by that wire's delay. Its Elmore delay, one clock-layer segment of the Manhattan length from the
+  # driver to the repeater into the repeater's input, is set on the timer's arc, per scene. The slow
+  # sinks' old wire delay is not it: on clknet_5_1__leaf_clk_regs, whose long wire carried every sink's
+  # load, that read 80.5 ps (a probe of run mend-3's round) against 18.4 ps at the routed repeater's input,
+  # and the hold repair left u_ingress.a_tag[5] with 89.3 ps of hold slack (21.5 ps in run mend-2) and
+  # -104.7 ps of setup at sign-off
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] found x0 y0
+  set length [expr {(abs($x0 - $sum_x / [llength $slow]) + abs($y0 - $sum_y / [llength $slow])) / double($dbu) * 1e-6}]
+  set input [expr {[get_property [lindex [get_lib_pins */BUFx12f_ASAP7_75t_L/A] 0] capacitance] * 1e-15}]
+  set edges [get_timing_edges -from [mend_pin $driver] -to [get_pins mend_clkbuf_$index/A]]
+  if {![llength $edges]} { utl::error FLW 954 "eco mend: no timing arc into mend_clkbuf_$index/A" }
+  foreach scene [sta::scenes] {
+    set r [expr {[est::wire_clk_resistance $scene] * $length}]
+    set c [expr {[est::wire_clk_capacitance $scene] * $length}]
+    set elmore [expr {$r * ($c / 2.0 + $input)}]
+    # the timer's arc delays are in seconds
+    foreach edge $edges {
+      foreach arc [$edge timing_arcs] {
+        foreach delay {max min} { sta::set_arc_delay $edge $arc $scene $delay $elmore }
       }
     }
   }
