@@ -5,8 +5,8 @@ Kochab-PWC is delivered as a hard block, ``kochab_pwc``, 351.9 x 178.0 um, with 
 netlists, SPEF and SDC built by ``make views``. The controller places eight copies, one for each pair of
 DRAM channels. These notes give what the chip around a copy must provide. The ports and registers are
 specified in Kochab-PWC interface, the design in Kochab-PWC plan. The block is not signed off (section
-Known misses); the views of its latest routed layout, run route-14's, are written and read back (run
-views-5).
+Known misses); the views of its latest routed layout, run mend-4's, are written and read back (run
+views-6).
 
 Instantiation
 -------------
@@ -35,7 +35,7 @@ generated clock of ``clk``, and transfers between them use no synchroniser, so a
 them at the pins counts fully against every path between the AXI4-Lite slave and the core registers.
 The parent must keep ``aclk``'s rising edges at the pins within the limits below of those of ``clk``.
 They are the worst register-to-register slack between the two clocks in the functional mode, at each
-corner with sign-off's parasitics of run route-14, the layout of the views (``make clock-offset``). A
+corner with sign-off's parasitics of run mend-4, the layout of the views (``make clock-offset``). A
 register write or read that breaks them can be lost or corrupted while B and R still answer OKAY.
 
 .. list-table::
@@ -45,19 +45,19 @@ register write or read that breaks them can be lost or corrupted while B and R s
      - ``aclk`` later than ``clk`` by at most
      - ``aclk`` earlier than ``clk`` by at most
    * - SS
-     - 25.1 ps (setup, ``u_axil.read_address[3]`` to ``u_csr.read_data[13]``)
-     - 95.2 ps (hold, ``u_axil.write_strobe[1]`` to ``u_csr.err_status_lost``)
+     - 6.7 ps (setup, ``u_axil.read_address[4]`` to ``u_csr.read_data[13]``)
+     - 94.2 ps (hold, ``u_axil.write_data[7]`` to ``u_csr.way_mask[63]``)
    * - FF
-     - 70.5 ps (hold, ``u_csr.err_status[1]`` to ``u_axil.irq``)
-     - 4.5 ps (hold, ``u_axil.write_strobe[1]`` to ``u_csr.err_status_lost``)
+     - 69.5 ps (hold, ``u_csr.err_status[1]`` to ``u_axil.irq``)
+     - 7.0 ps (hold, ``u_axil.write_data[7]`` to ``u_csr.way_mask[63]``)
 
-The parent must therefore place ``aclk``'s edges between 4.5 ps before and 25.1 ps after ``clk``'s at the
+The parent must therefore place ``aclk``'s edges between 7.0 ps before and 6.7 ps after ``clk``'s at the
 pins.
 The flow delays the root of ``aclk``'s tree until the mean arrival of its registers lies within 10 ps
 of that of ``clk``'s registers. Neither clock may stop while either reset is asserted. In scan shift
 both clocks run at 10 ns with aligned rising edges.
 
-The insertion delay below is that of route-14's routed block, the layout of the views (sign-off's clocks
+The insertion delay below is that of mend-4's routed block, the layout of the views (sign-off's clocks
 check on its extracted parasitics); the spread over all registers comes from a probe of route-12's, an
 earlier layout from the same tree builder, and was not measured again. The parent must balance its clock to the block's pins against the port
 registers' mean:
@@ -69,14 +69,14 @@ registers' mean:
      - Port registers' mean arrival
      - Furthest port register from it
    * - SS
-     - 450.7 ps
-     - 124.1 ps (``u_ingress.a_be[36]``, 574.9 ps)
+     - 452.2 ps
+     - 124.7 ps (``u_ingress.a_be[36]``, 576.9 ps)
    * - TT
-     - 344.9 ps
-     - 113.0 ps
+     - 345.9 ps
+     - 113.5 ps (459.3 ps)
    * - FF
-     - 284.8 ps
-     - 106.0 ps
+     - 285.7 ps
+     - 106.5 ps (392.2 ps)
 
 On route-12's wires the mean over all 22,620 registers at SS is 507.6 ps. The 64 byte-enable port registers arrive 135 to
 140 ps after that, at 643.0 to 647.4 ps, and the clock gates of the response stage about 170 ps before
@@ -264,14 +264,14 @@ The read-back requires the LEF to match the GDS's extent and pin labels, the net
 top's ports, and each model's arcs at some ports of every interface to lie within 2 ps or 2% of the
 block's own timing with the same constraints.
 
-The views of run views-5 come from route-14's final database, and their read-back passed at both corners.
-Their late clock-to-output arrivals lie 1.1 to 5.6 ps below the block's, within the read-back's limit,
+The views of run views-6 come from mend-4's final database, and their read-back passed at both corners.
+Their late clock-to-output arrivals lie 1.2 to 5.7 ps below the block's, within the read-back's limit,
 so the chip should allow that much on the block's outputs.
 
 Known misses
 ------------
 
-The block is not signed off. The latest routed layout is run route-14's, and its sign-off run misses the
+The block is not signed off. The latest routed layout is run mend-4's, and its sign-off run misses the
 items below (``signoff/pending`` has the figures).
 
 .. list-table::
@@ -280,19 +280,16 @@ items below (``signoff/pending`` has the figures).
 
    * - Miss
      - Run
-   * - Setup -126.8 ps at SS over 215 endpoints, on the enables of lanes 2 and 3's slot clock gates, behind
-       two small buffers that the eco stage's repair inserted.
-     - route-14
-   * - ``rsp_ready`` into the response clock gates, -58.3 ps at SS: the tree clocks the gates about 170 ps
-       before their registers.
-     - route-14
-   * - Port registers up to 124.1 ps from the mean at SS, worst the 64 byte-enable registers; a parent that
+   * - ``rsp_ready`` into the response clock gates, -58.5 ps at SS: the tree clocks the gates about 170 ps
+       before their registers. Setup misses over 260 endpoints, 4.27 ns in all, lane 0's data macros'
+       address inputs among them (-53.8 ps).
+     - mend-4
+   * - Port registers up to 124.7 ps from the mean at SS, worst the 64 byte-enable registers; a parent that
        balances to the mean sees them that much late.
-     - route-14
-   * - Clock slew up to 144.9 ps at TT on 27 register clock pins, worst on a leaf net whose registers
-       spread over 64 by 66 um.
-     - route-14
-   * - 11 pins over the slew limit at SS (worst 0.409 ns against 0.32 ns, at a clock gate's enable).
-     - route-14
-   * - The models' late output arrivals lie up to 5.6 ps below the block's own.
-     - views-5
+     - mend-4
+   * - Clock slew up to 83.6 ps at TT on 12 register clock pins of gated leaves.
+     - mend-4
+   * - One net over the slew limit, its sinks at up to 0.324 ns at SS and 0.334 ns at FF against 0.32 ns.
+     - mend-4
+   * - The models' late output arrivals lie up to 5.7 ps below the block's own.
+     - views-6

@@ -39,3 +39,8 @@ route-13,e9e8e93,base and eco (empty build),the flow to GDS with the eco stage; 
 views-4,75e54f4,route-13 final database,hand-off views and their read-back (passed),,,,,,,,runs/route-13.rst
 route-14,1b0231f (tree stage) and d369cbe (from global routing; the same flow scripts),base and eco (route-13's placed database; work folder of its own),the flow from the tree to GDS with the eco stage; whole sign-off run (fail: seven open items no longer missed) and again with them removed,-126.8,-4.4,2.6,none,0 router markers (route 59 min 54 s; eco stage's routing to 0),144559,21213,runs/route-14.rst
 views-5,9379ea1,route-14 final database,hand-off views and their read-back (passed),,,,,,,,runs/route-14.rst
+mend-1,7308c7d,mend (route-14's eco database; work folder of its own),stopped during the round (halving wide leaves sped up lane 0's macro clocks: -91.8 ps at their address pins in the timer),,,,,,,,runs/mend-4.rst
+mend-2,0b8f246,mend (route-14's eco database; work folder of its own),the mend round to GDS; whole sign-off run (fail: hold -0.1 ps at FF),-57.9,-3.4,-0.1,none,0 router markers (mend round's routing),141576,21003,runs/mend-4.rst
+mend-3,bc74b72,mend (route-14's eco database; work folder of its own),the mend round to GDS; whole sign-off run (fail: the TT slew rows no longer missed),-104.7,-4.35,2.8,none,0 router markers (mend round's routing),141608,21004,runs/mend-4.rst
+mend-4,2901da0,mend (route-14's eco database; then build/flow's mend results),the mend round to GDS in 58 min; whole sign-off run (open: slack; clocks; electrical),-58.5,-4.27,1.3,none,0 router markers (mend round's routing),141563,21000,runs/mend-4.rst
+views-6,2901da0,mend-4 final database,hand-off views and their read-back (passed),,,,,,,,runs/mend-4.rst
