@@ -155,8 +155,9 @@ uses 8 threads, and detailed routing 14.
 - CI (`bash .ci/run`) runs the function checks beside the flow to detailed placement. A clean clone of
   39c8e6d passed in 18 min 51 s with an empty HOME, beside route-13's global routing on 8 threads (run
   ci-2): the function checks took 229 s and the flow with its checks 1,130 s. A clean clone of 4bdf294
-  passed in 17 min 12 s (function checks 208 s, flow 1,032 s). A clean clone of 54674a4 passed in 14 min 3 s on an idle
-  machine (function checks 213 s, flow 843 s).
+  passed in 17 min 12 s (function checks 208 s, flow 1,032 s). A clean clone of 54674a4 passed in 14 min
+  3 s on an idle machine (function checks 213 s, flow 843 s), and one of 6d89805, with the mend round's
+  repeater check added, in 19 min 57 s (function checks 247 s, flow 1,196 s).
 - `make signoff` has not been run whole from a clean checkout. Its steps have, one by one: the flow to
   GDS from an empty build in 4 h 2 min at e9e8e93 (run route-13); the flow of 1b0231f from the tree
   stage (22 min) and from global routing at d369cbe in 3 h 8 min (global routing with its repair 1 h 18
