@@ -220,9 +220,10 @@ power (126.1 mW at TT), IR (VDD 0.49%, VSS 0.39%), gatesim (every run from each 
   worst lane 1's ``slot[3].data[89]``, whose leaf's parent the round made a BUFx12f. Port skew is 0.6
   ps over route-14's at SS: ``u_ingress.a_be[36]``'s clock arrives later, and a probe of mend-3 against
   route-14 (the flow's slow corner) found the extra delay at the top of the tree, 0.5 ps on the clock
-  input's net and 1.2 ps into ``clkbuf_regs_0``, whose cells the round did not touch. The round's
-  rerouting of the clock nets that run on M2 and M3 (262 in mend-4) is the likely cause; whether those
-  two nets were among them was not checked.
+  input's net and 1.2 ps into ``clkbuf_regs_0``, whose cells the round did not touch. In mend-4 two nets
+  on that path, ``delaynet_44_clk`` (into ``clkbuf_regs_0``) and ``clknet_0_clk_regs``, carry other wires
+  than in route-14 (a read of both databases): the round reroutes every clock net that runs on M2 and
+  M3 (262 in mend-4), these among them.
 - Hold: met, worst +1.3 ps at FF at lane 1's ``rsp_entry[7].data[113]`` scan input, behind
   ``mend_clkbuf_7`` (route-14: +2.6 ps), the register that missed by 0.1 ps in mend-2.
 

@@ -122,8 +122,8 @@ uses 8 threads, and detailed routing 14.
     registers (design review, row 10), beyond what a repair of cells can win, and lane 0's data
     macros' address inputs;
   - the byte-enable port registers' skew, whose leaves take their clock through a repair buffer 87 um
-    north of them (probe of route-12); 0.6 ps more than route-14's at SS, from delay at the top of the tree
-    that the round's rerouting of clock nets most likely added (probe of mend-3);
+    north of them (probe of route-12); 0.6 ps more than route-14's at SS, from delay at the top of the tree,
+    whose nets there the round rerouted with the other clock nets that run on M2 and M3;
   - clock slew on 12 register clock pins of gated leaves, worst lane 1's `slot[3].data[89]` at 83.6 ps,
     whose leaf's parent the round made a BUFx12f; these were not traced further;
   - slew on one net, `net28053`, whose 18 sinks span 72 um behind a BUFx16f: its wire, not its driver,
