@@ -95,6 +95,73 @@ proc mend_signal_slew {limit rounds} {
   return $swapped
 }
 
+# Signal nets whose wire, not their driver, sets the slew at their sinks: the worst sink sees more than
+# `limit` ps and over twice the driver's own edge. A stronger driver does not mend them, and rerouted
+# they can read worse (run mend-4: net28053, 18 sinks over 72 um, 0.334 ns at FF behind the BUFx16f that
+# the round gave it). Each is split: the sinks slower than the mean of the driver's edge and the worst
+# get a driver of their own at their middle, a copy of a buffer beside it on its input net, or else a
+# BUFx4f of the driver's threshold on the net itself. The new pins and net get their wire estimates
+proc mend_split_slew {limit} {
+  set block [ord::get_db_block]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+    set worst [mend_sink_slew $net]
+    if {$worst <= $limit} continue
+    set edge [get_property [mend_pin $driver] slew_max]
+    if {$worst <= 2.0 * $edge} continue
+    lappend splits [list $net $driver $worst $edge]
+  }
+  set index 0
+  foreach entry $splits {
+    mend_split_net {*}$entry $index
+    incr index
+  }
+  return $index
+}
+
+proc mend_split_net {net driver worst edge index} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set slow {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[get_property [mend_pin $iterm] slew_max] <= ($edge + $worst) / 2.0} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend slow $iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $slow]}]
+  set y [expr {$sum_y / [llength $slow]}]
+  set source [[$inst findITerm A] getNet]
+  if {[string match BUF* $master] && $source ne "NULL" && [$source getFirstOutput] ne "NULL"} {
+    set split_master $master
+  } else {
+    set source $net
+    regsub {^.*_(ASAP7_75t_.+)$} $master {BUFx4f_\1} split_master
+  }
+  set split [odb::dbInst_create $block [[ord::get_db] findMaster $split_master] mend_split_$index]
+  set split_net [odb::dbNet_create $block mend_split_net_$index]
+  [$split findITerm A] connect $source
+  [$split findITerm Y] connect $split_net
+  foreach iterm $slow {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $split setLocation $x $y
+  $split setPlacementStatus PLACED
+  mend_wire_input [$source getFirstOutput] $split
+  set wire [mend_wire_net $split_net]
+  utl::info FLW 956 [format "eco mend: %s, %.1f ps at its sinks from a %.1f ps edge at %s (%s): %d sinks behind mend_split_%d (%s), %.1f um of wire" \
+    [$net getName] $worst $edge [$inst getName] $master [llength $slow] $index $split_master $wire]
+}
+
 # Cells on the failing setup paths whose output edge is slower than `slew` ps are swapped for stronger
 # ones, worst path first, for up to `rounds` rounds
 proc mend_setup_cells {slew rounds} {
@@ -240,22 +307,32 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
   }
   $repeater setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
   $repeater setPlacementStatus PLACED
-  # The new input has no wire in the timer until the final extraction, so its sinks would read their clock
-  # early by that wire's delay. Its Elmore delay, one clock-layer segment of the Manhattan length from the
-  # driver to the repeater into the repeater's input, is set on the timer's arc, per scene. The slow
-  # sinks' old wire delay is not it: on clknet_5_1__leaf_clk_regs, whose long wire carried every sink's
-  # load, that read 80.5 ps (a probe of run mend-3's round) against 18.4 ps at the routed repeater's input,
-  # and the hold repair left u_ingress.a_tag[5] with 89.3 ps of hold slack (21.5 ps in run mend-2) and
-  # -104.7 ps of setup at sign-off
+  mend_wire_input $driver $repeater
+  mend_wire_net $repeated
+  return 1
+}
+
+# A pin that an edit puts on a net has no wire in the timer until the final extraction, so the sinks of
+# a clock repeater would read their clock early by that wire's delay. The pin's Elmore delay, one segment
+# of the clock or signal layers' RC over the Manhattan length from the net's driver, into the pin, is set
+# on the timer's arc, per scene. The slow sinks' old wire delay is not it: on clknet_5_1__leaf_clk_regs,
+# whose long wire carried every sink's load, that read 80.5 ps (a probe of run mend-3's round) against
+# 18.4 ps at the routed repeater's input, and the hold repair left u_ingress.a_tag[5] with 89.3 ps of
+# hold slack (21.5 ps in run mend-2) and -104.7 ps of setup at sign-off
+proc mend_wire_input {driver inst} {
+  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set pin [$inst findITerm A]
+  set kind [expr {[[$pin getNet] getSigType] eq "CLOCK" ? "clk" : "signal"}]
   lassign [$driver getAvgXY] found x0 y0
-  set length [expr {(abs($x0 - $sum_x / [llength $slow]) + abs($y0 - $sum_y / [llength $slow])) / double($dbu) * 1e-6}]
-  set input [expr {[get_property [lindex [get_lib_pins */BUFx12f_ASAP7_75t_L/A] 0] capacitance] * 1e-15}]
-  set edges [get_timing_edges -from [mend_pin $driver] -to [get_pins mend_clkbuf_$index/A]]
-  if {![llength $edges]} { utl::error FLW 954 "eco mend: no timing arc into mend_clkbuf_$index/A" }
+  lassign [$inst getLocation] x y
+  set length [expr {(abs($x0 - $x) + abs($y0 - $y)) / double($dbu) * 1e-6}]
+  set input [expr {[get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/A] 0] capacitance] * 1e-15}]
+  set edges [get_timing_edges -from [mend_pin $driver] -to [mend_pin $pin]]
+  if {![llength $edges]} { utl::error FLW 954 "eco mend: no timing arc into [$inst getName]/A" }
   foreach scene [sta::scenes] {
-    set r [expr {[est::wire_clk_resistance $scene] * $length}]
-    set c [expr {[est::wire_clk_capacitance $scene] * $length}]
+    set r [expr {[est::wire_${kind}_resistance $scene] * $length}]
+    set c [expr {[est::wire_${kind}_capacitance $scene] * $length}]
     set elmore [expr {$r * ($c / 2.0 + $input)}]
     # the timer's arc delays are in seconds
     foreach edge $edges {
@@ -264,7 +341,133 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
       }
     }
   }
-  return 1
+}
+
+# A net that an edit makes has no wire in the timer until the final extraction, so the clocks behind a
+# repeater read early, and in run mend-4 the hold repair left the register behind mend_clkbuf_7 with
+# 1.3 ps. Its wire is estimated as a rectilinear Steiner tree grown from the driver, each pin joined at
+# the cheapest point of the tree so far by an L, on the clock or signal layers' RC: each sink gets that
+# tree's Elmore delay on the timer's arc from the driver, per scene, and the net its wire capacitance as
+# a load
+proc mend_wire_net {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { utl::error FLW 955 "eco mend: [$net getName] has no driver to time its wire from" }
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clk" : "signal"}]
+  # each join costs its length and half its path length from the driver (a Prim-Dijkstra blend): the
+  # shortest tree alone grows chains whose far sinks read 45% more delay than the placement estimate
+  # (test-eco-mend's clock repeater, 9.0 ps against 6.2 ps)
+  set alpha 0.5
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+
+  # nodes: place, parent, pin capacitance and pin; an edge runs along its parent's row, then its own column
+  lassign [$driver getAvgXY] found x y
+  set xs [list $x]
+  set ys [list $y]
+  set parent [list -1]
+  set path [list 0]
+  set caps [list 0.0]
+  set pins [list $driver]
+  set left $sinks
+  while {[llength $left]} {
+    set best ""
+    foreach iterm $left {
+      lassign [$iterm getAvgXY] found qx qy
+      set node 0
+      set distance [expr {abs($qx - [lindex $xs 0]) + abs($qy - [lindex $ys 0])}]
+      set cost $distance
+      set at {}
+      for {set i 1} {$i < [llength $xs]} {incr i} {
+        set p [lindex $parent $i]
+        set px [lindex $xs $p]
+        set py [lindex $ys $p]
+        set ix [lindex $xs $i]
+        set iy [lindex $ys $i]
+        set pp [lindex $path $p]
+        set hx [expr {min(max($qx, min($px, $ix)), max($px, $ix))}]
+        set d [expr {abs($qx - $hx) + abs($qy - $py)}]
+        set c [expr {$d + $alpha * ($pp + abs($hx - $px))}]
+        if {$c < $cost} { set cost $c; set distance $d; set node $i; set at [list $hx $py] }
+        set vy [expr {min(max($qy, min($py, $iy)), max($py, $iy))}]
+        set d [expr {abs($qx - $ix) + abs($qy - $vy)}]
+        set c [expr {$d + $alpha * ($pp + abs($ix - $px) + abs($vy - $py))}]
+        if {$c < $cost} { set cost $c; set distance $d; set node $i; set at [list $ix $vy] }
+      }
+      if {$best eq "" || $cost < [lindex $best 6]} { set best [list $iterm $distance $node $at $qx $qy $cost] }
+    }
+    lassign $best iterm distance node at qx qy
+    set left [lsearch -all -inline -not -exact $left $iterm]
+    set join $node
+    if {[llength $at]} {
+      lassign $at sx sy
+      if {$sx == [lindex $xs $node] && $sy == [lindex $ys $node]} {
+        set join $node
+      } elseif {$sx == [lindex $xs [lindex $parent $node]] && $sy == [lindex $ys [lindex $parent $node]]} {
+        set join [lindex $parent $node]
+      } else {
+        # a Steiner point on the edge into node
+        lappend xs $sx
+        lappend ys $sy
+        lappend parent [lindex $parent $node]
+        set p [lindex $parent $node]
+        lappend path [expr {[lindex $path $p] + abs($sx - [lindex $xs $p]) + abs($sy - [lindex $ys $p])}]
+        lappend caps 0.0
+        lappend pins ""
+        set join [expr {[llength $xs] - 1}]
+        lset parent $node $join
+      }
+    }
+    lappend xs $qx
+    lappend ys $qy
+    lappend parent $join
+    lappend path [expr {[lindex $path $join] + $distance}]
+    set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    lappend caps [expr {[get_property $lib_pin capacitance] * 1e-15}]
+    lappend pins $iterm
+  }
+
+  set count [llength $xs]
+  set children [lrepeat $count {}]
+  set length [lrepeat $count 0.0]
+  set total 0.0
+  for {set i 1} {$i < $count} {incr i} {
+    set p [lindex $parent $i]
+    lset children $p [concat [lindex $children $p] $i]
+    lset length $i [expr {(abs([lindex $xs $i] - [lindex $xs $p]) + abs([lindex $ys $i] - [lindex $ys $p])) / double($dbu) * 1e-6}]
+    set total [expr {$total + [lindex $length $i]}]
+  }
+  set order [list 0]
+  for {set k 0} {$k < [llength $order]} {incr k} { lappend order {*}[lindex $children [lindex $order $k]] }
+
+  foreach scene [sta::scenes] {
+    set r [est::wire_${kind}_resistance $scene]
+    set c [est::wire_${kind}_capacitance $scene]
+    set below $caps
+    foreach i [lreverse [lrange $order 1 end]] {
+      set p [lindex $parent $i]
+      lset below $p [expr {[lindex $below $p] + [lindex $below $i] + $c * [lindex $length $i]}]
+    }
+    set delay [lrepeat $count 0.0]
+    foreach i [lrange $order 1 end] {
+      set l [lindex $length $i]
+      lset delay $i [expr {[lindex $delay [lindex $parent $i]] + $r * $l * ($c * $l / 2.0 + [lindex $below $i])}]
+    }
+    for {set i 1} {$i < $count} {incr i} {
+      if {[lindex $pins $i] eq ""} continue
+      foreach edge [get_timing_edges -from [mend_pin $driver] -to [mend_pin [lindex $pins $i]]] {
+        foreach arc [$edge timing_arcs] {
+          foreach bound {max min} { sta::set_arc_delay $edge $arc $scene $bound [lindex $delay $i] }
+        }
+      }
+    }
+    set wire_cap [expr {$c * $total}]
+  }
+  # the timer's loads are in fF
+  set_load [expr {$wire_cap * 1e15}] [get_nets [$net getName]]
+  return [expr {$total * 1e6}]
 }
 
 # Hold buffers (the repairs name them hold*) that no path needs: each, most hold slack first, is taken
@@ -348,6 +551,8 @@ proc mend_round {margin} {
   utl::info FLW 950 "eco mend: at the start, setup [mend_worst max] ps, hold [mend_worst min] ps"
   set setup [mend_setup_cells 150.0 3]
   utl::info FLW 945 "eco mend: $setup cells on failing setup paths made stronger, setup [mend_worst max] ps"
+  set split [mend_split_slew 280.0]
+  utl::info FLW 957 "eco mend: $split nets split for slew, setup [mend_worst max] ps"
   # 315 ps, just below the 320 ps limit: in run mend-2, from 288 ps, the new routes of nets whose driver
   # was made stronger read over the limit at pins that route-14 had under it (its sign-off)
   set slew [mend_signal_slew 315.0 5]
