@@ -470,9 +470,30 @@ proc mend_wire_net {net} {
   return [expr {$total * 1e6}]
 }
 
+# the worst hold slack over pins; the other sinks of a buffer's input net are timed with its loads, since
+# a buffer taken out or made a delay cell changes that net's load and so its driver's speed: on the tree
+# stage's database the trim and merge without this check took the worst hold from -74.9 to -109.0 ps in
+# the placement estimate, though each kept its own loads at the margin
+proc mend_hold_floor {iterms} {
+  set worst 1e30
+  foreach iterm $iterms {
+    set worst [expr {min($worst, [get_property [mend_pin $iterm] slack_min])}]
+  }
+  return $worst
+}
+
+proc mend_other_sinks {net inst} {
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} { lappend others $iterm }
+  }
+  return $others
+}
+
 # Hold buffers (the repairs name them hold*) that no path needs: each, most hold slack first, is taken
 # out and its loads joined to its input net, and it is put back if the worst hold slack at those loads,
-# over both corners, then falls below `margin` ps. Buffers whose output is a port are left.
+# over both corners, then falls below `margin` ps, or that of the net's other sinks below the margin or
+# what they had. Buffers whose output is a port are left.
 proc mend_trim_hold {margin} {
   set block [ord::get_db_block]
   set candidates {}
@@ -504,6 +525,8 @@ proc mend_trim_hold {margin} {
     foreach iterm [$out_net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
+    set others [mend_other_sinks $in_net $inst]
+    set others_before [mend_hold_floor $others]
     set master [$inst getMaster]
     set location [$inst getLocation]
     set orient [$inst getOrient]
@@ -511,11 +534,9 @@ proc mend_trim_hold {margin} {
     foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
-    set worst 1e30
-    foreach iterm $loads {
-      set slack [get_property [mend_pin $iterm] slack_min]
-      if {$slack < $worst} { set worst $slack }
-    }
+    set worst [mend_hold_floor $loads]
+    set others_after [mend_hold_floor $others]
+    if {$others_after < min($others_before, $margin)} { set worst $others_after }
     if {$worst >= $margin} {
       incr removed
       continue
@@ -532,6 +553,101 @@ proc mend_trim_hold {margin} {
     incr kept
   }
   return [list $removed $kept]
+}
+
+# Pairs of hold buffers in a chain, the first driving only the second, become one delay cell: the second
+# is taken out, its loads joined to the first, and the first becomes the kit's HB3 or, failing that, its
+# HB4 delay cell (FF about 1.8 and 2.3 times a BUFx2's delay, in 1.2 and 1.4 times its area). A merge
+# stands if the loads keep the hold margin, the other sinks of the first buffer's input net keep it or
+# what they had, their setup slack stays at 20 ps or at what it was, if less, and their slew stays under
+# `slew` ps; otherwise both buffers are put back. The trim above leaves the
+# tree stage's chains at the margin, so a merge takes out one cell where the trim could not
+proc mend_merge_hold {margin slew} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set delays {}
+  foreach name {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { utl::error FLW 958 "eco mend: no master $name" }
+    lappend delays $master
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst getMaster] ne $buffer} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} continue
+    if {[llength [$in_net getITerms]] != 2} continue
+    set driver [$in_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]] || [[$driver getInst] getMaster] ne $buffer} continue
+    lappend candidates [list $inst [get_property [get_pins [$inst getName]/Y] slack_min]]
+  }
+  utl::info FLW 959 "eco mend: [llength $candidates] pairs of hold buffers to try to merge"
+  set merged 0
+  set kept 0
+  set started [clock seconds]
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    if {($merged + $kept) % 2000 == 0 && $merged + $kept} {
+      utl::info FLW 960 "eco mend: hold merge at $merged merged, $kept kept, [expr {[clock seconds] - $started}] s"
+    }
+    set inst [lindex $entry 0]
+    set name [$inst getName]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set first [[$in_net getFirstOutput] getInst]
+    if {[$first getMaster] ne $buffer || [llength [$in_net getITerms]] != 2} { incr kept; continue }
+    set loads {}
+    set setup_before 1e30
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set setup_before [expr {min($setup_before, [get_property [mend_pin $iterm] slack_max])}]
+    }
+    set source [[$first findITerm A] getNet]
+    set others [expr {$source eq "NULL" ? {} : [mend_other_sinks $source $first]}]
+    set others_before [mend_hold_floor $others]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set out_name [$out_net getName]
+    foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    set done 0
+    foreach master $delays {
+      $first swapMaster $master
+      set hold 1e30
+      set setup 1e30
+      set worst_slew 0.0
+      foreach iterm $loads {
+        set pin [mend_pin $iterm]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+      }
+      set others_after [mend_hold_floor $others]
+      if {$others_after < min($others_before, $margin)} { set hold $others_after }
+      if {$hold >= $margin && $setup >= min($setup_before, 20.0) && $worst_slew <= $slew} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      incr merged
+      continue
+    }
+    # put back
+    $first swapMaster $buffer
+    set inst [odb::dbInst_create $block $buffer $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block $out_name]
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out_net
+    foreach iterm $loads { $iterm disconnect; $iterm connect $out_net }
+    incr kept
+  }
+  return [list $merged $kept]
 }
 
 # the worst slack, from the worst path of each group: after the edits above, the timer's running worst
@@ -559,6 +675,8 @@ proc mend_round {margin} {
   utl::info FLW 946 "eco mend: $slew cells made stronger for slew"
   lassign [mend_trim_hold $margin] removed kept
   utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  lassign [mend_merge_hold $margin 250.0] merged kept
+  utl::info FLW 961 "eco mend: $merged pairs of hold buffers merged, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
   # the limit is 60 ps at the typical corner; this timer, the flow's two corners on the extracted wires, read
   # route-14's worst clock pin within 0.1 ps of sign-off's figure; a margin of 8 ps
   # leaf buffers' inputs from 250 ps: the electrical limit is 320 ps, which the fast corner's wires at
