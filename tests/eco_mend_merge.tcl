@@ -1,9 +1,10 @@
 # The hold merge of the eco stage's mend round (flow/scripts/eco_mend.tcl), on the placed database with
-# its placement estimate: two buffers named as the repairs name hold buffers go in a chain between a
-# register's output and the scan input of the next register on its chain. With a margin just below the
-# load's hold slack the merge must leave one delay cell that keeps the margin, and with a margin that no
-# cell reaches it must put both buffers back. MEND_CASE, a broken copy of the merge, is sourced after the
-# script and must make the check fail. Run through the flow's `run` target (make test-eco-mend).
+# its placement estimate: three buffers named as the repairs name hold buffers go in a chain, behind a
+# feed buffer, between a register's output and the scan input of the next register on its chain. With a
+# margin just below the load's hold slack the merge must leave fewer cells that keep the margin, and
+# with a margin that no cell reaches it must put the chain back as it was. MEND_CASE, a broken copy of
+# the merge, is sourced after the script and must make the check fail. Run through the flow's `run`
+# target (make test-eco-mend).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(KOCHAB_SDC)
@@ -43,42 +44,54 @@ set feed_net [odb::dbNet_create $block case_feed_net]
 [$feed findITerm Y] connect $feed_net
 $feed setLocation $x0 $y0
 $feed setPlacementStatus PLACED
-set first [odb::dbInst_create $block $master hold_case_0]
-set second [odb::dbInst_create $block $master hold_case_1]
-set middle [odb::dbNet_create $block hold_case_net_0]
-set last [odb::dbNet_create $block hold_case_net_1]
-[$first findITerm A] connect $feed_net
-[$first findITerm Y] connect $middle
-[$second findITerm A] connect $middle
-[$second findITerm Y] connect $last
+set chain {}
+set net $feed_net
+for {set i 0} {$i < 3} {incr i} {
+  set buffer [odb::dbInst_create $block $master hold_case_$i]
+  set out [odb::dbNet_create $block hold_case_net_$i]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x0 $y0
+  $buffer setPlacementStatus PLACED
+  lappend chain $buffer
+  set net $out
+}
 $load disconnect
-$load connect $last
-$first setLocation $x0 $y0
-$second setLocation $x0 $y0
-$first setPlacementStatus PLACED
-$second setPlacementStatus PLACED
+$load connect $net
 estimate_parasitics -placement
 set with [get_property [mend_pin $load] slack_min]
 
-# a margin that no delay cell reaches: both back
-lassign [mend_merge_hold [expr {$with + 100.0}] 250.0] merged kept
-set back [$block findInst hold_case_1]
-if {$back eq "NULL" || [[$load getNet] getName] ne "hold_case_net_1" || [[$block findInst hold_case_0] getMaster] ne $master} {
-  fail [format "with a margin of %.1f ps the buffers are not put back" [expr {$with + 100.0}]]
+# the chain as it was: three hold-named buffers, the load behind the last
+proc case_chain {} {
+  global block load
+  set net [[[$block findInst case_feed] findITerm Y] getNet]
+  for {set i 0} {$i < 3} {incr i} {
+    set buffer [$block findInst hold_case_$i]
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_R"} { return 0 }
+    if {[[$buffer findITerm A] getNet] ne $net} { return 0 }
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return [expr {[$load getNet] eq $net}]
 }
-if {[[[$back findITerm A] getNet] getName] ne "hold_case_net_0"} { fail "hold_case_1 is back but not behind hold_case_0" }
 
-# a margin just below the pair's: one delay cell
+# a margin that no delay cell reaches: all back
+lassign [mend_merge_hold [expr {$with + 100.0}] 250.0 20.0 1000.0] merged kept
+if {![case_chain]} { fail [format "with a margin of %.1f ps the buffers are not put back" [expr {$with + 100.0}]] }
+
+# a margin just below the chain's: fewer cells, and the margin kept
 estimate_parasitics -placement
 set margin [expr {$with - 1.0}]
-lassign [mend_merge_hold $margin 250.0] merged kept
-if {$merged != 1 || [$block findInst hold_case_1] ne "NULL"} { fail [format "with a margin of %.1f ps the pair is not merged" $margin] }
-set cell [[[$block findInst hold_case_0] getMaster] getName]
-if {[[$load getNet] getName] ne "hold_case_net_0"} { fail "the load is not on the merged cell" }
+lassign [mend_merge_hold $margin 250.0 20.0 1000.0] merged kept
+set cells {}
+for {set i 0} {$i < 3} {incr i} {
+  set buffer [$block findInst hold_case_$i]
+  if {$buffer ne "NULL"} { lappend cells [[$buffer getMaster] getName] }
+}
+if {$merged < 1 || [llength $cells] >= 3} { fail [format "with a margin of %.1f ps the chain is not merged" $margin] }
 estimate_parasitics -placement
 set after [get_property [mend_pin $load] slack_min]
-puts [format "eco_mend_merge: hold slack %.1f ps at the load behind the pair, %.1f ps behind %s" $with $after $cell]
-if {$after < $margin} { fail [format "the merged cell leaves %.1f ps against a margin of %.1f ps" $after $margin] }
+puts [format "eco_mend_merge: hold slack %.1f ps at the load behind three buffers, %.1f ps behind %s" $with $after [join $cells {, }]]
+if {$after < $margin} { fail [format "the merged chain leaves %.1f ps against a margin of %.1f ps" $after $margin] }
 
 puts "PASS eco_mend_merge"
 exit 0

@@ -4,9 +4,10 @@
 # drives with a sharp edge, and the hold repair before routing pads paths on placement estimates. Each
 # procedure edits the database alone, and the stage reroutes every net whose pins it changed.
 #
-# The timer holds the extracted wires of every net that these edits leave as it was. A net that an edit
-# joins or splits has none until the final extraction, so the timer sees it without wire: its delay is
-# low, which keeps the hold trim below on the safe side, and its slew is not judged again here.
+# The timer holds the extracted wires of every net that these edits leave as it was. A net or pin that a
+# repeater or split makes gets a wire estimate (mend_wire_net, mend_wire_input). Loads that the hold trim
+# and merge join to a buffer's input net have no wire until the final extraction: their delay reads low,
+# which keeps those edits on the safe side for hold, and the merge takes only light loads for setup.
 
 # the next stronger cell of the same function and threshold voltage, or "" at the top: buffers climb a
 # ladder of the kit's sizes; other cells take the next drive strength that the kit has, leaving out the
@@ -555,32 +556,28 @@ proc mend_trim_hold {margin} {
   return [list $removed $kept]
 }
 
-# Pairs of hold buffers in a chain, the first driving only the second, become one delay cell: the second
-# is taken out, its loads joined to the first, and the first becomes the kit's HB3 or, failing that, its
-# HB4 delay cell (FF about 1.8 and 2.3 times a BUFx2's delay, in 1.2 and 1.4 times its area). A merge
-# stands if the loads keep the hold margin, the other sinks of the first buffer's input net keep it or
-# what they had, their setup slack stays at 20 ps or at what it was, if less, and their slew stays under
-# `slew` ps; otherwise both buffers are put back. The trim above leaves the
-# tree stage's chains at the margin, so a merge takes out one cell where the trim could not
-proc mend_merge_hold {margin slew} {
+# Runs of hold buffers in a chain, each driving only the next, become one delay cell: three become the
+# kit's HB4 delay cell, or else two its HB3 or HB4 (with a light load at FF, a BUFx2 takes about 11 ps,
+# an HB3 26 and an HB4 35, in 1.2 and 1.4 times its area). The later buffers are taken out, their loads
+# joined to the first, and the first becomes the delay cell. A merge stands if the loads keep the hold
+# margin, the other sinks of the first buffer's input net keep it or what they had, the loads' setup
+# slack stays at `setup_floor` ps or at what it was, if less, and their slew under `slew` ps; otherwise
+# all is put back. Only a last buffer whose own delay is at most `light` ps and whose loads lie within 3 ps
+# of wire is merged, since the joined loads have no wire in the timer. The trim above leaves the tree
+# stage's chains at the margin, so a merge takes out cells where the trim could not
+proc mend_merge_hold {margin slew setup_floor light} {
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set delays {}
   foreach name {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} { utl::error FLW 958 "eco mend: no master $name" }
     lappend delays $master
   }
+  lassign $delays hb3 hb4
   set candidates {}
   foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || [$inst getMaster] ne $buffer} continue
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} continue
-    if {[llength [$in_net getITerms]] != 2} continue
-    set driver [$in_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]] || [[$driver getInst] getMaster] ne $buffer} continue
-    lappend candidates [list $inst [get_property [get_pins [$inst getName]/Y] slack_min]]
+    if {[mend_chain_driver $inst $buffer] eq ""} continue
+    lappend candidates [list [$inst getName] [get_property [get_pins [$inst getName]/Y] slack_min]]
   }
   utl::info FLW 959 "eco mend: [llength $candidates] pairs of hold buffers to try to merge"
   set merged 0
@@ -588,66 +585,108 @@ proc mend_merge_hold {margin slew} {
   set started [clock seconds]
   foreach entry [lsort -real -decreasing -index 1 $candidates] {
     if {($merged + $kept) % 2000 == 0 && $merged + $kept} {
-      utl::info FLW 960 "eco mend: hold merge at $merged merged, $kept kept, [expr {[clock seconds] - $started}] s"
+      utl::info FLW 960 "eco mend: hold merge at $merged cells out, $kept kept, [expr {[clock seconds] - $started}] s"
     }
-    set inst [lindex $entry 0]
-    set name [$inst getName]
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    set first [[$in_net getFirstOutput] getInst]
-    if {[$first getMaster] ne $buffer || [llength [$in_net getITerms]] != 2} { incr kept; continue }
+    # by name, since a merge destroys buffers that later entries name
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set first [mend_chain_driver $inst $buffer]
+    if {$first eq ""} { incr kept; continue }
     set loads {}
     set setup_before 1e30
-    foreach iterm [$out_net getITerms] {
+    set far 0.0
+    set output [get_property [get_pins $name/Y] arrival_max_rise]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal]} continue
       lappend loads $iterm
       set setup_before [expr {min($setup_before, [get_property [mend_pin $iterm] slack_max])}]
+      set far [expr {max($far, [get_property [mend_pin $iterm] arrival_max_rise] - $output)}]
     }
-    set source [[$first findITerm A] getNet]
-    set others [expr {$source eq "NULL" ? {} : [mend_other_sinks $source $first]}]
-    set others_before [mend_hold_floor $others]
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    set out_name [$out_net getName]
-    foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    set done 0
-    foreach master $delays {
-      $first swapMaster $master
-      set hold 1e30
-      set setup 1e30
-      set worst_slew 0.0
-      foreach iterm $loads {
-        set pin [mend_pin $iterm]
-        set hold [expr {min($hold, [get_property $pin slack_min])}]
-        set setup [expr {min($setup, [get_property $pin slack_max])}]
-        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-      }
-      set others_after [mend_hold_floor $others]
-      if {$others_after < min($others_before, $margin)} { set hold $others_after }
-      if {$hold >= $margin && $setup >= min($setup_before, 20.0) && $worst_slew <= $slew} {
-        set done 1
-        break
-      }
+    # only a light load: the joined loads have no wire in the timer, so the delay cell's load and wire
+    # would read low
+    if {$output - [get_property [get_pins $name/A] arrival_max_rise] > $light || $far > 3.0} { incr kept; continue }
+    # three buffers into an HB4 first, then two into an HB3 or HB4; a merge put back makes the buffers anew
+    set floor [expr {min($setup_before, $setup_floor)}]
+    set third [mend_chain_driver $first $buffer]
+    if {$third ne "" && [mend_try_merge $third [list $first $inst] [list $hb4] $loads $buffer $margin $slew $floor]} {
+      incr merged 2
+      continue
     }
-    if {$done} {
+    set inst [$block findInst $name]
+    set first [mend_chain_driver $inst $buffer]
+    if {$first ne "" && [mend_try_merge $first [list $inst] [list $hb3 $hb4] $loads $buffer $margin $slew $floor]} {
       incr merged
       continue
     }
-    # put back
-    $first swapMaster $buffer
+    incr kept
+  }
+  return [list $merged $kept]
+}
+
+# the hold buffer that drives only this one, or ""
+proc mend_chain_driver {inst buffer} {
+  if {![string match hold* [$inst getName]] || [$inst getMaster] ne $buffer} { return "" }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} { return "" }
+  if {[llength [$in_net getITerms]] != 2} { return "" }
+  set driver [$in_net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set driver [$driver getInst]
+  if {![string match hold* [$driver getName]] || [$driver getMaster] ne $buffer} { return "" }
+  return $driver
+}
+
+# the followers of cell in its chain are taken out, the loads joined to cell's output, and cell becomes
+# the first of masters that keeps the checks; otherwise all is put back
+proc mend_try_merge {cell followers masters loads buffer margin slew setup_floor} {
+  set block [ord::get_db_block]
+  set cell_net [[$cell findITerm Y] getNet]
+  set source [[$cell findITerm A] getNet]
+  set others [expr {$source eq "NULL" ? {} : [mend_other_sinks $source $cell]}]
+  set others_before [mend_hold_floor $others]
+  set saved {}
+  foreach follower $followers {
+    lappend saved [list [$follower getName] [$follower getLocation] [$follower getOrient] [[[$follower findITerm Y] getNet] getName]]
+  }
+  foreach iterm $loads { $iterm disconnect; $iterm connect $cell_net }
+  foreach follower $followers {
+    set net [[$follower findITerm Y] getNet]
+    odb::dbInst_destroy $follower
+    odb::dbNet_destroy $net
+  }
+  foreach master $masters {
+    $cell swapMaster $master
+    set hold 1e30
+    set setup 1e30
+    set worst_slew 0.0
+    foreach iterm $loads {
+      set pin [mend_pin $iterm]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+    set others_after [mend_hold_floor $others]
+    if {$others_after < min($others_before, $margin)} { set hold $others_after }
+    if {$hold >= $margin && $setup >= $setup_floor && $worst_slew <= $slew} { return 1 }
+  }
+  # put back
+  $cell swapMaster $buffer
+  set net $cell_net
+  foreach entry $saved {
+    lassign $entry name location orient out_name
     set inst [odb::dbInst_create $block $buffer $name]
     $inst setOrient $orient
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     set out_net [odb::dbNet_create $block $out_name]
-    [$inst findITerm A] connect $in_net
+    [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out_net
-    foreach iterm $loads { $iterm disconnect; $iterm connect $out_net }
-    incr kept
+    set net $out_net
   }
-  return [list $merged $kept]
+  foreach iterm $loads { $iterm disconnect; $iterm connect $net }
+  return 0
 }
 
 # the worst slack, from the worst path of each group: after the edits above, the timer's running worst
@@ -675,8 +714,14 @@ proc mend_round {margin} {
   utl::info FLW 946 "eco mend: $slew cells made stronger for slew"
   lassign [mend_trim_hold $margin] removed kept
   utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
-  lassign [mend_merge_hold $margin 250.0] merged kept
-  utl::info FLW 961 "eco mend: $merged pairs of hold buffers merged, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  # 150 ps of slew, 50 ps of setup and a last buffer of 45 ps at most: on the tree stage's database in the
+  # placement estimate, 200, 40 and 60 took 194 more cells out, and the hold repair after it left setup
+  # 3.2 ps worse
+  lassign [mend_merge_hold $margin 150.0 50.0 45.0] merged kept
+  utl::info FLW 961 "eco mend: $merged hold buffers merged into delay cells, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  # the delay cells give their chains more delay than the buffers that they replace, so the trim runs again
+  lassign [mend_trim_hold $margin] removed kept
+  utl::info FLW 962 "eco mend: $removed more hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
   # the limit is 60 ps at the typical corner; this timer, the flow's two corners on the extracted wires, read
   # route-14's worst clock pin within 0.1 ps of sign-off's figure; a margin of 8 ps
   # leaf buffers' inputs from 250 ps: the electrical limit is 320 ps, which the fast corner's wires at
