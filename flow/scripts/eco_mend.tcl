@@ -140,7 +140,8 @@ proc mend_split_net {net driver worst edge index} {
   }
   set x [expr {$sum_x / [llength $slow]}]
   set y [expr {$sum_y / [llength $slow]}]
-  set source [[$inst findITerm A] getNet]
+  set input [$inst findITerm A]
+  set source [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   if {[string match BUF* $master] && $source ne "NULL" && [$source getFirstOutput] ne "NULL"} {
     set split_master $master
   } else {
