@@ -101,7 +101,10 @@ proc mend_signal_slew {limit rounds} {
 # they can read worse (run mend-4: net28053, 18 sinks over 72 um, 0.334 ns at FF behind the BUFx16f that
 # the round gave it). Each is split: the sinks slower than the mean of the driver's edge and the worst
 # get a driver of their own at their middle, a copy of a buffer beside it on its input net, or else a
-# BUFx4f of the driver's threshold on the net itself. The new pins and net get their wire estimates
+# BUFx4f of the driver's threshold on the net itself. The new pins and net get their wire estimates. A
+# split is taken back if setup then fails, or fails worse, at the sinks of the net or of the copied
+# buffer's input net: in the first start of the run after mend-4, twelve splits took the round's worst
+# setup from -59.1 to -69.7 ps
 proc mend_split_slew {limit} {
   set block [ord::get_db_block]
   set splits {}
@@ -117,8 +120,7 @@ proc mend_split_slew {limit} {
   }
   set index 0
   foreach entry $splits {
-    mend_split_net {*}$entry $index
-    incr index
+    if {[mend_split_net {*}$entry $index]} { incr index }
   }
   return $index
 }
@@ -148,6 +150,9 @@ proc mend_split_net {net driver worst edge index} {
     set source $net
     regsub {^.*_(ASAP7_75t_.+)$} $master {BUFx4f_\1} split_master
   }
+  set touched [mend_other_sinks $net ""]
+  if {$source ne $net} { lappend touched {*}[mend_other_sinks $source $inst] }
+  set setup_before [mend_setup_floor $touched]
   set split [odb::dbInst_create $block [[ord::get_db] findMaster $split_master] mend_split_$index]
   set split_net [odb::dbNet_create $block mend_split_net_$index]
   [$split findITerm A] connect $source
@@ -160,8 +165,31 @@ proc mend_split_net {net driver worst edge index} {
   $split setPlacementStatus PLACED
   mend_wire_input [$source getFirstOutput] $split
   set wire [mend_wire_net $split_net]
+  # a split that makes setup fail, or fail worse, at the sinks of either net is taken back
+  set setup_after [mend_setup_floor $touched]
+  if {$setup_after < min($setup_before, 0.0)} {
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set_load 0 [get_nets [$split_net getName]]
+    odb::dbInst_destroy $split
+    odb::dbNet_destroy $split_net
+    utl::info FLW 963 [format "eco mend: %s, %.1f ps at its sinks, not split: setup %.1f ps at the sinks against %.1f ps" \
+      [$net getName] $worst $setup_after $setup_before]
+    return 0
+  }
   utl::info FLW 956 [format "eco mend: %s, %.1f ps at its sinks from a %.1f ps edge at %s (%s): %d sinks behind mend_split_%d (%s), %.1f um of wire" \
     [$net getName] $worst $edge [$inst getName] $master [llength $slow] $index $split_master $wire]
+  return 1
+}
+
+proc mend_setup_floor {iterms} {
+  set worst 1e30
+  foreach iterm $iterms {
+    set worst [expr {min($worst, [get_property [mend_pin $iterm] slack_max])}]
+  }
+  return $worst
 }
 
 # Cells on the failing setup paths whose output edge is slower than `slew` ps are swapped for stronger
