@@ -44,6 +44,13 @@ proc mend_swap {inst master_name} {
   $inst swapMaster $master
 }
 
+# a timer figure, or `default` where the timer gives none (an unconstrained pin reads NaN or INF)
+proc mend_value {pin property default} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || [regexp -nocase {nan|inf} $value]} { return $default }
+  return $value
+}
+
 proc mend_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -187,7 +194,7 @@ proc mend_split_net {net driver worst edge index} {
 proc mend_setup_floor {iterms} {
   set worst 1e30
   foreach iterm $iterms {
-    set worst [expr {min($worst, [get_property [mend_pin $iterm] slack_max])}]
+    set worst [expr {min($worst, [mend_value [mend_pin $iterm] slack_max 1e30])}]
   }
   return $worst
 }
@@ -507,7 +514,7 @@ proc mend_wire_net {net} {
 proc mend_hold_floor {iterms} {
   set worst 1e30
   foreach iterm $iterms {
-    set worst [expr {min($worst, [get_property [mend_pin $iterm] slack_min])}]
+    set worst [expr {min($worst, [mend_value [mend_pin $iterm] slack_min 1e30])}]
   }
   return $worst
 }
@@ -606,7 +613,7 @@ proc mend_merge_hold {margin slew setup_floor light} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {[mend_chain_driver $inst $buffer] eq ""} continue
-    lappend candidates [list [$inst getName] [get_property [get_pins [$inst getName]/Y] slack_min]]
+    lappend candidates [list [$inst getName] [mend_value [get_pins [$inst getName]/Y] slack_min 0.0]]
   }
   utl::info FLW 959 "eco mend: [llength $candidates] pairs of hold buffers to try to merge"
   set merged 0
@@ -625,16 +632,16 @@ proc mend_merge_hold {margin slew setup_floor light} {
     set loads {}
     set setup_before 1e30
     set far 0.0
-    set output [get_property [get_pins $name/Y] arrival_max_rise]
+    set output [mend_value [get_pins $name/Y] arrival_max_rise 0.0]
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal]} continue
       lappend loads $iterm
-      set setup_before [expr {min($setup_before, [get_property [mend_pin $iterm] slack_max])}]
-      set far [expr {max($far, [get_property [mend_pin $iterm] arrival_max_rise] - $output)}]
+      set setup_before [expr {min($setup_before, [mend_value [mend_pin $iterm] slack_max 1e30])}]
+      set far [expr {max($far, [mend_value [mend_pin $iterm] arrival_max_rise $output] - $output)}]
     }
     # only a light load: the joined loads have no wire in the timer, so the delay cell's load and wire
     # would read low
-    if {$output - [get_property [get_pins $name/A] arrival_max_rise] > $light || $far > 3.0} { incr kept; continue }
+    if {$output - [mend_value [get_pins $name/A] arrival_max_rise $output] > $light || $far > 3.0} { incr kept; continue }
     # three buffers into an HB4 first, then two into an HB3 or HB4; a merge put back makes the buffers anew
     set floor [expr {min($setup_before, $setup_floor)}]
     set third [mend_chain_driver $first $buffer]
@@ -692,9 +699,9 @@ proc mend_try_merge {cell followers masters loads buffer margin slew setup_floor
     set worst_slew 0.0
     foreach iterm $loads {
       set pin [mend_pin $iterm]
-      set hold [expr {min($hold, [get_property $pin slack_min])}]
-      set setup [expr {min($setup, [get_property $pin slack_max])}]
-      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+      set hold [expr {min($hold, [mend_value $pin slack_min 1e30])}]
+      set setup [expr {min($setup, [mend_value $pin slack_max 1e30])}]
+      set worst_slew [expr {max($worst_slew, [mend_value $pin slew_max 0.0])}]
     }
     set others_after [mend_hold_floor $others]
     if {$others_after < min($others_before, $margin)} { set hold $others_after }
