@@ -18,11 +18,6 @@ and every hold item and the shift mode's setup. It misses setup at SS (-58.5 ps)
 skew at each corner (up to 124.7 ps), clock slew at TT (83.6 ps) and slew at each corner (1, 1 and 5 pins
 at SS, TT and FF, all on one net), each an open item in `signoff/pending`.
 
-The mend round has changed since 2901da0: it splits nets whose wire sets the slew, merges chains of hold
-buffers into delay cells, gives each net and pin that it makes a wire estimate, and no longer reroutes
-clock nets that it did not change. Its layout from this flow has not finished a sign-off run; the last
-finished layout is mend-4, made by the flow of 2901da0, and the figures below are mend-4's.
-
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -79,7 +74,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), `signoff run --early` on the placed database, and the mend round's checks on it (`make test-eco-mend`) with their failing copies |
+| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), `signoff run --early` on the placed database, and the mend round's hold trim and clock repeater on it with their failing copies |
 | `make bench` | the testbench's twelve runs under sign-off |
 | `make place place-timing` | synthesis, floorplan, power grid, scan and placement, then placed timing in both modes |
 | `make cts grt route finish` | clock tree, global routing with its repair, detailed routing (the router's schedule pass by pass on workers of 14 gcells, 14 threads), fill, the final report and GDS |
@@ -88,8 +83,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
 | `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database, eco-3 and eco-4 on route-12's, and eco-4 reached its final report and GDS; route-13 and route-14 ran it as the flow's last stage |
-| `make mend` | the mend round on the eco stage's final database (`flow/scripts/eco_mend.tcl`, run by `eco.tcl` with `ECO_MEND=1`), timed on its extracted wires: stronger cells on failing setup paths; signal nets whose wire sets a slew over 280 ps split, their slow sinks behind a driver of their own; stronger drivers on nets whose sinks see over 315 ps; hold buffers taken out where their loads keep the hold margin without them; runs of three or two hold buffers made one HB4 or HB3 delay cell where the loads keep the margin, 50 ps of setup and 150 ps of slew, and the trim again; stronger buffers or a repeater on clock leaves over 52 ps. Each new net and pin gets a wire estimate in the timer. Then the hold repair, and only the nets whose pins changed are routed again; its own final report and GDS. Its final database is the one that the views, `make check-final` and sign-off judge |
-| `make test-eco-mend` | five checks of the mend round on the placed database, each beside a broken copy in `tests/cases` that must fail: the hold trim takes out a hold-named buffer when its load keeps the margin and puts it back when it would not (`mend_trim_bad.tcl`); a clock repeater for 32 registers 80 to 140 um from their leaf buffer gets its input's wire delay (`mend_repeat_bad.tcl`) and its output net's (`mend_wire_bad.tcl`) within 2 ps or a third of the placement estimate, taken in a session of its own; a net whose wire sets its sinks' slew is split with the slow sinks behind the new driver and its worst slew falls by a third (`mend_split_bad.tcl`); a chain of three hold buffers is merged into fewer cells that keep the margin, and put back when no cell can (`mend_merge_bad.tcl`); in CI |
+| `make mend` | the mend round on the eco stage's final database (`flow/scripts/eco_mend.tcl`, run by `eco.tcl` with `ECO_MEND=1`), timed on its extracted wires: stronger cells on failing setup paths and on nets whose sinks see over 315 ps of slew, hold buffers taken out where their loads keep the hold margin without them, stronger buffers or a repeater on clock leaves over 52 ps, each repeater's input timed at its new wire's Elmore delay; then the hold repair, the changed nets routed again and its own final report and GDS. Its final database is the one that the views, `make check-final` and sign-off judge; run mend-4 is its layout |
+| `make test-eco-mend` | two checks of the mend round on the placed database: the hold trim takes out a hold-named buffer 40 um out of the way when its load keeps the margin and puts it back when it would not, and a clock repeater for 32 registers 80 to 140 um from their leaf buffer gets the wire delay of its new net in the timer (the placement estimate's within 2 ps or a third); a copy of the trim that never puts back (`tests/cases/mend_trim_bad.tcl`) and a copy of the repeater that sets the sinks' old wire delay (`tests/cases/mend_repeat_bad.tcl`) fail; in CI |
 | `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run. Databases that the stage wrote before 16655b7 carry wires rewritten by its extraction and must not be routed from |
 | `make eco-scan-out` | the scan output gates added to a routed database stitched without them; it runs at c42e3a4 on route-4's routed database (flow of e50e6b6), and no later layout needs it, since the flow stitches the gates itself from that commit; outside `make signoff` and CI |
 | `make route-image` | the picture of the routed database |
