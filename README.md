@@ -18,6 +18,13 @@ and every hold item and the shift mode's setup. It misses setup at SS (-58.5 ps)
 skew at each corner (up to 124.7 ps), clock slew at TT (83.6 ps) and slew at each corner (1, 1 and 5 pins
 at SS, TT and FF, all on one net), each an open item in `signoff/pending`.
 
+Run mend-5 (`runs/mend-5.rst`) took the same eco database, rebuilt from an empty build with route-14's
+figures, through a changed round (34531ed) that split slow nets and merged chains of hold buffers into
+HB3 and HB4 delay cells, 11,719 hold buffers out in all. Routed, its own timing read -103.3 ps of setup
+through those delay cells, a 621 ps slew pin and a delay cell over its capacitance limit, so the round
+was returned to 2901da0's (3c5d804) and mend-4 stays the latest layout that the flow builds and that
+the figures below describe.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -157,7 +164,9 @@ uses 8 threads, and detailed routing 14.
   ci-2): the function checks took 229 s and the flow with its checks 1,130 s. A clean clone of 4bdf294
   passed in 17 min 12 s (function checks 208 s, flow 1,032 s). A clean clone of 54674a4 passed in 14 min
   3 s on an idle machine (function checks 213 s, flow 843 s), and one of 6d89805, with the mend round's
-  repeater check added, in 19 min 57 s (function checks 247 s, flow 1,196 s).
+  repeater check added, in 19 min 57 s (function checks 247 s, flow 1,196 s). A clean clone of 469c194,
+  whose checks of the mend round were later returned to 2901da0's, passed in 29 min 4 s niced beside
+  the rebuild's detailed routing (function checks 284 s, flow 1,743 s).
 - `make signoff` has not been run whole from a clean checkout. Its steps have, one by one: the flow to
   GDS from an empty build in 4 h 2 min at e9e8e93 (run route-13); the flow of 1b0231f from the tree
   stage (22 min) and from global routing at d369cbe in 3 h 8 min (global routing with its repair 1 h 18
