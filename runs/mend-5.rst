@@ -78,6 +78,7 @@ split and repeater already are) and at the slow corner's input slew, and keep HB
 their capacitance limit. Whether the split alone mends ``net28053`` was not measured apart from the
 merge.
 
-Mend-5 was signed off (``signoff run signoff/kochab_pwc.toml -j 9 --record``, build/signoff/mend5)
-beside its views and ``make check-final``; the figures that had come back when this record was written
-are in ``runs/signoff.csv`` and below.
+Mend-5 was not signed off. A sign-off run on it was started and stopped after a few minutes, so that
+the machine could rebuild mend-4 from the same eco database with the round of 2901da0 (``make mend`` at
+3c5d804) before the session's end; no sign-off figure of mend-5 exists, and its views, ``make
+check-final`` and scan-shift were not run.
