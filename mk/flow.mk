@@ -132,8 +132,8 @@ test-check-final:
 	  FLOW_CHECK_DAMAGE=tests/cases/slvt_bad.tcl openroad -no_init -exit flow/check_floorplan.tcl > $(floorplan_case)/final.log
 	grep -q '^FAIL SLVT' $(floorplan_case)/final.log
 
-# the mend round's hold trim on the placed database (tests/eco_mend_trim.tcl), and a broken copy of it,
-# which must fail on the margin that asks for the buffer
+# the mend round's hold trim and merge, clock repeater and slew split on the placed database (tests/eco_mend_*.tcl),
+# and a broken copy of each, which must fail on its own check
 mend_case := build/eco_mend_case
 
 test-eco-mend: place
@@ -150,6 +150,21 @@ test-eco-mend: place
 	! MEND_SCRIPTS=$(abspath flow/scripts) MEND_CASE=$(abspath tests/cases/mend_repeat_bad.tcl) $(flow_make) run \
 	  RUN_SCRIPT=$(abspath tests/eco_mend_repeat.tcl) RUN_LOG_NAME_STEM=eco_mend_repeat_bad > $(mend_case)/repeat_bad.log 2>&1
 	grep -q "^FAIL eco_mend_repeat: the repeater's input is set to" $(mend_case)/repeat_bad.log
+	! MEND_SCRIPTS=$(abspath flow/scripts) MEND_CASE=$(abspath tests/cases/mend_wire_bad.tcl) $(flow_make) run \
+	  RUN_SCRIPT=$(abspath tests/eco_mend_repeat.tcl) RUN_LOG_NAME_STEM=eco_mend_wire_bad > $(mend_case)/wire_bad.log 2>&1
+	grep -q "^FAIL eco_mend_repeat: the registers behind the repeater read" $(mend_case)/wire_bad.log
+	MEND_SCRIPTS=$(abspath flow/scripts) $(flow_make) run RUN_SCRIPT=$(abspath tests/eco_mend_split.tcl) \
+	  RUN_LOG_NAME_STEM=eco_mend_split > $(mend_case)/split_good.log 2>&1 || { tail -n 20 $(mend_case)/split_good.log; exit 1; }
+	grep -q '^PASS eco_mend_split' $(mend_case)/split_good.log
+	! MEND_SCRIPTS=$(abspath flow/scripts) MEND_CASE=$(abspath tests/cases/mend_split_bad.tcl) $(flow_make) run \
+	  RUN_SCRIPT=$(abspath tests/eco_mend_split.tcl) RUN_LOG_NAME_STEM=eco_mend_split_bad > $(mend_case)/split_bad.log 2>&1
+	grep -q "^FAIL eco_mend_split: the worst slew is" $(mend_case)/split_bad.log
+	MEND_SCRIPTS=$(abspath flow/scripts) $(flow_make) run RUN_SCRIPT=$(abspath tests/eco_mend_merge.tcl) \
+	  RUN_LOG_NAME_STEM=eco_mend_merge > $(mend_case)/merge_good.log 2>&1 || { tail -n 20 $(mend_case)/merge_good.log; exit 1; }
+	grep -q '^PASS eco_mend_merge' $(mend_case)/merge_good.log
+	! MEND_SCRIPTS=$(abspath flow/scripts) MEND_CASE=$(abspath tests/cases/mend_merge_bad.tcl) $(flow_make) run \
+	  RUN_SCRIPT=$(abspath tests/eco_mend_merge.tcl) RUN_LOG_NAME_STEM=eco_mend_merge_bad > $(mend_case)/merge_bad.log 2>&1
+	grep -q "^FAIL eco_mend_merge: with a setup floor of .* the buffers are not put back" $(mend_case)/merge_bad.log
 
 flow-clean:
 	rm -rf $(flow_work)/*/asap7/kochab_pwc/$(FLOW_VARIANT)

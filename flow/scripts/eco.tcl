@@ -57,11 +57,18 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   eco_extract_apart $::env(RESULTS_DIR)/$::env(ECO_SOURCE) routed
 
   # each net's pins and their places, to find the nets that the repairs touch
+  # The mend round swaps threshold voltages, whose cells share one layout, so there a cell is named by
+  # its master without the threshold suffix, and such a swap leaves its nets and place alone
+  proc eco_footprint {inst} {
+    set name [[$inst getMaster] getName]
+    if {$::mend} { regsub {_ASAP7_75t_(R|L|SL)$} $name {} name }
+    return $name
+  }
   proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[eco_footprint $inst]"
     }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
     lsort $pins
@@ -72,7 +79,7 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
     dict set before [$net getName] [net_pins $net]
   }
   set masters {}
-  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [eco_footprint $inst] }
 
   # repairs, with every cell that they leave alone held in place
   remove_fillers
@@ -194,7 +201,7 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [eco_footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -221,7 +228,9 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   # wire beyond 5 um and 1 um a sink (probe of run route-12 with sign-off's TT parasitics). A clock net
   # with over 20 um of M2 and M3 wire beyond that allowance for its pins' access (539 of route-12's
   # 3,804 clock nets) loses its wires, and the first routing pass below, which follows the guides,
-  # takes it back to the clock layers
+  # takes it back to the clock layers. The mend round leaves them as the eco round routed them, which is
+  # what its timer read: in run mend-4 it rerouted 262 such nets that it had not changed, the tree's top
+  # nets among them, and the port registers' skew moved by 0.6 ps
   proc eco_low_wire {net} {
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
@@ -245,7 +254,7 @@ if {![info exists ::env(ECO_REPAIRED)] || !$::env(ECO_REPAIRED)} {
   set lowered 0
   set lowered_wire 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {$mend || [$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
     set low [eco_low_wire $net]
     if {$low > (25 + [llength [$net getITerms]] - 1) * $dbu} {
       odb::dbWire_destroy [$net getWire]

@@ -4,9 +4,9 @@
 # drives with a sharp edge, and the hold repair before routing pads paths on placement estimates. Each
 # procedure edits the database alone, and the stage reroutes every net whose pins it changed.
 #
-# The timer holds the extracted wires of every net that these edits leave as it was. A net that an edit
-# joins or splits has none until the final extraction, so the timer sees it without wire: its delay is
-# low, which keeps the hold trim below on the safe side, and its slew is not judged again here.
+# The timer holds the extracted wires of every net that these edits leave as it was. A net or pin that a
+# repeater, split, trim or merge makes gets a wire estimate (mend_wire_net, mend_wire_pin); the merge keeps
+# the routed output net of each delay cell.
 
 # the next stronger cell of the same function and threshold voltage, or "" at the top: buffers climb a
 # ladder of the kit's sizes; other cells take the next drive strength that the kit has, leaving out the
@@ -41,6 +41,13 @@ proc mend_swap {inst master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 936 "eco mend: no master $master_name for [$inst getName]" }
   $inst swapMaster $master
+}
+
+# a timer figure, or `default` where the timer gives none (an unconstrained pin reads NaN or INF)
+proc mend_value {pin property default} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || [regexp -nocase {nan|inf} $value]} { return $default }
+  return $value
 }
 
 proc mend_pin {iterm} {
@@ -93,6 +100,102 @@ proc mend_signal_slew {limit rounds} {
     }
   }
   return $swapped
+}
+
+# Signal nets whose wire, not their driver, sets the slew at their sinks: the worst sink sees more than
+# `limit` ps and over twice the driver's own edge. A stronger driver does not mend them, and rerouted
+# they can read worse (run mend-4: net28053, 18 sinks over 72 um, 0.334 ns at FF behind the BUFx16f that
+# the round gave it). Each is split: the sinks slower than the mean of the driver's edge and the worst
+# get a driver of their own at their middle, a copy of a buffer beside it on its input net, or else a
+# BUFx4f of the driver's threshold on the net itself. The new pins and net get their wire estimates. A
+# split is taken back if setup then fails, or fails worse, at the sinks of the net or of the copied
+# buffer's input net: in the first start of the run after mend-4, twelve splits took the round's worst
+# setup from -59.1 to -69.7 ps
+proc mend_split_slew {limit} {
+  set block [ord::get_db_block]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+    set worst [mend_sink_slew $net]
+    if {$worst <= $limit} continue
+    set edge [get_property [mend_pin $driver] slew_max]
+    if {$worst <= 2.0 * $edge} continue
+    lappend splits [list $net $driver $worst $edge]
+  }
+  set index 0
+  foreach entry $splits {
+    if {[mend_split_net {*}$entry $index]} { incr index }
+  }
+  return $index
+}
+
+proc mend_split_net {net driver worst edge index} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set slow {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[get_property [mend_pin $iterm] slew_max] <= ($edge + $worst) / 2.0} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend slow $iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $slow]}]
+  set y [expr {$sum_y / [llength $slow]}]
+  set input [$inst findITerm A]
+  set source [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  if {[string match BUF* $master] && $source ne "NULL" && [$source getFirstOutput] ne "NULL"} {
+    set split_master $master
+  } else {
+    set source $net
+    regsub {^.*_(ASAP7_75t_.+)$} $master {BUFx4f_\1} split_master
+  }
+  set touched [mend_other_sinks $net ""]
+  if {$source ne $net} { lappend touched {*}[mend_other_sinks $source $inst] }
+  set setup_before [mend_setup_floor $touched]
+  set split [odb::dbInst_create $block [[ord::get_db] findMaster $split_master] mend_split_$index]
+  set split_net [odb::dbNet_create $block mend_split_net_$index]
+  [$split findITerm A] connect $source
+  [$split findITerm Y] connect $split_net
+  foreach iterm $slow {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $split setLocation $x $y
+  $split setPlacementStatus PLACED
+  mend_wire_input [$source getFirstOutput] $split
+  set wire [mend_wire_net $split_net]
+  # a split that makes setup fail, or fail worse, at the sinks of either net is taken back
+  set setup_after [mend_setup_floor $touched]
+  if {$setup_after < min($setup_before, 0.0)} {
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set_load 0 [get_nets [$split_net getName]]
+    odb::dbInst_destroy $split
+    odb::dbNet_destroy $split_net
+    utl::info FLW 963 [format "eco mend: %s, %.1f ps at its sinks, not split: setup %.1f ps at the sinks against %.1f ps" \
+      [$net getName] $worst $setup_after $setup_before]
+    return 0
+  }
+  utl::info FLW 956 [format "eco mend: %s, %.1f ps at its sinks from a %.1f ps edge at %s (%s): %d sinks behind mend_split_%d (%s), %.1f um of wire" \
+    [$net getName] $worst $edge [$inst getName] $master [llength $slow] $index $split_master $wire]
+  return 1
+}
+
+proc mend_setup_floor {iterms} {
+  set worst 1e30
+  foreach iterm $iterms {
+    set worst [expr {min($worst, [mend_value [mend_pin $iterm] slack_max 1e30])}]
+  }
+  return $worst
 }
 
 # Cells on the failing setup paths whose output edge is slower than `slew` ps are swapped for stronger
@@ -240,22 +343,41 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
   }
   $repeater setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
   $repeater setPlacementStatus PLACED
-  # The new input has no wire in the timer until the final extraction, so its sinks would read their clock
-  # early by that wire's delay. Its Elmore delay, one clock-layer segment of the Manhattan length from the
-  # driver to the repeater into the repeater's input, is set on the timer's arc, per scene. The slow
-  # sinks' old wire delay is not it: on clknet_5_1__leaf_clk_regs, whose long wire carried every sink's
-  # load, that read 80.5 ps (a probe of run mend-3's round) against 18.4 ps at the routed repeater's input,
-  # and the hold repair left u_ingress.a_tag[5] with 89.3 ps of hold slack (21.5 ps in run mend-2) and
-  # -104.7 ps of setup at sign-off
+  mend_wire_input $driver $repeater
+  mend_wire_net $repeated
+  return 1
+}
+
+# A pin that an edit puts on a net has no wire in the timer until the final extraction, so the sinks of
+# a clock repeater would read their clock early by that wire's delay. The pin's Elmore delay, one segment
+# of the clock or signal layers' RC over the Manhattan length from the net's driver, into the pin, is set
+# on the timer's arc, per scene. The slow sinks' old wire delay is not it: on clknet_5_1__leaf_clk_regs,
+# whose long wire carried every sink's load, that read 80.5 ps (a probe of run mend-3's round) against
+# 18.4 ps at the routed repeater's input, and the hold repair left u_ingress.a_tag[5] with 89.3 ps of
+# hold slack (21.5 ps in run mend-2) and -104.7 ps of setup at sign-off
+proc mend_wire_input {driver inst} {
+  mend_wire_pin $driver [$inst findITerm A] [$inst getLocation]
+}
+
+# the same for any input pin, at `at` (the pin's middle if empty)
+proc mend_wire_pin {driver pin {at {}}} {
+  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set inst [$pin getInst]
+  set kind [expr {[[$pin getNet] getSigType] eq "CLOCK" ? "clk" : "signal"}]
   lassign [$driver getAvgXY] found x0 y0
-  set length [expr {(abs($x0 - $sum_x / [llength $slow]) + abs($y0 - $sum_y / [llength $slow])) / double($dbu) * 1e-6}]
-  set input [expr {[get_property [lindex [get_lib_pins */BUFx12f_ASAP7_75t_L/A] 0] capacitance] * 1e-15}]
-  set edges [get_timing_edges -from [mend_pin $driver] -to [get_pins mend_clkbuf_$index/A]]
-  if {![llength $edges]} { utl::error FLW 954 "eco mend: no timing arc into mend_clkbuf_$index/A" }
+  if {[llength $at]} {
+    lassign $at x y
+  } else {
+    lassign [$pin getAvgXY] found x y
+  }
+  set length [expr {(abs($x0 - $x) + abs($y0 - $y)) / double($dbu) * 1e-6}]
+  set input [expr {[get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$pin getMTerm] getName]] 0] capacitance] * 1e-15}]
+  set edges [get_timing_edges -from [mend_pin $driver] -to [mend_pin $pin]]
+  if {![llength $edges]} { utl::error FLW 954 "eco mend: no timing arc into [$inst getName]/[[$pin getMTerm] getName]" }
   foreach scene [sta::scenes] {
-    set r [expr {[est::wire_clk_resistance $scene] * $length}]
-    set c [expr {[est::wire_clk_capacitance $scene] * $length}]
+    set r [expr {[est::wire_${kind}_resistance $scene] * $length}]
+    set c [expr {[est::wire_${kind}_capacitance $scene] * $length}]
     set elmore [expr {$r * ($c / 2.0 + $input)}]
     # the timer's arc delays are in seconds
     foreach edge $edges {
@@ -264,12 +386,160 @@ proc mend_repeat_clock_net {net limit buffer_limit index} {
       }
     }
   }
-  return 1
+}
+
+# A net that an edit makes has no wire in the timer until the final extraction, so the clocks behind a
+# repeater read early, and in run mend-4 the hold repair left the register behind mend_clkbuf_7 with
+# 1.3 ps. Its wire is estimated as a rectilinear Steiner tree grown from the driver, each pin joined at
+# the cheapest point of the tree so far by an L, on the clock or signal layers' RC: each sink gets that
+# tree's Elmore delay on the timer's arc from the driver, per scene, and the net its wire capacitance as
+# a load
+proc mend_wire_net {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { utl::error FLW 955 "eco mend: [$net getName] has no driver to time its wire from" }
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clk" : "signal"}]
+  # each join costs its length and half its path length from the driver (a Prim-Dijkstra blend): the
+  # shortest tree alone grows chains whose far sinks read 45% more delay than the placement estimate
+  # (test-eco-mend's clock repeater, 9.0 ps against 6.2 ps)
+  set alpha 0.5
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+
+  # nodes: place, parent, pin capacitance and pin; an edge runs along its parent's row, then its own column
+  lassign [$driver getAvgXY] found x y
+  set xs [list $x]
+  set ys [list $y]
+  set parent [list -1]
+  set path [list 0]
+  set caps [list 0.0]
+  set pins [list $driver]
+  set left $sinks
+  while {[llength $left]} {
+    set best ""
+    foreach iterm $left {
+      lassign [$iterm getAvgXY] found qx qy
+      set node 0
+      set distance [expr {abs($qx - [lindex $xs 0]) + abs($qy - [lindex $ys 0])}]
+      set cost $distance
+      set at {}
+      for {set i 1} {$i < [llength $xs]} {incr i} {
+        set p [lindex $parent $i]
+        set px [lindex $xs $p]
+        set py [lindex $ys $p]
+        set ix [lindex $xs $i]
+        set iy [lindex $ys $i]
+        set pp [lindex $path $p]
+        set hx [expr {min(max($qx, min($px, $ix)), max($px, $ix))}]
+        set d [expr {abs($qx - $hx) + abs($qy - $py)}]
+        set c [expr {$d + $alpha * ($pp + abs($hx - $px))}]
+        if {$c < $cost} { set cost $c; set distance $d; set node $i; set at [list $hx $py] }
+        set vy [expr {min(max($qy, min($py, $iy)), max($py, $iy))}]
+        set d [expr {abs($qx - $ix) + abs($qy - $vy)}]
+        set c [expr {$d + $alpha * ($pp + abs($ix - $px) + abs($vy - $py))}]
+        if {$c < $cost} { set cost $c; set distance $d; set node $i; set at [list $ix $vy] }
+      }
+      if {$best eq "" || $cost < [lindex $best 6]} { set best [list $iterm $distance $node $at $qx $qy $cost] }
+    }
+    lassign $best iterm distance node at qx qy
+    set left [lsearch -all -inline -not -exact $left $iterm]
+    set join $node
+    if {[llength $at]} {
+      lassign $at sx sy
+      if {$sx == [lindex $xs $node] && $sy == [lindex $ys $node]} {
+        set join $node
+      } elseif {$sx == [lindex $xs [lindex $parent $node]] && $sy == [lindex $ys [lindex $parent $node]]} {
+        set join [lindex $parent $node]
+      } else {
+        # a Steiner point on the edge into node
+        lappend xs $sx
+        lappend ys $sy
+        lappend parent [lindex $parent $node]
+        set p [lindex $parent $node]
+        lappend path [expr {[lindex $path $p] + abs($sx - [lindex $xs $p]) + abs($sy - [lindex $ys $p])}]
+        lappend caps 0.0
+        lappend pins ""
+        set join [expr {[llength $xs] - 1}]
+        lset parent $node $join
+      }
+    }
+    lappend xs $qx
+    lappend ys $qy
+    lappend parent $join
+    lappend path [expr {[lindex $path $join] + $distance}]
+    set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    lappend caps [expr {[get_property $lib_pin capacitance] * 1e-15}]
+    lappend pins $iterm
+  }
+
+  set count [llength $xs]
+  set children [lrepeat $count {}]
+  set length [lrepeat $count 0.0]
+  set total 0.0
+  for {set i 1} {$i < $count} {incr i} {
+    set p [lindex $parent $i]
+    lset children $p [concat [lindex $children $p] $i]
+    lset length $i [expr {(abs([lindex $xs $i] - [lindex $xs $p]) + abs([lindex $ys $i] - [lindex $ys $p])) / double($dbu) * 1e-6}]
+    set total [expr {$total + [lindex $length $i]}]
+  }
+  set order [list 0]
+  for {set k 0} {$k < [llength $order]} {incr k} { lappend order {*}[lindex $children [lindex $order $k]] }
+
+  foreach scene [sta::scenes] {
+    set r [est::wire_${kind}_resistance $scene]
+    set c [est::wire_${kind}_capacitance $scene]
+    set below $caps
+    foreach i [lreverse [lrange $order 1 end]] {
+      set p [lindex $parent $i]
+      lset below $p [expr {[lindex $below $p] + [lindex $below $i] + $c * [lindex $length $i]}]
+    }
+    set delay [lrepeat $count 0.0]
+    foreach i [lrange $order 1 end] {
+      set l [lindex $length $i]
+      lset delay $i [expr {[lindex $delay [lindex $parent $i]] + $r * $l * ($c * $l / 2.0 + [lindex $below $i])}]
+    }
+    for {set i 1} {$i < $count} {incr i} {
+      if {[lindex $pins $i] eq ""} continue
+      foreach edge [get_timing_edges -from [mend_pin $driver] -to [mend_pin [lindex $pins $i]]] {
+        foreach arc [$edge timing_arcs] {
+          foreach bound {max min} { sta::set_arc_delay $edge $arc $scene $bound [lindex $delay $i] }
+        }
+      }
+    }
+    set wire_cap [expr {$c * $total}]
+  }
+  # the timer's loads are in fF
+  set_load [expr {$wire_cap * 1e15}] [get_nets [$net getName]]
+  return [expr {$total * 1e6}]
+}
+
+# the worst hold slack over pins; the other sinks of a buffer's input net are timed with its loads, since
+# a buffer taken out or made a delay cell changes that net's load and so its driver's speed: on the tree
+# stage's database the trim and merge without this check took the worst hold from -74.9 to -109.0 ps in
+# the placement estimate, though each kept its own loads at the margin
+proc mend_hold_floor {iterms} {
+  set worst 1e30
+  foreach iterm $iterms {
+    set worst [expr {min($worst, [mend_value [mend_pin $iterm] slack_min 1e30])}]
+  }
+  return $worst
+}
+
+proc mend_other_sinks {net inst} {
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} { lappend others $iterm }
+  }
+  return $others
 }
 
 # Hold buffers (the repairs name them hold*) that no path needs: each, most hold slack first, is taken
-# out and its loads joined to its input net, and it is put back if the worst hold slack at those loads,
-# over both corners, then falls below `margin` ps. Buffers whose output is a port are left.
+# out and its loads joined to its input net, each joined load timed with the Elmore delay of a wire from
+# the net's driver (mend_wire_pin), and it is put back if the worst hold slack at those loads, over both
+# corners, then falls below `margin` ps, or that of the net's other sinks below the margin or what they
+# had. Buffers whose output is a port are left.
 proc mend_trim_hold {margin} {
   set block [ord::get_db_block]
   set candidates {}
@@ -301,6 +571,8 @@ proc mend_trim_hold {margin} {
     foreach iterm [$out_net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
+    set others [mend_other_sinks $in_net $inst]
+    set others_before [mend_hold_floor $others]
     set master [$inst getMaster]
     set location [$inst getLocation]
     set orient [$inst getOrient]
@@ -308,11 +580,13 @@ proc mend_trim_hold {margin} {
     foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
-    set worst 1e30
-    foreach iterm $loads {
-      set slack [get_property [mend_pin $iterm] slack_min]
-      if {$slack < $worst} { set worst $slack }
+    set driver [$in_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      foreach iterm $loads { mend_wire_pin $driver $iterm }
     }
+    set worst [mend_hold_floor $loads]
+    set others_after [mend_hold_floor $others]
+    if {$others_after < min($others_before, $margin)} { set worst $others_after }
     if {$worst >= $margin} {
       incr removed
       continue
@@ -329,6 +603,176 @@ proc mend_trim_hold {margin} {
     incr kept
   }
   return [list $removed $kept]
+}
+
+# Runs of hold buffers in a chain, each driving only the next, become one delay cell: three become the
+# kit's HB4 delay cell, or else two its HB3 or HB4 (with a light load at FF, a BUFx2 takes about 20 ps,
+# an HB3 33 and an HB4 42, in 1.2 and 1.4 times its area). The last buffer of the run becomes the delay
+# cell where it stands, so that its output net keeps its routed wire in the timer: an HB cell's delay at
+# SS grows with its load and input edge far faster than a BUFx2's, and in run mend-5, whose merge made the
+# first buffer the delay cell and joined the last one's loads to it without wire, two delay cells read
+# 139 and 158 ps at SS once routed and setup fell to -103.3 ps. The earlier buffers are taken out and the
+# delay cell's input joined to their input net, that pin timed with the Elmore delay of a wire from the
+# net's driver (mend_wire_input); they must lie within `span` um of the last. A run is tried only if its
+# loads have `setup_try` ps of setup slack or more and their hold slack, less the FF delay that the run
+# loses to the delay cell, reaches the margin. A merge stands if the loads keep the hold margin, the
+# other sinks of the input net keep it or what they had, the loads keep `setup_floor` ps of setup slack,
+# their slew stays under `slew` ps and the delay cell's own output edge under `edge` ps (at SS an HB4's
+# edge reaches 137 ps at half its 23.04 fF capacitance limit); otherwise all is put back.
+proc mend_merge_hold {margin slew edge setup_try setup_floor span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  foreach name {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { utl::error FLW 958 "eco mend: no master $name" }
+    lappend delays $master
+  }
+  lassign $delays hb3 hb4
+  # the ends of chains first, most hold slack first, so that a chain of three becomes one HB4 behind its
+  # last buffer rather than an HB3 in its middle
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[mend_chain_driver $inst $buffer] eq ""} continue
+    set end 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [mend_chain_driver [$iterm getInst] $buffer] ne ""} { set end 0 }
+    }
+    lappend candidates [list [$inst getName] [mend_value [get_pins [$inst getName]/Y] slack_min 0.0] $end]
+  }
+  set candidates [lsort -integer -decreasing -index 2 [lsort -real -decreasing -index 1 $candidates]]
+  utl::info FLW 959 "eco mend: [llength $candidates] pairs of hold buffers to try to merge"
+  set merged 0
+  set kept 0
+  set tried 0
+  set started [clock seconds]
+  foreach entry $candidates {
+    if {($merged + $kept) % 2000 == 0 && $merged + $kept} {
+      utl::info FLW 960 "eco mend: hold merge at $merged cells out, $kept kept, $tried tried, [expr {[clock seconds] - $started}] s"
+    }
+    # by name, since a merge destroys buffers that later entries name
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getMaster] ne $buffer} continue
+    set first [mend_chain_driver $inst $buffer]
+    if {$first eq ""} { incr kept; continue }
+    set loads {}
+    set setup_before 1e30
+    set hold_before 1e30
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set pin [mend_pin $iterm]
+      set setup_before [expr {min($setup_before, [mend_value $pin slack_max -1e30])}]
+      set hold_before [expr {min($hold_before, [mend_value $pin slack_min -1e30])}]
+    }
+    if {$setup_before < $setup_try} { incr kept; continue }
+    # three buffers into an HB4 first, then two into an HB3 or HB4; a merge put back makes the buffers anew,
+    # so the run is found again for each try
+    set done 0
+    foreach size {3 2} masters [list [list $hb4] [list $hb3 $hb4]] light {42.0 33.0} {
+      set inst [$block findInst $name]
+      set first [mend_chain_driver $inst $buffer]
+      set run [list $first]
+      if {$size == 3} {
+        set third [mend_chain_driver $first $buffer]
+        if {$third eq ""} continue
+        set run [list $third $first]
+      }
+      # the run's delay at the fast corner, from its input to the last buffer's output, less the delay cell's
+      set run_delay [expr {[mend_value [get_pins $name/Y] arrival_min_rise 0.0] - [mend_value [mend_pin [[lindex $run 0] findITerm A]] arrival_min_rise 1e30]}]
+      if {$hold_before - max(0.0, $run_delay - $light) < $margin} continue
+      set near 1
+      lassign [$inst getLocation] x y
+      foreach cell $run {
+        lassign [$cell getLocation] cx cy
+        if {abs($cx - $x) + abs($cy - $y) > $span * $dbu} { set near 0 }
+      }
+      if {!$near} continue
+      incr tried
+      if {[mend_try_merge $inst $run $masters $loads $buffer $margin $slew $edge $setup_floor]} {
+        incr merged [llength $run]
+        set done 1
+        break
+      }
+    }
+    if {!$done} { incr kept }
+  }
+  utl::info FLW 964 "eco mend: hold merge, $tried runs tried"
+  return [list $merged $kept]
+}
+
+# the hold buffer that drives only this one, or ""
+proc mend_chain_driver {inst buffer} {
+  if {![string match hold* [$inst getName]] || [$inst getMaster] ne $buffer} { return "" }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} { return "" }
+  if {[llength [$in_net getITerms]] != 2} { return "" }
+  set driver [$in_net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set driver [$driver getInst]
+  if {![string match hold* [$driver getName]] || [$driver getMaster] ne $buffer} { return "" }
+  return $driver
+}
+
+# the buffers of `run` before `cell` in its chain are taken out, cell's input joined to the first one's
+# input net, and cell becomes the first of masters that keeps the checks; otherwise all is put back
+proc mend_try_merge {cell run masters loads buffer margin slew edge setup_floor} {
+  set block [ord::get_db_block]
+  set source [[[lindex $run 0] findITerm A] getNet]
+  if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"} { return 0 }
+  set driver [$source getFirstOutput]
+  set others [mend_other_sinks $source [lindex $run 0]]
+  set others_before [mend_hold_floor $others]
+  set saved {}
+  foreach earlier $run {
+    lappend saved [list [$earlier getName] [$earlier getLocation] [$earlier getOrient] [[[$earlier findITerm Y] getNet] getName]]
+  }
+  set input [$cell findITerm A]
+  $input disconnect
+  foreach earlier $run {
+    [$earlier findITerm A] disconnect
+    set net [[$earlier findITerm Y] getNet]
+    odb::dbInst_destroy $earlier
+    odb::dbNet_destroy $net
+  }
+  $input connect $source
+  mend_wire_input $driver $cell
+  set name [$cell getName]
+  foreach master $masters {
+    $cell swapMaster $master
+    set hold 1e30
+    set setup 1e30
+    set worst_slew 0.0
+    foreach iterm $loads {
+      set pin [mend_pin $iterm]
+      set hold [expr {min($hold, [mend_value $pin slack_min 1e30])}]
+      set setup [expr {min($setup, [mend_value $pin slack_max 1e30])}]
+      set worst_slew [expr {max($worst_slew, [mend_value $pin slew_max 0.0])}]
+    }
+    set own_edge [mend_value [get_pins $name/Y] slew_max 1e30]
+    set others_after [mend_hold_floor $others]
+    if {$others_after < min($others_before, $margin)} { set hold $others_after }
+    if {$hold >= $margin && $setup >= $setup_floor && $worst_slew <= $slew && $own_edge <= $edge} { return 1 }
+  }
+  # put back
+  $cell swapMaster $buffer
+  $input disconnect
+  set net $source
+  foreach entry $saved {
+    lassign $entry earlier location orient out_name
+    set inst [odb::dbInst_create $block $buffer $earlier]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block $out_name]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out_net
+    set net $out_net
+  }
+  $input connect $net
+  return 0
 }
 
 # the worst slack, from the worst path of each group: after the edits above, the timer's running worst
@@ -348,12 +792,21 @@ proc mend_round {margin} {
   utl::info FLW 950 "eco mend: at the start, setup [mend_worst max] ps, hold [mend_worst min] ps"
   set setup [mend_setup_cells 150.0 3]
   utl::info FLW 945 "eco mend: $setup cells on failing setup paths made stronger, setup [mend_worst max] ps"
+  set split [mend_split_slew 280.0]
+  utl::info FLW 957 "eco mend: $split nets split for slew, setup [mend_worst max] ps"
   # 315 ps, just below the 320 ps limit: in run mend-2, from 288 ps, the new routes of nets whose driver
   # was made stronger read over the limit at pins that route-14 had under it (its sign-off)
   set slew [mend_signal_slew 315.0 5]
   utl::info FLW 946 "eco mend: $slew cells made stronger for slew"
   lassign [mend_trim_hold $margin] removed kept
   utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  # 150 ps of slew at the loads, 100 ps at the delay cell's output, runs tried from 120 ps of setup slack
+  # and kept from 80 ps, within 5 um: margins for the input pin's estimate and for the new routes
+  lassign [mend_merge_hold $margin 150.0 100.0 120.0 80.0 5.0] merged kept
+  utl::info FLW 961 "eco mend: $merged hold buffers merged into delay cells, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  # the delay cells give their chains more delay than the buffers that they replace, so the trim runs again
+  lassign [mend_trim_hold $margin] removed kept
+  utl::info FLW 962 "eco mend: $removed more hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
   # the limit is 60 ps at the typical corner; this timer, the flow's two corners on the extracted wires, read
   # route-14's worst clock pin within 0.1 ps of sign-off's figure; a margin of 8 ps
   # leaf buffers' inputs from 250 ps: the electrical limit is 320 ps, which the fast corner's wires at

@@ -1,10 +1,11 @@
-# A broken copy of the eco stage's clock repeater (flow/scripts/eco_mend.tcl), which sets on the
+# A broken copy of the eco stage's pin wire estimate (flow/scripts/eco_mend.tcl), which sets on the clock
 # repeater's input the slow sinks' old mean wire delay, read on the net before the repeater, in place of
-# the new net's: make test-eco-mend must fail on it
-set body [info body mend_repeat_clock_net]
+# the new pin's: make test-eco-mend must fail on it
+set body [info body mend_wire_pin]
 set good {set elmore [expr {$r * ($c / 2.0 + $input)}]}
 set broken [string map [list $good {set elmore [expr {$::mend_case_old * 1e-12}]}] $body]
 if {$broken eq $body} { error "mend_repeat_bad: the repeater's wire delay was not found" }
+proc mend_wire_pin {driver pin {at {}}} $broken
 set prefix {
   set driver [$net getFirstOutput]
   set sum 0.0
@@ -16,4 +17,4 @@ set prefix {
   }
   set ::mend_case_old [expr {$count ? $sum / $count : 0.0}]
 }
-proc mend_repeat_clock_net {net limit buffer_limit index} "$prefix\n$broken"
+proc mend_repeat_clock_net {net limit buffer_limit index} "$prefix\n[info body mend_repeat_clock_net]"
