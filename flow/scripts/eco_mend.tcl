@@ -786,7 +786,7 @@ proc mend_worst {delay} {
   return [format %.1f [expr {$worst * 1e12}]]
 }
 
-# the round: setup and slew by cell strength on extracted wires first, then the hold trim while those
+# the round: setup and slew by cell strength and slew splits on extracted wires first, then the hold merge and trim while those
 # wires still hold, then the clock nets, whose new nets have no wires until the final extraction
 proc mend_round {margin} {
   utl::info FLW 950 "eco mend: at the start, setup [mend_worst max] ps, hold [mend_worst min] ps"
@@ -798,15 +798,24 @@ proc mend_round {margin} {
   # was made stronger read over the limit at pins that route-14 had under it (its sign-off)
   set slew [mend_signal_slew 315.0 5]
   utl::info FLW 946 "eco mend: $slew cells made stronger for slew"
-  lassign [mend_trim_hold $margin] removed kept
-  utl::info FLW 947 "eco mend: $removed hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
-  # 150 ps of slew at the loads, 100 ps at the delay cell's output, runs tried from 120 ps of setup slack
-  # and kept from 80 ps, within 5 um: margins for the input pin's estimate and for the new routes
-  lassign [mend_merge_hold $margin 150.0 100.0 120.0 80.0 5.0] merged kept
-  utl::info FLW 961 "eco mend: $merged hold buffers merged into delay cells, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
-  # the delay cells give their chains more delay than the buffers that they replace, so the trim runs again
-  lassign [mend_trim_hold $margin] removed kept
-  utl::info FLW 962 "eco mend: $removed more hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  # the merge before the trim, then each once more: a delay cell gives its run a little less delay at FF
+  # than the buffers that it replaces, so the chains that the trim leaves at the margin no longer take one.
+  # On route-14's tree-stage database in the placement estimate the merge then the trim took 3,612 and 2,738
+  # cells out, against 3,132 and 2,262 the other way round, and the second pair 56 and 19 more. Delay
+  # cells are named as hold buffers, so the trim may take them out too. Runs are tried from 120 ps of
+  # setup slack and kept from 80 ps, within 5 um, with 150 ps of slew at the loads and 100 ps at the
+  # delay cell's output: margins for the input pin's estimate and for the new routes
+  set merged 0
+  set removed 0
+  foreach pass {1 2} {
+    lassign [mend_merge_hold $margin 150.0 100.0 120.0 80.0 5.0] out kept
+    incr merged $out
+    utl::info FLW 961 "eco mend: $out hold buffers merged into delay cells, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+    lassign [mend_trim_hold $margin] out kept
+    incr removed $out
+    utl::info FLW 947 "eco mend: $out hold buffers taken out, $kept kept, hold [mend_worst min] ps, setup [mend_worst max] ps"
+  }
+  utl::info FLW 962 "eco mend: $merged hold buffers merged and $removed taken out in all"
   # the limit is 60 ps at the typical corner; this timer, the flow's two corners on the extracted wires, read
   # route-14's worst clock pin within 0.1 ps of sign-off's figure; a margin of 8 ps
   # leaf buffers' inputs from 250 ps: the electrical limit is 320 ps, which the fast corner's wires at
