@@ -21,9 +21,13 @@ at SS, TT and FF, all on one net), each an open item in `signoff/pending`.
 Run mend-5 (`runs/mend-5.rst`) took the same eco database, rebuilt from an empty build with route-14's
 figures, through a changed round (34531ed) that split slow nets and merged chains of hold buffers into
 HB3 and HB4 delay cells, 11,719 hold buffers out in all. Routed, its own timing read -103.3 ps of setup
-through those delay cells, a 621 ps slew pin and a delay cell over its capacitance limit, so the round
-was returned to 2901da0's (3c5d804) and mend-4 stays the latest layout that the flow builds and that
-the figures below describe.
+through those delay cells, a 621 ps slew pin and a delay cell over its capacitance limit, so it was not
+kept. The round that `make mend` runs from c3674a7 is mend-5's with the merge reworked: the last buffer
+of a run becomes the delay cell where it stands, so that its output net keeps its routed wire in the
+timer, the merge runs before the trim, and each pin that the round joins to a net is timed with a wire
+estimate. Its layout is run mend-6 (`runs/mend-6.rst`). Until a layout of that round is signed off,
+mend-4 is the last finished layout, made by the flow of 2901da0 (`make mend` at 2901da0), and the
+figures below describe it.
 
 ## Targets and results
 
@@ -81,7 +85,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), `signoff run --early` on the placed database, and the mend round's hold trim and clock repeater on it with their failing copies |
+| `bash .ci/run` | the test command: `make ci`, which is lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the kit and floorplan checks with their failing inputs, the scan shift simulation of the globally placed netlist with its failing input (beside resizing and detailed placement), `signoff run --early` on the placed database, and the mend round's checks on it (hold trim, hold merge, clock repeater and its wire estimate, slew split) with their failing copies |
 | `make bench` | the testbench's twelve runs under sign-off |
 | `make place place-timing` | synthesis, floorplan, power grid, scan and placement, then placed timing in both modes |
 | `make cts grt route finish` | clock tree, global routing with its repair, detailed routing (the router's schedule pass by pass on workers of 14 gcells, 14 threads), fill, the final report and GDS |
@@ -90,8 +94,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make marker-map` | where the detailed router's markers lie, as a picture, and their count by layer and rule |
 | `make clock-arrivals` | clock arrivals of the tree's database at both corners, and how many registers lie within 30 and 45 ps of the mean |
 | `make eco` | one repair round on the routed database, with its own final report and GDS; `make eco-resumed` starts from `5_2_route_resumed.odb`, its routing goes on at the schedule's pass `ECO_ROUTE_START`, and `ECO_ROUTE_BUDGET` bounds it; `ECO_GRT_ITERATIONS` (20) bounds the congestion rounds of the changed nets' global routing. Runs eco-1 and eco-2 ran it on route-10's database, eco-3 and eco-4 on route-12's, and eco-4 reached its final report and GDS; route-13 and route-14 ran it as the flow's last stage |
-| `make mend` | the mend round on the eco stage's final database (`flow/scripts/eco_mend.tcl`, run by `eco.tcl` with `ECO_MEND=1`), timed on its extracted wires: stronger cells on failing setup paths and on nets whose sinks see over 315 ps of slew, hold buffers taken out where their loads keep the hold margin without them, stronger buffers or a repeater on clock leaves over 52 ps, each repeater's input timed at its new wire's Elmore delay; then the hold repair, the changed nets routed again and its own final report and GDS. Its final database is the one that the views, `make check-final` and sign-off judge; run mend-4 is its layout |
-| `make test-eco-mend` | two checks of the mend round on the placed database: the hold trim takes out a hold-named buffer 40 um out of the way when its load keeps the margin and puts it back when it would not, and a clock repeater for 32 registers 80 to 140 um from their leaf buffer gets the wire delay of its new net in the timer (the placement estimate's within 2 ps or a third); a copy of the trim that never puts back (`tests/cases/mend_trim_bad.tcl`) and a copy of the repeater that sets the sinks' old wire delay (`tests/cases/mend_repeat_bad.tcl`) fail; in CI |
+| `make mend` | the mend round on the eco stage's final database (`flow/scripts/eco_mend.tcl`, run by `eco.tcl` with `ECO_MEND=1`), timed on its extracted wires: stronger cells on failing setup paths; signal nets whose wire, not their driver, sets a slew over 280 ps split behind a second driver, unless setup then fails or fails worse at their sinks; stronger drivers on nets whose sinks see over 315 ps; runs of two or three hold buffers merged into an HB3 or HB4 delay cell in the last one's place, and hold buffers taken out, where the loads keep the hold margin, twice; stronger buffers or a repeater on clock leaves over 52 ps. Each new net and each pin joined to a net gets a wire estimate in the timer (a Steiner tree's Elmore delays, or one segment from the driver). Then the hold repair, the changed nets routed again (clock nets that the round did not change keep their wires), and its own final report and GDS. Its final database is the one that the views, `make check-final` and sign-off judge. Run mend-4 is the layout of the round as it stood at 2901da0; run mend-6 is the layout of this one |
+| `make test-eco-mend` | five checks of the mend round on the placed database: the hold trim takes out a hold-named buffer 40 um out of the way when its load keeps the margin and puts it back when it would not; a clock repeater for 32 registers 80 to 140 um from their leaf buffer gets the wire delay of its input and of its new net in the timer (the placement estimate's within 2 ps or a third); a BUFx16f driving 18 gates spread 5 to 120 um from it has its slow sinks split behind a driver of their own, and their worst slew falls to under two thirds; a chain of three hold buffers becomes one delay cell in the last buffer's place when the margin allows, and stays as it was when the margin or the setup floor does not. A broken copy of each (`tests/cases/mend_*_bad.tcl`: a trim that never puts back, a repeater input set to the sinks' old wire delay, a new net without wire, a split that moves the fast sinks, a merge that keeps every try) fails; in CI |
 | `make eco-repaired` | the eco stage's routing again, from the repaired database that a stopped run wrote (`6_0_eco_repaired.odb`); not yet run. Databases that the stage wrote before 16655b7 carry wires rewritten by its extraction and must not be routed from |
 | `make eco-scan-out` | the scan output gates added to a routed database stitched without them; it runs at c42e3a4 on route-4's routed database (flow of e50e6b6), and no later layout needs it, since the flow stitches the gates itself from that commit; outside `make signoff` and CI |
 | `make route-image` | the picture of the routed database |
