@@ -45,3 +45,4 @@ mend-3,bc74b72,mend (route-14's eco database; work folder of its own),the mend r
 mend-4,2901da0,mend (route-14's eco database; then build/flow's mend results),the mend round to GDS in 58 min; whole sign-off run (open: slack; clocks; electrical),-58.5,-4.27,1.3,none,0 router markers (mend round's routing),141563,21000,runs/mend-4.rst
 views-6,2901da0,mend-4 final database,hand-off views and their read-back (passed),,,,,,,,runs/mend-4.rst
 mend-5,34531ed,mend (the eco stage rebuilt from an empty build at 71e9778 with route-14's figures),the mend round to GDS in 55 min; not the layout that the flow builds (3c5d804 returns to 2901da0's round),-103.3,-5.11,2.3,none,0 router markers (mend round's routing),,,runs/mend-5.rst
+mend-6,c3674a7,mend (the eco stage rebuilt from an empty build at bef5ea3 with route-14's figures),"the mend round's edits: 11,875 hold buffers out, the round's timer at -59.1 ps of setup; its routing had not finished when recorded",,,,,,,,runs/mend-6.rst

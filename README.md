@@ -25,7 +25,11 @@ through those delay cells, a 621 ps slew pin and a delay cell over its capacitan
 kept. The round that `make mend` runs from c3674a7 is mend-5's with the merge reworked: the last buffer
 of a run becomes the delay cell where it stands, so that its output net keeps its routed wire in the
 timer, the merge runs before the trim, and each pin that the round joins to a net is timed with a wire
-estimate. Its layout is run mend-6 (`runs/mend-6.rst`). Until a layout of that round is signed off,
+estimate. On the eco database, rebuilt again from an empty build with route-14's figures, its round
+took 11,875 hold buffers out, 7,843 of them by merging runs into delay cells, with its timer's setup at
+-59.1 ps, as mend-4's round, and hold met after a repair of 555 buffers: run mend-6
+(`runs/mend-6.rst`), whose routing, final timing and sign-off had not finished when this was written.
+Until a layout of that round is signed off,
 mend-4 is the last finished layout, made by the flow of 2901da0 (`make mend` at 2901da0), and the
 figures below describe it.
 
