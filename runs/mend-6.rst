@@ -82,9 +82,14 @@ log (FLW-0936 to FLW-0964), against mend-4's and mend-5's rounds on the same dat
      - 4,549 and 262 clock nets
 
 The round's own figures are its timer's, on the eco database's extracted wires and the round's
-estimates; none of them is a figure of the routed layout. From the eco database's 144,559 cells
-(route-14's count) the round would leave about 133,300 (11,875 out; 555 hold buffers, 22 repeaters and
-11 split drivers in), against mend-4's 141,563 and eco-4's 138,658, if routing keeps them.
+estimates; none of them is a figure of the routed layout.
+
+``make check-final``'s script (``flow/check_floorplan.tcl`` with ``FLOW_CHECK_STAGE=final``), run by
+hand on the stage's repaired database (``mend/6_0_eco_repaired.odb``, written after the round, its hold
+repair and legalisation, before routing), passed: 133,272 cells besides 8,310 taps and decaps, SLVT
+5.7% (7,615 cells), utilisation 60.0%, and the 16 chains over 22,616 scan flops. Routing adds fill and
+no other cell, so that is the netlist's count, against mend-4's 141,563 and eco-4's 138,658; it is not
+``make check-final`` on the final database, which does not exist yet.
 
 State
 -----

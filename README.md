@@ -27,7 +27,8 @@ of a run becomes the delay cell where it stands, so that its output net keeps it
 timer, the merge runs before the trim, and each pin that the round joins to a net is timed with a wire
 estimate. On the eco database, rebuilt again from an empty build with route-14's figures, its round
 took 11,875 hold buffers out, 7,843 of them by merging runs into delay cells, with its timer's setup at
--59.1 ps, as mend-4's round, and hold met after a repair of 555 buffers: run mend-6
+-59.1 ps, as mend-4's round, and hold met after a repair of 555 buffers; its database before routing
+has 133,272 cells besides taps and decaps (`make check-final`'s script on it). That is run mend-6
 (`runs/mend-6.rst`), whose routing, final timing and sign-off had not finished when this was written.
 Until a layout of that round is signed off,
 mend-4 is the last finished layout, made by the flow of 2901da0 (`make mend` at 2901da0), and the
